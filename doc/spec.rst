@@ -1,0 +1,581 @@
+RFI canceller specification
+===========================
+
+The RFI canceller removes narrowband interference from the complex baseband
+stream of one antenna arm of the radio air-shower station digitizer. Samples
+arrive from the down-converter at 60 MS/s, one every second cycle of the
+120 MHz core clock, and pass through a cascade of canceller slots to the event
+buffer. Beside the cascade, a frame path captures a frame pair in every epoch,
+transforms both frames, tracks the power of every bin and assigns the strongest
+persistent carriers to slots. Each assigned slot predicts its carrier from the
+two previous samples and subtracts the prediction.
+
+The digitizer carries three instances. The block is delivered as one hard macro
+in two outlines, revision A and revision B, built from the same netlist.
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. Ports and registers are specified in the
+interface document (``doc/interface.rst``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``sample_in``
+     - pin registers, cadence check, epoch position, apply flag
+   * - Canceller slots
+     - ``canceller_slot``
+     - two-tap complex predictor, sign-error LMS, subtraction
+   * - Output stage
+     - ``sample_out``
+     - saturation to 14 bits, pin registers
+   * - Capture
+     - ``frame_capture``
+     - writes the frame pair of an epoch into the capture buffers
+   * - FFT engine
+     - ``fft_engine``
+     - window, 512-point FFT with block floating point, log power, table
+   * - Tracker
+     - ``carrier_tracker``
+     - history, medians, detection, persistence
+   * - Allocator
+     - ``slot_allocator``
+     - assigns carriers to slots and prepares their seeds
+   * - Registers
+     - ``control_regs``
+     - register file, table and bin access
+   * - Bridge
+     - ``apb_bridge``
+     - APB4 slave and the only clock-domain crossing
+   * - Wrappers
+     - ``sram_*``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - kit macros and cells behind project modules
+
+The number of slots is the parameter ``SLOTS`` of ``rfi_canceller``. The top
+module holds only instances and wiring.
+
+Notation
+--------
+
+All values are two's complement integers unless called unsigned.
+``v >>> k`` is an arithmetic shift right, which rounds towards minus infinity.
+``sat_N(v)`` clamps ``v`` to the range of an ``N``-bit signed number.
+A complex value has a real part (I, suffix ``_r``) and an imaginary part
+(Q, suffix ``_i``), and every operation on it acts on both parts.
+
+Sample path
+-----------
+
+Input stage
+~~~~~~~~~~~
+
+``in_valid``, ``in_i`` and ``in_q`` are registered at the west pins. A sample
+that is presented in the cycle right after an accepted sample is dropped and
+sets the sticky cadence error (``STATUS.CADENCE_ERROR``). The check is made
+against the last accepted sample, so a stream that is valid in every cycle
+has every second sample accepted. Accepted samples are therefore at least two
+cycles apart. A dropped sample leaves no trace on the output, and a gap in the
+input leaves the same gap in the output.
+
+Accepted samples are numbered from the end of the core reset. Sample ``m`` has
+the epoch position ``m mod 4096`` and belongs to epoch ``floor(m / 4096)``.
+
+Canceller slot
+~~~~~~~~~~~~~~
+
+Slot ``s`` (``s = 0`` nearest the input) takes samples of ``W = 14 + s`` bits
+and gives residuals of ``W + 1`` bits. The extra bit of every slot is a guard
+bit, so that a carrier that an upstream slot amplifies while it converges is
+carried without clipping to the slots downstream. Only the output stage
+saturates to 14 bits.
+
+A slot holds two complex taps ``A0`` and ``A1`` of 34 bits per part. The tap
+value is ``A / 2^31``, so the range is -4.0 to just under +4.0 and the LSB is
+2^-31. The multipliers take the taps truncated to 18 bits, ``M = A >>> 16``
+(LSB 2^-15).
+
+For sample ``n`` with input ``x[n]``, the slot computes
+
+.. code-block:: text
+
+   P     = M0(n-2) * x[n-1] + M1(n-2) * x[n-2]        (exact complex products)
+   p[n]  = P >>> 15
+   e[n]  = sat_(W+1)(x[n] - p[n])       while the slot is active
+   e[n]  = x[n]                         while it is inactive
+
+where ``x[n-1]`` and ``x[n-2]`` are the two previous accepted samples at the
+slot's input (zero after reset) and ``M(n-2)`` are the taps after the update
+of sample ``n-2``. The prediction of sample ``n`` therefore uses taps that are
+one sample older than in textbook LMS. The multiplication is done in the two
+cycles before ``x[n]`` arrives, so only the subtraction lies on the cascade
+path.
+
+After ``e[n]`` is known, an active slot updates both taps with sign-error LMS:
+
+.. code-block:: text
+
+   sr = -1 if e_r[n] < 0 else +1
+   si = -1 if e_i[n] < 0 else +1
+   for k in 0, 1 with y = x[n-1-k]:
+     A_k_r = sat_34(A_k_r + ((sr * y_r + si * y_i) << (15 - mu)))
+     A_k_i = sat_34(A_k_i + ((si * y_r - sr * y_i) << (15 - mu)))
+
+which is ``w_k += 2^(-16-mu) * csgn(e[n]) * conj(x[n-1-k])`` with the step
+exponent ``mu`` of the slot (``STEP`` register, 0 to 15). The smallest step,
+one count at ``mu = 15``, equals the tap LSB, so no update is truncated.
+
+The tap loop (multiply, multiply, subtract with sign, accumulate) closes in four
+cycles, against the bound of five. A prediction uses taps updated up to two
+samples earlier, against the bound of three.
+
+Activation and release
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slot changes state only at the boundary between two epochs, with a command
+that travels with the last sample of the epoch (position 4095, called ``N0-1``
+below) along the cascade. The command for slot ``s`` holds a load bit, an active
+bit and a 16-bit complex seed ``(seed_r, seed_i)`` at the table's scale
+(32,767 for 1.0). When the load bit is set:
+
+* the taps become ``A0 = (seed_r << 16, seed_i << 16)`` and ``A1 = 0`` if the
+  active bit is set, and zero otherwise;
+* the update of sample ``N0-1`` is discarded, and sample ``N0-1`` itself is
+  still handled in the old state;
+* from sample ``N0`` on, the slot is in the new state. With the definitions
+  above, ``p[N0]`` and ``p[N0+1]`` both use the seed.
+
+An inactive slot has zero taps and makes no update. Its multipliers keep
+running on zero taps, and the subtractor takes zero, so it passes its input
+exactly. Only the tap and update registers are clock gated.
+
+Output stage and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output stage saturates the residual of the last slot to 14 bits and
+registers it at the east pins. ``out_valid`` is high for one cycle for every
+accepted sample. ``out_i`` and ``out_q`` hold their last value while
+``out_valid`` is low, and are zero after reset.
+
+The latency is ``L = 3 + 2 * SLOTS`` cycles (11 with four slots), whatever the
+slots do. A sample that is presented with ``in_valid`` high in cycle ``c``
+(sampled by the rising edge at the end of cycle ``c``) appears with
+``out_valid`` high in cycle ``c + L`` (sampled by the rising edge that is ``L``
+edges later). The path holds exactly ``L`` registers: two in the input stage,
+two in every slot and one in the output stage.
+
+With no slot active, ``out_i`` and ``out_q`` equal ``in_i`` and ``in_q`` of the
+accepted samples exactly, delayed by ``L``.
+
+Frame path
+----------
+
+Epochs and capture
+~~~~~~~~~~~~~~~~~~
+
+An epoch is 4,096 accepted samples (8,192 cycles at the full cadence) and gives
+one frame pair. ``CTRL.ENGINE_ENABLE`` is sampled when the sample at position 0
+of an epoch is accepted; if it is set, the epoch is processed. A processed
+epoch writes positions 0 to 511 into ``cap0`` (frame A, word = position) and
+positions 256 to 767 into ``cap1`` (frame B, word = position - 256). A capture
+word holds I in bits 31:16 and Q in bits 15:0, each sign-extended to 16 bits.
+The frame path analyses these 768 samples and skips the rest of the epoch, so
+the 50% overlap holds within a pair and not across the stream. That is the rate
+that the requirements set.
+
+FFT engine
+~~~~~~~~~~
+
+The engine transforms frame A and then frame B of each processed epoch.
+
+*Load.* Frame A's load starts once position 511 is captured. For ``n = 0`` to
+511 it reads capture word ``x = cap[n]`` and the window coefficient ``c``
+(table entry ``n`` for ``n < 256``, entry ``511 - n`` above, a signed 16-bit
+value), and writes
+
+.. code-block:: text
+
+   v[bitrev9(n)] = ((x_r * c) >>> 15, (x_i * c) >>> 15)
+
+into bank pair P. ``bitrev9`` reverses the nine address bits. Each windowed
+part fits in 14 bits, below a quarter of the 16-bit range.
+
+*Stages.* Nine radix-2 decimation-in-time stages ``s = 0`` to 8 follow. Stage
+``s`` reads the pair that stage ``s - 1`` wrote (pair P for even ``s``) and
+writes the other, so the result ends in pair Q. Before a stage, the engine
+picks the input shift ``d_s``: the smallest of 0, 1 and 2 for which every part
+``v`` of the stage's 512 inputs gives ``-8192 <= v >>> d_s <= 8191``. It finds
+``d_s`` from the outputs of the previous stage (or the load) as they are
+written. Stage ``s`` then runs 256 butterflies, ``j = 0`` to 255:
+
+.. code-block:: text
+
+   h  = 2^s,  g = j >> s,  q = j mod h
+   i0 = 2*h*g + q,  i1 = i0 + h,  k = q << (8 - s)
+   (C, S) = (table[k].cos, table[k].minus_sin)      W = C + jS
+   a = v[i0] >>> d_s,  b = v[i1] >>> d_s
+   t_r = (b_r * C - b_i * S) >>> 15
+   t_i = (b_r * S + b_i * C) >>> 15
+   v'[i0] = (sat_16(a_r + t_r), sat_16(a_i + t_i))
+   v'[i1] = (sat_16(a_r - t_r), sat_16(a_i - t_i))
+
+A radix-2 butterfly can grow a part by 1 + sqrt(2). With every input part
+within 8,192, a part of ``v'`` stays within 19,777, so saturation is a backstop
+only. A saturation sets the sticky ``STATUS.FFT_SATURATED``. The block exponent
+of the frame is ``E = d_0 + ... + d_8`` (0 to 18). After stage 8, ``v[b]`` is
+bin ``b``, at ``b * 60 MHz / 512`` for ``b < 256`` and at ``(b - 512) * 60 MHz
+/ 512`` above.
+
+*Working store.* Index ``i`` lies in bank ``parity(i)`` of its pair, at word
+``i >> 1``. The two indices of a butterfly differ in one bit, so they always
+lie in different banks, and every cycle reads both banks of one pair and
+writes both banks of the other. Pair P is ``fft0`` (parity 0) and ``fft2``
+(parity 1); pair Q is ``fft1`` and ``fft3``.
+
+*Readout and log power.* Bins are read out of pair Q in order 0 to 511, at one
+bin every two cycles, and streamed to the tracker with their log power:
+
+.. code-block:: text
+
+   pw = v_r^2 + v_i^2                       (unsigned, below 2^31 + 1)
+   if pw == 0: L = 0
+   else:
+     m = floor(log2(pw))                    (0 to 31)
+     f = the three bits of pw below its leading one (zeros shifted in if m < 3)
+     T = m + 2 * E
+     L = 0 if T < 10,  255 if T >= 42,  else 8 * (T - 10) + f
+
+``L`` is the log power in steps of 3/8 dB (eight steps per octave of power),
+with 0 at 2^10 and 255 near 2^42. A full-scale carrier on a bin centre gives
+about 2^42 and the noise of one count per part about 2^7.6.
+
+*Schedule.* Frame B's load starts once frame A's last stage has written and
+position 767 is captured. It runs while frame A is read out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Load frame A with window
+     - 512
+   * - Nine stages with drain (about 10 cycles each)
+     - 9 x 266 = 2,394
+   * - Read out frame A while frame B loads
+     - 1,024
+   * - Nine stages of frame B
+     - 2,394
+   * - Read out frame B
+     - 1,024
+   * - Total
+     - 7,348 of the 8,192 cycles of an epoch
+
+At the full cadence frame A's load starts at cycle 1,024 of the epoch and frame
+B's readout ends at cycle 8,372, before the next epoch's frame A load at cycle
+9,216. Capture of the next epoch rewrites ``cap0`` from cycle 8,192 and
+``cap1`` from cycle 8,704, after the loads have read them. A gap in the input
+only delays a load, since a load never starts before its last sample is
+captured.
+
+Carrier tracker
+~~~~~~~~~~~~~~~
+
+The tracker handles every bin of every frame (A, then B) of a processed epoch.
+Bin ``b`` has a history word of eight past log powers, ``h0`` (newest) in bits
+7:0 to ``h7`` (oldest) in bits 63:56, in ``hist0`` for even bins and ``hist1``
+for odd bins, at word ``b >> 1``. For each bin with new log power ``L``:
+
+.. code-block:: text
+
+   med[b]   = 5th smallest of {h0, ..., h7, L}              (median of nine)
+   history  = {h6, ..., h0, L}                              (h7 dropped)
+
+Once all medians of the frame are known:
+
+.. code-block:: text
+
+   ref[b]   = 4th smallest of med[(b + d) mod 512], d in {-5, -4, -3, -2, 2, 3, 4, 5}
+   over[b]  = med[b] - ref[b] > DETECT_THRESHOLD           (signed difference)
+   count[b] = min(count + 1, 127) if over[b] else max(count - 1, 0)
+   pers[b]  = count[b] >= PERSIST_THRESHOLD
+
+The neighbourhood skips the bins next to ``b``, because the Hann window
+spreads one carrier over up to four bins, and it wraps at the ends of the
+spectrum, which is circular for complex baseband. The thresholds are taken
+when a frame's tracking starts. The persistence memory holds, for every bin,
+``pers[b]`` in bit 15, ``count[b]`` in bits 14:8 and ``med[b]`` in bits 7:0.
+
+After a core reset the tracker writes zero to every history and persistence
+word in a sweep of 512 cycles before its first frame.
+
+Slot allocator
+~~~~~~~~~~~~~~
+
+The allocator keeps, for every slot, the decided state: free, or assigned to a
+bin with a flag that says whether the assignment came from a pin. It runs one
+pass at the start of each epoch that follows a processed epoch. The pass waits
+until the tracker is idle and then uses the persistence memory as the previous
+epoch's frame B left it. The slot modes (``SLOT_CTRL``) are taken when the pass
+starts.
+
+1. For each slot in order 0 to ``SLOTS - 1``: a slot in mode HOLD_OFF becomes
+   free. A slot in mode PIN with bin ``q`` becomes assigned to ``q`` with the
+   pin flag, unless it is already assigned to ``q``. A slot in mode AUTO that
+   is assigned to a bin whose ``pers`` is clear becomes free.
+2. For each free slot in mode AUTO, in order 0 to ``SLOTS - 1``, the allocator
+   takes the strongest candidate. A bin ``c`` is a candidate when ``pers[c]``
+   is set, ``med[c] > med[c - 1]`` and ``med[c] >= med[c + 1]`` (indices mod
+   512), and no assigned slot's bin lies within a circular distance of 2 of
+   ``c``. The strongest has the largest ``med``, and of equal ones the lowest
+   bin. Without a candidate the slot stays free.
+
+The peak rule takes exactly one of two equal bins, so a carrier midway between
+two bins becomes a candidate. Bins within two of an assigned bin count as
+assigned, so one carrier takes only one slot.
+
+A slot that became assigned to a new bin gets a new seed, ``e^(j*2*pi*c/512)``
+read from the table while the FFT engine is not reading it. With entry
+``t = table[c mod 256]``:
+
+.. code-block:: text
+
+   c <  256:  seed = (t.cos, sat_16(-t.minus_sin))
+   c >= 256:  seed = (sat_16(-t.cos), t.minus_sin)
+
+At a scale of 32,767, +1.0 and -1.0 are both representable, and the
+saturating negation keeps a table value of -32,768 from wrapping.
+
+The pass's commands ride on the last sample of the same epoch: load with
+active for a slot with a new seed, load without active for a slot that became
+free, and no load otherwise. The change is therefore seen from the first
+sample of the next epoch. A carrier that the tracker finds persistent in
+epoch ``k`` is cancelled from the first sample of epoch ``k + 2``.
+
+A pin or hold-off written while the engine is disabled waits for the next pass,
+which needs a processed epoch, so the slot stays as it is and no table read is
+pending.
+
+Pass timing
+~~~~~~~~~~~
+
+At the full cadence the previous epoch's tracking ends about 200 cycles into
+the epoch. The pass reads the persistence memory in at most ``SLOTS + 1``
+sweeps of 512 words, about 2,600 cycles with four slots, and its table reads
+wait at most for the drain between two FFT stages. The tracker starts on the
+epoch's own frame A no earlier than cycle 3,930, after the pass has finished
+with the persistence memory, and the commands are ready thousands of cycles
+before position 4095.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Holds
+     - Owner
+   * - ``cap0``, ``cap1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - frames A and B, raw I and Q
+     - capture writes, FFT load reads
+   * - ``fft0`` to ``fft3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - working store
+     - FFT engine, port A reads, port B writes
+   * - ``wtab``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - window (47:32), cos (31:16), minus sin (15:0)
+     - FFT engine; allocator between engine reads; APB only when stopped
+   * - ``hist0``, ``hist1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - eight past log powers of even and odd bins
+     - tracker; APB bin reads only when stopped
+   * - ``pers``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - persistence, count, median
+     - tracker; allocator while the tracker is idle; APB only when stopped
+
+At the slow corner the 256-word macros read in 5.0 to 5.6 ns and the 512-word
+macros in 6.1 to 6.7 ns of the 8.33 ns period. Every macro output goes straight
+into a flip-flop with no logic in between. Memories are not reset. BIST inputs
+are tied off, A_DLY and B_DLY are tied high, byte masks are all ones, and the
+enables are forced off while ``scan_en`` is high. SRAM clock pins are on the
+ungated clock.
+
+The table expects ``window[n] = round(32767 * sin^2(pi * n / 512))``,
+``cos[k] = round(32767 * cos(2 * pi * k / 512))`` and
+``minus_sin[k] = -round(32767 * sin(2 * pi * k / 512))``. Software loads it
+before it enables the engine. The block does not check the contents.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Logic
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 0.25 ns, 0.05 ns
+     - everything but the APB side of the bridge
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 0.6 ns, 0.05 ns
+     - APB side of the bridge
+
+In scan shift both clocks run at 40 ns with 1.2 ns and 0.05 ns of uncertainty.
+No clock is divided or generated inside the block. The 60 MS/s cadence is the
+``in_valid`` strobe. Clock gates (``clock_gate``, test enable on ``scan_en``)
+stop the FFT engine, tracker and allocator while they idle and the tap logic
+of inactive slots.
+
+Crossings
+~~~~~~~~~
+
+``clk`` and ``pclk`` are asynchronous and the bridge is the only crossing. The
+APB side raises a request level, which reaches the core side through a
+two-flop synchronizer while the address, write data, strobes and direction
+are held. The core side carries out the access once and raises an acknowledge
+level, which returns through a two-flop synchronizer while the read data is
+held. Both levels then return to low in the same way (four-phase handshake).
+The core's reset state reaches the APB side through a third synchronizer.
+Every crossing and asynchronous input is bounded by a maximum delay of 8 ns.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low,
+assert asynchronously and are released through a two-flop reset synchronizer
+in their own domain. Each resets its own domain alone.
+
+While the core is in reset, ``in_valid`` is ignored, ``out_valid`` is low,
+and the bridge completes every APB access with PSLVERR and no effect. The core
+side acts on a request only after it has seen the request level low, so a
+request that a core reset cut off is never carried out late. After ``rst_n``
+rises, the core leaves reset on the second ``clk`` edge, and the APB side
+sees it out of reset two to three ``pclk`` edges later. An access that begins
+in that window may complete either way, with PSLVERR and no effect or
+normally. The registers return to their reset values, the slots become
+inactive with zero taps, the allocator forgets its state, and the tracker
+clears its memories.
+
+While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+are low and no access is accepted. A reset of the APB side drops the request
+level. A write that was in flight then takes effect completely or not at all,
+and a read that was in flight is lost. The held address, write data, strobes,
+direction and the core's read-data hold register take no reset, so the core
+side never sees them change under a request that it has seen. After the reset
+the APB side raises a new request only once it sees the acknowledge level
+low, so the first access after the reset completes normally with extra wait
+states.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 100 ns. The APB side must see the core in
+reset to abandon an access in flight, which takes up to three ``pclk`` edges
+(60 ns) through its synchronizer, and the reset synchronizer of the core needs
+two ``clk`` edges (17 ns) with ``clk`` running. ``presetn`` must stay low for at
+least 100 ns. The core side must see the request level low, which takes up to
+three ``clk`` edges (25 ns), and the APB side's reset synchronizer needs two
+``pclk`` edges (40 ns). The 100 ns figure covers both with margin and equals
+five ``pclk`` cycles. Both clocks must run during a reset.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 120 MHz and 50 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz both
+
+Full scan uses eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on
+``pclk``, so no chain crosses clocks and no lockup latch is needed. In test
+mode the reset synchronizers are bypassed, so that resets come from the pins.
+No chain ends on the first stage of a synchronizer. The scan ports exist in
+the RTL, where ``scan_out`` is tied low until the flow stitches the chains.
+
+Unit interfaces
+---------------
+
+The top module (``rtl/rfi_canceller.sv``) gives every unit's ports. The
+handshakes between units follow these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Rule
+   * - ``sample_valid``, ``sample_i``, ``sample_q``, ``sample_index``, ``sample_apply``
+     - The input stage's output register. ``sample_index`` is the epoch position.
+       ``sample_apply`` is set on a sample at position 4095 while
+       ``apply_armed`` is high, and ``apply_taken`` pulses in that cycle.
+   * - ``x_*``, ``e_*``, ``command_*``
+     - A slot registers its input sample with ``x_apply`` (first register) and
+       its residual with ``e_apply`` (second register). ``command_in`` holds
+       34 bits per slot, slot ``s`` at bits ``34*s+33:34*s``:
+       load (33), active (32), seed_r (31:16), seed_i (15:0). It is stable
+       while ``apply_armed`` is high and the slot registers it once and
+       passes it on.
+   * - ``frame_ready``
+     - Pulses from capture: bit 0 when position 511 is written, bit 1 when
+       position 767 is written, in a processed epoch.
+   * - ``load_*``
+     - The FFT engine reads capture buffer ``load_buffer`` at ``load_address``
+       while ``load_enable`` is high. ``load_data`` follows one cycle later.
+   * - ``bin_*``
+     - ``bin_valid`` pulses once per bin, at least two cycles apart, with the
+       bin's index, log power and frame (0 for A, 1 for B).
+   * - ``seed_*``
+     - The allocator holds ``seed_request`` and ``seed_address`` (table entry)
+       until ``seed_grant`` pulses, which is in the cycle in which
+       ``table_rdata`` holds the entry.
+   * - ``table_*``
+     - The registers pulse ``table_request`` (with write, address and data)
+       only while the block is stopped. ``table_done`` pulses when the access
+       is finished, with read data on ``table_rdata``.
+   * - ``pers_*``
+     - The allocator reads the persistence memory only while ``tracker_busy``
+       is low. ``pers_rdata`` follows one cycle after ``pers_request``.
+   * - ``bin_request``, ``bin_done``
+     - Bin reads from the registers, only while stopped. ``bin_rdata`` holds
+       the ``BIN_DATA`` fields when ``bin_done`` pulses.
+   * - ``tracker_done``
+     - Pulses when the tracking of frame B of a processed epoch ends.
+   * - ``*_busy``
+     - High while the unit has work in progress or due, including a pass that
+       is due and not yet finished with the table. The block is stopped when
+       the engine is disabled and all three are low.
+   * - ``core_*``
+     - ``core_request`` pulses once per APB access on the core side, with
+       address, direction, write data and strobes held. ``control_regs``
+       answers with one ``core_done`` pulse, with ``core_rdata`` and
+       ``core_error``.
+
+Throughput
+----------
+
+The sample path takes one sample every two cycles with no back-pressure. The
+frame path finishes one frame pair per epoch, 8,192 cycles at the full
+cadence.
