@@ -200,7 +200,7 @@ value), and writes
 
 .. code-block:: text
 
-   v[bitrev9(n)] = ((x_r * c) >>> 15, (x_i * c) >>> 15)
+   v[bitrev9(n)] = ((x_r * c + 2^14) >>> 15, (x_i * c + 2^14) >>> 15)
 
 into bank pair P. ``bitrev9`` reverses the nine address bits. Each windowed
 part fits in 14 bits, below a quarter of the 16-bit range.
@@ -218,11 +218,18 @@ written. Stage ``s`` then runs 256 butterflies, ``j = 0`` to 255:
    h  = 2^s,  g = j >> s,  q = j mod h
    i0 = 2*h*g + q,  i1 = i0 + h,  k = q << (8 - s)
    (C, S) = (table[k].cos, table[k].minus_sin)      W = C + jS
-   a = v[i0] >>> d_s,  b = v[i1] >>> d_s
-   t_r = (b_r * C - b_i * S) >>> 15
-   t_i = (b_r * S + b_i * C) >>> 15
+   r = 2^(d_s - 1) if d_s > 0 else 0
+   a = (v[i0] + r) >>> d_s,  b = (v[i1] + r) >>> d_s
+   t_r = (b_r * C - b_i * S + 2^14) >>> 15
+   t_i = (b_r * S + b_i * C + 2^14) >>> 15
    v'[i0] = (sat_16(a_r + t_r), sat_16(a_i + t_i))
    v'[i1] = (sat_16(a_r - t_r), sat_16(a_i - t_i))
+
+The window product, the twiddle product and the stage shift round half up.
+With plain truncation each of them adds half an LSB of negative bias, which
+sums to a false carrier at bin 0 of 240 to 770 in magnitude, enough to make
+bin 0 persistent whenever the input noise is below about 10 counts. Rounding
+takes it down to about 30.
 
 A radix-2 butterfly can grow a part by 1 + sqrt(2). With every input part
 within 8,192, a part of ``v'`` stays within 19,777, so saturation is a backstop
@@ -252,7 +259,7 @@ bin every two cycles, and streamed to the tracker with their log power:
 
 ``L`` is the log power in steps of 3/8 dB (eight steps per octave of power),
 with 0 at 2^10 and 255 near 2^42. A full-scale carrier on a bin centre gives
-about 2^42 and the noise of one count per part about 2^7.6.
+about 2^42 and noise of one count rms in each part about 2^8.6.
 
 *Schedule.* Frame B's load starts once frame A's last stage has written and
 position 767 is captured. It runs while frame A is read out.
