@@ -116,8 +116,11 @@ the core is in reset, ``in_valid`` is ignored and ``out_valid`` is low.
 APB transfers
 -------------
 
-Every access takes at least one wait state, because the bridge carries it to
-the core clock and back. A typical access completes in 4 to 6 ``pclk`` cycles.
+Every access waits while the bridge carries it to the core clock and back. A
+register access on an idle bus takes 6 ``pclk`` cycles (setup and four wait
+states), and one more when a synchronizer resolves late. Back-to-back accesses
+take 7 or 8 cycles each, because the four-phase handshake must return to idle
+in between. An access while the core is in reset takes 3 cycles.
 An access to an unmapped address, a write to a read-only register, and a table
 or bin access while the block is not stopped complete with ``apb_pslverr`` high
 and have no effect. Reads return zero in ``apb_prdata`` with ``apb_pslverr``.

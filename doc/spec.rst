@@ -372,8 +372,9 @@ Pass timing
 
 At the full cadence the previous epoch's tracking ends about 200 cycles into
 the epoch. The pass reads the persistence memory in at most ``SLOTS + 1``
-sweeps of 512 words, about 2,600 cycles with four slots, and its table reads
-wait at most for the drain between two FFT stages. The tracker starts on the
+sweeps of 512 words, about 2,600 cycles with four slots. Its table reads
+wait while the engine reads the table itself, at most about 520 cycles during
+a frame load. The tracker starts on the
 epoch's own frame A no earlier than cycle 3,930, after the pass has finished
 with the persistence memory, and the commands are ready thousands of cycles
 before position 4095.
@@ -456,7 +457,11 @@ are held. The core side carries out the access once and raises an acknowledge
 level, which returns through a two-flop synchronizer while the read data is
 held. Both levels then return to low in the same way (four-phase handshake).
 The core's reset state reaches the APB side through a third synchronizer.
-Every crossing and asynchronous input is bounded by a maximum delay of 8 ns.
+The three synchronizers take no reset, because a synchronizer that resets to
+zero would show a low level that was never there. A request that an APB reset
+abandoned gets no acknowledge, so a later access never completes with an
+older access's answer. Every crossing and asynchronous input is bounded by a
+maximum delay of 8 ns.
 
 Resets
 ~~~~~~
@@ -550,7 +555,8 @@ handshakes between units follow these rules.
        position 767 is written, in a processed epoch.
    * - ``load_*``
      - The FFT engine reads capture buffer ``load_buffer`` at ``load_address``
-       while ``load_enable`` is high. ``load_data`` follows one cycle later.
+       while ``load_enable`` is high. ``load_data`` follows two cycles later,
+       because each buffer's output is registered at its macro first.
    * - ``bin_*``
      - ``bin_valid`` pulses once per bin, at least two cycles apart, with the
        bin's index, log power and frame (0 for A, 1 for B).
