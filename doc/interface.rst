@@ -203,8 +203,10 @@ Addresses are byte offsets. Fields not listed read as zero and ignore writes.
 for the other slots up to 7 are unmapped. ``STEP`` fields above ``SLOTS`` read
 as zero.
 
-``STOPPED`` is high while ``ENGINE_ENABLE`` is low and the FFT engine, the
-tracker and the allocator have nothing in progress or due. ``FRAME_PAIRS``
+``STOPPED`` is high while ``ENGINE_ENABLE`` is low and the capture, the FFT
+engine, the tracker and the allocator have nothing in progress or due. If the
+input stops inside the first 768 samples of a processed epoch, ``STOPPED``
+stays low until position 767 arrives or the core is reset. ``FRAME_PAIRS``
 counts the processed epochs whose tracking has finished, and wraps.
 ``SLOT_STATUS`` shows the state that the slot applies: ``ACTIVE`` from the
 slot itself, and ``BIN`` and ``PINNED`` of its last applied assignment.

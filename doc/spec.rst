@@ -232,8 +232,9 @@ bin 0 persistent whenever the input noise is below about 10 counts. Rounding
 takes it down to about 30.
 
 A radix-2 butterfly can grow a part by 1 + sqrt(2). With every input part
-within 8,192, a part of ``v'`` stays within 19,777, so saturation is a backstop
-only. A saturation sets the sticky ``STATUS.FFT_SATURATED``. The block exponent
+within 8,192, a part of ``v'`` stays within 19,777 with the standard table,
+and within 24,576 with any table contents, so saturation is a backstop that no
+input can reach. It is kept because the review of the plan asked for it. A saturation sets the sticky ``STATUS.FFT_SATURATED``. The block exponent
 of the frame is ``E = d_0 + ... + d_8`` (0 to 18). After stage 8, ``v[b]`` is
 bin ``b``, at ``b * 60 MHz / 512`` for ``b < 256`` and at ``(b - 512) * 60 MHz
 / 512`` above.
@@ -578,8 +579,9 @@ handshakes between units follow these rules.
      - Pulses when the tracking of frame B of a processed epoch ends.
    * - ``*_busy``
      - High while the unit has work in progress or due, including a pass that
-       is due and not yet finished with the table. The block is stopped when
-       the engine is disabled and all three are low.
+       is due and not yet finished with the table. Capture is busy from the
+       position-0 sample of a processed epoch until frame B is captured. The
+       block is stopped when the engine is disabled and all four are low.
    * - ``core_*``
      - ``core_request`` pulses once per APB access on the core side, with
        address, direction, write data and strobes held. ``control_regs``

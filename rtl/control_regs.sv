@@ -25,6 +25,7 @@ module control_regs #(
   output logic [2*SLOTS-1:0]   slot_mode,
   output logic [9*SLOTS-1:0]   slot_pin_bin,
 
+  input  logic                 capture_busy,
   input  logic                 fft_busy,
   input  logic                 tracker_busy,
   input  logic                 allocator_busy,
@@ -80,7 +81,7 @@ module control_regs #(
   // Byte lanes up to the highest writable bit
   assign byte_mask = {core_strobe[3], {8{core_strobe[2]}}, {8{core_strobe[1]}}, {8{core_strobe[0]}}};
 
-  assign stopped = ~engine_enable & ~fft_busy & ~tracker_busy & ~allocator_busy;
+  assign stopped = ~engine_enable & ~capture_busy & ~fft_busy & ~tracker_busy & ~allocator_busy;
 
   // Address decode and read data
   logic [31:0] read_value;

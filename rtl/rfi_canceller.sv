@@ -143,6 +143,7 @@ module rfi_canceller #(
 
   // Frame capture
   logic        engine_enable;
+  logic        capture_busy;
   logic [1:0]  frame_ready;
   logic        load_enable;
   logic        load_buffer;
@@ -168,6 +169,7 @@ module rfi_canceller #(
     .sample_q      (sample_q),
     .sample_index  (sample_index),
     .engine_enable (engine_enable),
+    .busy          (capture_busy),
     .frame_ready   (frame_ready),
     .load_enable   (load_enable),
     .load_buffer   (load_buffer),
@@ -516,6 +518,7 @@ module rfi_canceller #(
     .slot_step         (slot_step),
     .slot_mode         (slot_mode),
     .slot_pin_bin      (slot_pin_bin),
+    .capture_busy      (capture_busy),
     .fft_busy          (fft_busy),
     .tracker_busy      (tracker_busy),
     .allocator_busy    (allocator_busy),

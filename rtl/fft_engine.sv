@@ -1,0 +1,732 @@
+// FFT engine. A frame is loaded from its capture buffer through the window
+// into bank pair P in bit-reversed order, transformed by nine radix-2 stages
+// at one butterfly per cycle with a block-floating-point shift before each
+// stage, and read out of pair Q as one log power per bin. A single complex
+// multiplier of three real products serves the window, the twiddles and the
+// power, and the load of frame B takes the cycles that the readout of frame A
+// leaves free. The engine owns the window and twiddle table and serves seed
+// reads and register accesses in the cycles in which it does not read it.
+module fft_engine (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [1:0]  frame_ready,
+  output logic        load_enable,
+  output logic        load_buffer,
+  output logic [8:0]  load_address,
+  input  logic [31:0] load_data,
+
+  output logic        bin_valid,
+  output logic [8:0]  bin_index,
+  output logic [7:0]  bin_power,
+  output logic        bin_frame,
+
+  output logic        busy,
+  output logic        saturated,
+  output logic [4:0]  exponent_a,
+  output logic [4:0]  exponent_b,
+
+  input  logic        seed_request,
+  input  logic [7:0]  seed_address,
+  output logic        seed_grant,
+  input  logic        table_request,
+  input  logic        table_write,
+  input  logic [7:0]  table_address,
+  input  logic [47:0] table_wdata,
+  output logic        table_done,
+  output logic [47:0] table_rdata,
+
+  output logic [3:0]  bank_read_enable,
+  output logic [7:0]  bank_read_address  [4],
+  input  logic [31:0] bank_rdata         [4],
+  output logic [3:0]  bank_write_enable,
+  output logic [7:0]  bank_write_address [4],
+  output logic [31:0] bank_wdata         [4],
+
+  output logic        wtab_enable,
+  output logic        wtab_write,
+  output logic [7:0]  wtab_address,
+  output logic [47:0] wtab_wdata,
+  input  logic [47:0] wtab_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD_A,
+    STAGES_A,
+    READOUT_A,
+    STAGES_B,
+    READOUT_B
+  } phase_t;
+
+  // Bank enables, pair P is fft0 and fft2, pair Q is fft1 and fft3
+  localparam logic [3:0] PAIR_P       = 4'b0101;
+  localparam logic [3:0] PAIR_Q       = 4'b1010;
+  localparam logic [3:0] PAIR_P_EVEN  = 4'b0001;
+  localparam logic [3:0] PAIR_P_ODD   = 4'b0100;
+  localparam logic [3:0] PAIR_Q_EVEN  = 4'b0010;
+  localparam logic [3:0] PAIR_Q_ODD   = 4'b1000;
+
+  // Words of the two butterfly operands in the even and odd bank, and
+  // whether operand a (index i0) lies in the odd bank
+  function automatic logic [16:0] butterfly_words(input logic [7:0] count,
+                                                  input logic [3:0] stage_number);
+    logic [7:0] word_a;
+    logic [7:0] word_b;
+    logic       a_odd;
+    for (int bit_position = 1; bit_position < 9; bit_position++) begin
+      if (bit_position < int'(stage_number)) begin
+        word_a[bit_position-1] = count[bit_position];
+      end else if (bit_position == int'(stage_number)) begin
+        word_a[bit_position-1] = 1'b0;
+      end else begin
+        word_a[bit_position-1] = count[bit_position-1];
+      end
+    end
+    word_b = word_a | 8'((9'd1 << stage_number) >> 1);
+    a_odd  = ^count;
+    if (a_odd) begin
+      return {a_odd, word_b, word_a};
+    end
+    return {a_odd, word_a, word_b};
+  endfunction
+
+  function automatic logic [7:0] bit_reverse(input logic [7:0] value);
+    logic [7:0] reversed;
+    for (int bit_position = 0; bit_position < 8; bit_position++) begin
+      reversed[bit_position] = value[7-bit_position];
+    end
+    return reversed;
+  endfunction
+
+  // Shift that brings a part within -8192 to 8191
+  function automatic logic [1:0] part_range(input logic [2:0] sign_bits);
+    if (sign_bits == 3'b000 || sign_bits == 3'b111) begin
+      return 2'd0;
+    end
+    if (sign_bits[2] == sign_bits[1]) begin
+      return 2'd1;
+    end
+    return 2'd2;
+  endfunction
+
+  function automatic logic [1:0] word_range(input logic [2:0] real_sign_bits,
+                                            input logic [2:0] imag_sign_bits);
+    logic [1:0] real_range;
+    logic [1:0] imag_range;
+    real_range = part_range(real_sign_bits);
+    imag_range = part_range(imag_sign_bits);
+    return (real_range > imag_range) ? real_range : imag_range;
+  endfunction
+
+  // Stage input shift, rounding half up
+  function automatic logic signed [15:0] shift_round(input logic signed [15:0] value,
+                                                     input logic [1:0]         shift_count);
+    logic signed [16:0] rounding;
+    rounding = 17'sd0;
+    if (shift_count == 2'd1) begin
+      rounding = 17'sd1;
+    end else if (shift_count == 2'd2) begin
+      rounding = 17'sd2;
+    end
+    return 16'((17'(value) + rounding) >>> shift_count);
+  endfunction
+
+  // An 18-bit sum fits 16 bits when its top three bits are equal
+  function automatic logic overflows(input logic [2:0] top_bits);
+    return top_bits != 3'b000 && top_bits != 3'b111;
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic [17:0] value);
+    if (overflows(value[17:15])) begin
+      return {value[17], {15{!value[17]}}};
+    end
+    return value[15:0];
+  endfunction
+
+  // Log power in eighths of an octave, 0 at 2^10 and clamped at 255. The
+  // power is shifted left until its leading one reaches bit 31.
+  function automatic logic [7:0] log_power(input logic [31:0] power,
+                                           input logic [4:0]  exponent);
+    logic [31:0] normalized;
+    logic [4:0]  leading_zeros;
+    logic [6:0]  octave;
+    normalized       = power;
+    leading_zeros[4] = normalized[31:16] == '0;
+    if (leading_zeros[4]) begin
+      normalized = normalized << 16;
+    end
+    leading_zeros[3] = normalized[31:24] == '0;
+    if (leading_zeros[3]) begin
+      normalized = normalized << 8;
+    end
+    leading_zeros[2] = normalized[31:28] == '0;
+    if (leading_zeros[2]) begin
+      normalized = normalized << 4;
+    end
+    leading_zeros[1] = normalized[31:30] == '0;
+    if (leading_zeros[1]) begin
+      normalized = normalized << 2;
+    end
+    leading_zeros[0] = !normalized[31];
+    if (leading_zeros[0]) begin
+      normalized = normalized << 1;
+    end
+    octave = 7'(5'd31 - leading_zeros) + {1'b0, exponent, 1'b0};
+    if (!normalized[31] || octave < 7'd10) begin
+      return 8'd0;
+    end
+    if (octave >= 7'd42) begin
+      return 8'd255;
+    end
+    return {5'(octave - 7'd10), normalized[30:28]};
+  endfunction
+
+  // Control state
+  phase_t      phase;
+  logic        frame_a_due;
+  logic        frame_b_due;
+  logic        frame_b_loaded;
+  logic        load_run;
+  logic        butterfly_run;
+  logic        readout_run;
+  logic        readout_wait;
+  logic [8:0]  load_count;
+  logic [7:0]  butterfly_count;
+  logic [8:0]  readout_count;
+  logic [8:0]  write_count;
+  logic [3:0]  stage;
+  logic [1:0]  shift;
+  logic [1:0]  next_shift;
+  logic [4:0]  block_exponent;
+  logic [6:1]  load_pipe;
+  logic [6:1]  butterfly_pipe;
+  logic [6:1]  readout_pipe;
+
+  logic        drained;
+  logic        last_stage;
+  logic        start_load_a;
+  logic        start_load_b;
+  logic        start_stage;
+  logic        start_readout;
+  logic [3:0]  next_stage;
+  logic        load_issue;
+  logic        butterfly_issue;
+  logic        readout_issue;
+
+  // Clock gates
+  logic        engine_clk;
+  logic        table_clk;
+  logic        pair_p_clk;
+  logic        pair_q_clk;
+  logic        table_capture;
+  logic        pair_p_capture;
+  logic        pair_q_capture;
+
+  assign busy = (phase != IDLE) || frame_a_due || frame_b_due;
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_capture),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  clock_gate u_pair_p_gate (
+    .clk         (clk),
+    .enable      (pair_p_capture),
+    .test_enable (scan_en),
+    .gated_clk   (pair_p_clk)
+  );
+
+  clock_gate u_pair_q_gate (
+    .clk         (clk),
+    .enable      (pair_q_capture),
+    .test_enable (scan_en),
+    .gated_clk   (pair_q_clk)
+  );
+
+  // Sequencing
+  assign drained = !load_run && !butterfly_run && !readout_run
+                && load_pipe == '0 && butterfly_pipe == '0 && readout_pipe == '0
+                && bank_write_enable == '0 && !bin_valid;
+
+  assign last_stage    = stage == 4'd8;
+  assign start_load_a  = phase == IDLE && frame_a_due;
+  assign start_load_b  = phase == READOUT_A && frame_b_due && !load_run && !frame_b_loaded;
+  assign start_readout = drained && last_stage && (phase == STAGES_A || phase == STAGES_B);
+  assign start_stage   = drained && (phase == LOAD_A
+                                  || (phase == READOUT_A && frame_b_loaded)
+                                  || (!last_stage && (phase == STAGES_A || phase == STAGES_B)));
+  assign next_stage    = (phase == STAGES_A || phase == STAGES_B) ? stage + 4'd1 : 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase       <= IDLE;
+      frame_a_due <= 1'b0;
+      frame_b_due <= 1'b0;
+    end else begin
+      if (frame_ready[0]) begin
+        frame_a_due <= 1'b1;
+      end else if (start_load_a) begin
+        frame_a_due <= 1'b0;
+      end
+
+      if (frame_ready[1]) begin
+        frame_b_due <= 1'b1;
+      end else if (start_load_b) begin
+        frame_b_due <= 1'b0;
+      end
+
+      case (phase)
+        IDLE: begin
+          if (start_load_a) begin
+            phase <= LOAD_A;
+          end
+        end
+        LOAD_A: begin
+          if (drained) begin
+            phase <= STAGES_A;
+          end
+        end
+        STAGES_A: begin
+          if (start_readout) begin
+            phase <= READOUT_A;
+          end
+        end
+        READOUT_A: begin
+          if (start_stage) begin
+            phase <= STAGES_B;
+          end
+        end
+        STAGES_B: begin
+          if (start_readout) begin
+            phase <= READOUT_B;
+          end
+        end
+        READOUT_B: begin
+          if (drained) begin
+            phase <= IDLE;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Issue, the readout takes every second cycle and the load the others
+  assign butterfly_issue = butterfly_run;
+  assign readout_issue   = readout_run && !readout_wait;
+  assign load_issue      = load_run && !readout_issue;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_b_loaded  <= 1'b0;
+      load_run        <= 1'b0;
+      load_buffer     <= 1'b0;
+      load_count      <= '0;
+      butterfly_run   <= 1'b0;
+      butterfly_count <= '0;
+      stage           <= '0;
+      shift           <= '0;
+      block_exponent  <= '0;
+      exponent_a      <= '0;
+      exponent_b      <= '0;
+      readout_run     <= 1'b0;
+      readout_wait    <= 1'b0;
+      readout_count   <= '0;
+      load_pipe       <= '0;
+      butterfly_pipe  <= '0;
+      readout_pipe    <= '0;
+    end else begin
+      if (start_load_a || start_load_b) begin
+        load_run    <= 1'b1;
+        load_buffer <= start_load_b;
+        load_count  <= '0;
+      end else if (load_issue) begin
+        load_count <= load_count + 9'd1;
+        if (load_count == 9'd511) begin
+          load_run <= 1'b0;
+        end
+      end
+
+      if (load_issue && load_count == 9'd511 && load_buffer) begin
+        frame_b_loaded <= 1'b1;
+      end else if (start_stage) begin
+        frame_b_loaded <= 1'b0;
+      end
+
+      if (start_stage) begin
+        butterfly_run   <= 1'b1;
+        butterfly_count <= '0;
+        stage           <= next_stage;
+        shift           <= next_shift;
+        block_exponent  <= (next_stage == 4'd0 ? 5'd0 : block_exponent) + 5'(next_shift);
+      end else if (butterfly_issue) begin
+        butterfly_count <= butterfly_count + 8'd1;
+        if (butterfly_count == 8'd255) begin
+          butterfly_run <= 1'b0;
+        end
+      end
+
+      if (start_readout && phase == STAGES_A) begin
+        exponent_a <= block_exponent;
+      end
+      if (start_readout && phase == STAGES_B) begin
+        exponent_b <= block_exponent;
+      end
+
+      if (start_readout) begin
+        readout_run   <= 1'b1;
+        readout_count <= '0;
+      end else if (readout_issue) begin
+        readout_count <= readout_count + 9'd1;
+        if (readout_count == 9'd511) begin
+          readout_run <= 1'b0;
+        end
+      end
+      readout_wait <= readout_issue;
+
+      load_pipe      <= {load_pipe[5:1], load_issue};
+      butterfly_pipe <= {butterfly_pipe[5:1], butterfly_issue};
+      readout_pipe   <= {readout_pipe[5:1], readout_issue};
+    end
+  end
+
+  // Bank and table reads
+  logic [16:0] issue_words;
+  logic [7:0]  twiddle_index;
+  logic [7:0]  window_index;
+  logic        table_read;
+  logic [7:0]  table_read_address;
+  logic [7:0]  read_address_even;
+  logic [7:0]  read_address_odd;
+  logic        a_odd_bank [1:3];
+
+  assign issue_words   = butterfly_words(butterfly_count, stage);
+  assign twiddle_index = butterfly_count << (4'd8 - stage);
+  assign window_index  = load_count[8] ? ~load_count[7:0] : load_count[7:0];
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_read_enable <= '0;
+      table_read       <= 1'b0;
+      load_enable      <= 1'b0;
+      pair_p_capture   <= 1'b0;
+      pair_q_capture   <= 1'b0;
+    end else begin
+      if (butterfly_issue) begin
+        bank_read_enable <= stage[0] ? PAIR_Q : PAIR_P;
+      end else if (readout_issue) begin
+        bank_read_enable <= ^readout_count ? PAIR_Q_ODD : PAIR_Q_EVEN;
+      end else begin
+        bank_read_enable <= '0;
+      end
+      table_read     <= butterfly_issue || load_issue;
+      load_enable    <= load_issue;
+      pair_p_capture <= (bank_read_enable & PAIR_P) != '0;
+      pair_q_capture <= (bank_read_enable & PAIR_Q) != '0;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    read_address_even  <= butterfly_run ? issue_words[15:8] : readout_count[8:1];
+    read_address_odd   <= butterfly_run ? issue_words[7:0] : readout_count[8:1];
+    a_odd_bank[1]      <= butterfly_run ? issue_words[16] : ^readout_count;
+    a_odd_bank[2]      <= a_odd_bank[1];
+    a_odd_bank[3]      <= a_odd_bank[2];
+    table_read_address <= butterfly_run ? twiddle_index : window_index;
+    load_address       <= load_count;
+  end
+
+  assign bank_read_address[0] = read_address_even;
+  assign bank_read_address[1] = read_address_even;
+  assign bank_read_address[2] = read_address_odd;
+  assign bank_read_address[3] = read_address_odd;
+
+  // Macro output registers
+  logic [31:0] pair_p_even_word;
+  logic [31:0] pair_p_odd_word;
+  logic [31:0] pair_q_even_word;
+  logic [31:0] pair_q_odd_word;
+  logic [47:0] table_word;
+
+  always_ff @(posedge pair_p_clk) begin
+    pair_p_even_word <= bank_rdata[0];
+    pair_p_odd_word  <= bank_rdata[2];
+  end
+
+  always_ff @(posedge pair_q_clk) begin
+    pair_q_even_word <= bank_rdata[1];
+    pair_q_odd_word  <= bank_rdata[3];
+  end
+
+  always_ff @(posedge table_clk) begin
+    table_word <= wtab_rdata;
+  end
+
+  // Operand select and shift
+  logic               pair_q_select;
+  logic [31:0]        even_word;
+  logic [31:0]        odd_word;
+  logic [31:0]        a_word;
+  logic [31:0]        b_word;
+  logic [31:0]        operand_word;
+  logic [1:0]         operand_shift;
+  logic signed [15:0] operand_real;
+  logic signed [15:0] operand_imag;
+  logic signed [14:0] a_shifted_real;
+  logic signed [14:0] a_shifted_imag;
+  logic signed [15:0] weight_cos_next;
+  logic signed [15:0] weight_sin_next;
+
+  assign pair_q_select = readout_pipe[3] || stage[0];
+  assign even_word     = pair_q_select ? pair_q_even_word : pair_p_even_word;
+  assign odd_word      = pair_q_select ? pair_q_odd_word : pair_p_odd_word;
+  assign a_word        = a_odd_bank[3] ? odd_word : even_word;
+  assign b_word        = a_odd_bank[3] ? even_word : odd_word;
+
+  always_comb begin
+    if (butterfly_pipe[3]) begin
+      operand_word = b_word;
+    end else if (readout_pipe[3]) begin
+      operand_word = a_word;
+    end else begin
+      operand_word = load_data;
+    end
+  end
+
+  assign operand_shift  = butterfly_pipe[3] ? shift : 2'd0;
+  assign operand_real   = shift_round(signed'(operand_word[31:16]), operand_shift);
+  assign operand_imag   = shift_round(signed'(operand_word[15:0]), operand_shift);
+  assign a_shifted_real = 15'(shift_round(signed'(a_word[31:16]), shift));
+  assign a_shifted_imag = 15'(shift_round(signed'(a_word[15:0]), shift));
+
+  // The load multiplies by (c, 0). The readout multiplies the bin by
+  // (v_i, v_r), whose imaginary product is v_r^2 + v_i^2.
+  always_comb begin
+    if (butterfly_pipe[3]) begin
+      weight_cos_next = signed'(table_word[31:16]);
+      weight_sin_next = signed'(table_word[15:0]);
+    end else if (load_pipe[3]) begin
+      weight_cos_next = signed'(table_word[47:32]);
+      weight_sin_next = '0;
+    end else begin
+      weight_cos_next = signed'(a_word[15:0]);
+      weight_sin_next = signed'(a_word[31:16]);
+    end
+  end
+
+  // Complex multiply with three products
+  // t_r = C (b_r + b_i) - b_i (C + S), t_i = C (b_r + b_i) + b_r (S - C)
+  // The weights take a second register here, beside the multipliers, since
+  // the table sits about 1 mm away. Products and sums wrap at 32 bits,
+  // which is exact because every result used fits. The readout adds no
+  // rounding constant to the imaginary sum, since that sum is the power.
+  logic signed [15:0] multiplier_real;
+  logic signed [15:0] multiplier_imag;
+  logic signed [16:0] multiplier_sum;
+  logic signed [15:0] weight_cos;
+  logic signed [16:0] weight_difference;
+  logic signed [16:0] weight_total;
+  logic signed [31:0] product_common;
+  logic signed [31:0] product_real;
+  logic signed [31:0] product_imag;
+  logic signed [16:0] twiddled_real;
+  logic signed [31:0] imag_sum;
+  logic signed [31:0] imag_rounding;
+  logic signed [14:0] a_real [4:6];
+  logic signed [14:0] a_imag [4:6];
+
+  localparam logic signed [31:0] HALF_LSB = 32'sd16384;
+
+  assign imag_rounding = readout_pipe[5] ? 32'sd0 : HALF_LSB;
+
+  always_ff @(posedge engine_clk) begin
+    multiplier_real   <= operand_real;
+    multiplier_imag   <= operand_imag;
+    multiplier_sum    <= 17'(operand_real) + 17'(operand_imag);
+    weight_cos        <= weight_cos_next;
+    weight_difference <= 17'(weight_sin_next) - 17'(weight_cos_next);
+    weight_total      <= 17'(weight_cos_next) + 17'(weight_sin_next);
+    a_real[4]         <= butterfly_pipe[3] ? a_shifted_real : 15'd0;
+    a_imag[4]         <= butterfly_pipe[3] ? a_shifted_imag : 15'd0;
+
+    product_common <= 32'(weight_cos) * 32'(multiplier_sum);
+    product_real   <= 32'(multiplier_real) * 32'(weight_difference);
+    product_imag   <= 32'(multiplier_imag) * 32'(weight_total);
+    a_real[5]      <= a_real[4];
+    a_imag[5]      <= a_imag[4];
+
+    twiddled_real <= 17'((product_common - product_imag + HALF_LSB) >>> 15);
+    imag_sum      <= product_common + product_real + imag_rounding;
+    a_real[6]     <= a_real[5];
+    a_imag[6]     <= a_imag[5];
+  end
+
+  // Add, subtract and saturate
+  logic signed [16:0] twiddled_imag;
+  logic signed [17:0] sum_real;
+  logic signed [17:0] sum_imag;
+  logic signed [17:0] difference_real;
+  logic signed [17:0] difference_imag;
+  logic [31:0]        result_a;
+  logic [31:0]        result_b;
+  logic               result_overflow;
+  logic [16:0]        write_words;
+  logic               write_a_odd;
+  logic [7:0]         load_word;
+  logic [7:0]         write_address_even;
+  logic [7:0]         write_address_odd;
+  logic [31:0]        write_data_even;
+  logic [31:0]        write_data_odd;
+
+  assign twiddled_imag   = imag_sum[31:15];
+  assign sum_real        = 18'(a_real[6]) + 18'(twiddled_real);
+  assign sum_imag        = 18'(a_imag[6]) + 18'(twiddled_imag);
+  assign difference_real = 18'(a_real[6]) - 18'(twiddled_real);
+  assign difference_imag = 18'(a_imag[6]) - 18'(twiddled_imag);
+  assign result_a        = {saturate(sum_real), saturate(sum_imag)};
+  assign result_b        = {saturate(difference_real), saturate(difference_imag)};
+  assign result_overflow = overflows(sum_real[17:15]) || overflows(sum_imag[17:15])
+                        || overflows(difference_real[17:15]) || overflows(difference_imag[17:15]);
+
+  assign write_words = butterfly_words(write_count[7:0], stage);
+  assign write_a_odd = butterfly_pipe[6] && write_words[16];
+  assign load_word   = bit_reverse(write_count[7:0]);
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write_enable <= '0;
+      write_count       <= '0;
+      saturated         <= 1'b0;
+    end else begin
+      if (butterfly_pipe[6]) begin
+        bank_write_enable <= stage[0] ? PAIR_P : PAIR_Q;
+      end else if (load_pipe[6]) begin
+        bank_write_enable <= ^write_count ? PAIR_P_ODD : PAIR_P_EVEN;
+      end else begin
+        bank_write_enable <= '0;
+      end
+
+      if (start_stage || start_load_a || start_load_b) begin
+        write_count <= '0;
+      end else if (butterfly_pipe[6] || load_pipe[6]) begin
+        write_count <= write_count + 9'd1;
+      end
+
+      saturated <= butterfly_pipe[6] && result_overflow;
+    end
+  end
+
+  // A load writes result_a alone, to the bank of its parity
+  always_ff @(posedge engine_clk) begin
+    write_address_even <= butterfly_pipe[6] ? write_words[15:8] : load_word;
+    write_address_odd  <= butterfly_pipe[6] ? write_words[7:0] : load_word;
+    write_data_even    <= write_a_odd ? result_b : result_a;
+    write_data_odd     <= (butterfly_pipe[6] && !write_a_odd) ? result_b : result_a;
+  end
+
+  assign bank_write_address[0] = write_address_even;
+  assign bank_write_address[1] = write_address_even;
+  assign bank_write_address[2] = write_address_odd;
+  assign bank_write_address[3] = write_address_odd;
+  assign bank_wdata[0]         = write_data_even;
+  assign bank_wdata[1]         = write_data_even;
+  assign bank_wdata[2]         = write_data_odd;
+  assign bank_wdata[3]         = write_data_odd;
+
+  // Range of the words written, for the next stage's shift
+  logic [1:0] even_range;
+  logic [1:0] odd_range;
+  logic [1:0] written_range;
+
+  logic       even_written;
+  logic       odd_written;
+
+  assign even_written  = (bank_write_enable & (PAIR_P_EVEN | PAIR_Q_EVEN)) != '0;
+  assign odd_written   = (bank_write_enable & (PAIR_P_ODD | PAIR_Q_ODD)) != '0;
+  assign even_range    = even_written ? word_range(write_data_even[31:29], write_data_even[15:13]) : 2'd0;
+  assign odd_range     = odd_written ? word_range(write_data_odd[31:29], write_data_odd[15:13]) : 2'd0;
+  assign written_range = (even_range > odd_range) ? even_range : odd_range;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_shift <= '0;
+    end else if (start_stage || start_load_a || start_load_b) begin
+      next_shift <= '0;
+    end else if (written_range > next_shift) begin
+      next_shift <= written_range;
+    end
+  end
+
+  // Bin stream
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid <= 1'b0;
+    end else begin
+      bin_valid <= readout_pipe[6];
+    end
+  end
+
+  // The index starts at 511 so that the first bin carries 0
+  always_ff @(posedge engine_clk) begin
+    if (start_readout) begin
+      bin_index <= '1;
+      bin_frame <= phase == STAGES_B;
+    end else if (readout_pipe[6]) begin
+      bin_index <= bin_index + 9'd1;
+      bin_power <= log_power(imag_sum, block_exponent);
+    end
+  end
+
+  // Table port. Register accesses come only while the engine is stopped and
+  // cannot wait, so they take the port first and their done pulse is never
+  // lost. Seeds take the cycles that neither uses.
+  logic seed_issue;
+  logic seed_pending;
+  logic access_pending;
+
+  assign seed_issue   = seed_request && !seed_pending && !seed_grant && !table_request && !table_read;
+  assign wtab_enable  = table_request || table_read || seed_issue;
+  assign wtab_write   = table_request && table_write;
+  assign wtab_wdata   = table_wdata;
+  assign table_rdata  = table_word;
+
+  always_comb begin
+    if (table_request) begin
+      wtab_address = table_address;
+    end else if (table_read) begin
+      wtab_address = table_read_address;
+    end else begin
+      wtab_address = seed_address;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_capture  <= 1'b0;
+      access_pending <= 1'b0;
+      table_done     <= 1'b0;
+      seed_pending   <= 1'b0;
+      seed_grant     <= 1'b0;
+    end else begin
+      table_capture  <= wtab_enable && !wtab_write;
+      access_pending <= table_request;
+      table_done     <= access_pending;
+      seed_pending   <= seed_issue;
+      seed_grant     <= seed_pending;
+    end
+  end
+
+endmodule
