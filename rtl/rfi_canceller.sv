@@ -1,6 +1,6 @@
 // Narrowband RFI canceller, one antenna arm
 module rfi_canceller #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
