@@ -33,7 +33,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=passthrough"]
+    "plusargs": ["+test=passthrough", "+test=workload", "+test=fft_fullscale", "+test=offbin", "+test=release",
+                 "+test=registers", "+test=cadence", "+test=seeds", "+test=guard", "+test=taps", "+test=resets"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rfi_model_pkg.sv",
