@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by readers who had no part in it and who worked concrete cases through it. A
-second reading of the plan added cases S1 to S4. Every finding below was
-fixed in the specification before the affected unit was written. The last
-column names the testbench run (``+test=NAME``) or flow run that covers it,
-and its state at the time of writing.
+second reading of the plan added cases S1 to S4, which were fixed in the
+specification before the affected unit was written. Findings S5 to S8 came
+later, from the first synthesis and the testbench, and S5 and S6 are still
+open. The last column names the testbench run (``+test=NAME``) or flow run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ and its state at the time of writing.
      - Shift every stage's inputs by 0, 1 or 2 bits to below a quarter of full
        range, count the bits in the block exponent, saturate as a backstop,
        flag saturation in ``STATUS.FFT_SATURATED``.
-     - ``fft_fullscale``: bin-by-bin comparison with the model, flag stays 0
+     - ``fft_fullscale``: bin-by-bin comparison with the model, flag stays 0; passes
    * - R2
      - Resets cleared the held fields of the APB crossing while the other side
        captured them, so a write could land as zero at address zero, and a
@@ -34,80 +35,82 @@ and its state at the time of writing.
      - Held address, data, strobes, direction and read data take no reset.
        Resets clear only the request and acknowledge levels and the state
        machines. The core acts on a request only after seeing it low.
-     - ``resets``: each reset in every cycle of a read and a write
+     - ``resets``: each reset in every cycle of a read and a write; passes
    * - R3
      - A carrier at bin 100.5 passed the threshold in four bins and took all
        four slots, so a second carrier was never cancelled.
      - serious
      - Only a local maximum of the median is a candidate, and bins within two
        of an assigned bin count as assigned.
-     - ``offbin``
+     - ``offbin``: one slot per carrier holds; its suppression bound fails (S5)
    * - R4
      - A released slot kept its last prediction, so the output never again
        equalled the input.
      - serious
      - An inactive slot feeds zero to its subtractor and clears its taps. Only
        the tap and update registers are gated.
-     - ``release``
+     - ``release``; passes
    * - R5
      - The frame band under ``fft0`` and ``fft1`` was 151 um and would reach
        73 to 80% density after scan, clock tree and repair.
      - serious
      - The middle row moves 35 um south for a band of 186 um, and rows are
        placed from the core edges.
-     - revision A placement, band densities in the run record
+     - revision A placement, band densities in runs 001 to 003 (36 to 50%)
    * - R6
      - Ports had budgets in one mode only, so sign-off found unconstrained
        endpoints in both modes.
      - serious
      - Every port is constrained in both modes.
-     - ``signoff run --early`` in both modes
+     - ``signoff run --early`` in both modes; passes in run 002
    * - R7
      - The 512-word SRAMs read in 6.1 to 6.7 ns, which leaves about 1 ns after
        a 5% derate.
      - minor
      - The first flop sits at the macro pin, all update logic follows it, and
        the clock tree may clock these macros early.
-     - revision A placed timing of the SRAM read paths
+     - placed timing of the SRAM read paths, 0.62 ns left in run 002
    * - R8
      - A seed read for a pinned slot and an APB table write could meet on the
        single table port while the engine was disabled.
      - minor
      - APB table access only while ``STOPPED``, which includes a pass that is
        due, otherwise PSLVERR.
-     - ``registers``
+     - ``registers``; passes
    * - R9
      - With a long input gap, frame B's load read ``cap1`` before capture had
        written it.
      - minor
      - A load starts only once its frame's last sample is captured.
-     - ``cadence``: gap of several thousand cycles inside frame B
+     - ``cadence``: gap of several thousand cycles inside frame B; passes
    * - R10
      - The macro coordinates fitted only a core 1,045 um tall. A 4% smaller
        cell area pushed the north row outside.
      - minor
      - Rows are placed from the core edges. Revision B is held at 2,340 um
        wide if the area would make it narrower.
-     - floorplan script on the first synthesis's area
+     - floorplan script on the first synthesis's area, run 001
    * - R11
      - At a table scale of 32,768, entry 128 holds -1.0 and its negation
        wraps, so bin 128 was seeded with -j.
      - minor
      - Scale 32,767 and saturating negation.
-     - ``seeds``: bins 0, 128, 256 and 384
+     - ``seeds``: bins 0, 128, 256 and 384 match the model exactly; its
+       suppression bound fails (S5)
    * - R12
      - The 3% IR-drop figure covers only the block, while the chip's drop to
        the TopMetal2 crossings adds to it.
      - minor
      - The block keeps 3% from its own feed points. The integration notes give
        the block's drop.
-     - sign-off ``ir`` with the crossings as sources
+     - sign-off ``ir`` with the crossings as sources; not run yet, since the
+       block is not routed
    * - R13
      - The frame path analyses 768 of every 4,096 samples, so the 50% overlap
        holds only within a pair.
      - minor
      - Stated in the specification. It is the rate that the requirements set.
-     - throughput figure of ``workload``
+     - throughput figure of ``workload``; passes
    * - S1
      - Three carriers (2,500, 2,500 and 2,400 counts) fit 14 bits, but slots 0
        and 1, seeded for the first two, roughly double the third to 9,580,
@@ -115,25 +118,66 @@ and its state at the time of writing.
      - serious
      - One guard bit per slot along the cascade. Only the output stage
        saturates to 14 bits. Latency is unchanged.
-     - ``guard``
+     - ``guard``; passes
    * - S2
      - Tap format and overflow were undefined. Two carriers at bins 40 and
        472 drive ``w0`` towards 1.76, and a 16-bit tap would wrap at 1.0.
      - serious
      - Taps of 34 bits with a range of plus or minus 4.0, an LSB at the
        smallest step, saturating accumulation and seeds at the table's scale.
-     - ``taps``: bins 40 and 472, and a carrier at bin 0
+     - ``taps``: bins 40 and 472, and a carrier at bin 0; passes
    * - S3
      - A pin written before the table was loaded either blocked every table
        write or seeded the slot from random data.
      - serious
      - A pin waits for the next pass, which runs only after a processed epoch,
        so no seed read is pending while the engine is disabled.
-     - ``registers``: pin before table load
+     - ``registers``: pin before table load; passes
    * - S4
      - A carrier midway between two bins gives two equal medians, and a strict
        peak rule takes neither.
      - serious
      - A peak is above its lower neighbour and not below its upper one, with
        neighbours and exclusion taken modulo 512.
-     - ``offbin``: carriers at 100.5 and between bins 511 and 0
+     - ``offbin``: carriers at 100.5 and between bins 511 and 0 each take one
+       slot
+   * - S5
+     - Every slot adapts on its whole input, not on its own carrier. Equal
+       carriers at bins 0, 128, 256 and 384 have no correlation at lags 1 and
+       2, so the best two-tap predictor of slot 0 is zero, and its seeded
+       ``w0`` decays to zero in about 9,000 samples. Three carriers in
+       ``offbin`` settle at 14 to 19 dB of suppression, where one carrier
+       alone reaches 42 to 52 dB.
+     - serious
+     - Open. The slot's error would have to reach its update through the
+       slots downstream, which breaks the five-cycle loop bound, or the
+       update would need a narrowband error. Either is an architecture change
+       that needs its own review.
+     - ``seeds`` and ``offbin`` fail their 20 dB bound, listed as misses
+   * - S6
+     - The plan's 4,500 cells per slot assumed cheap multipliers. Eight
+       18-bit products take about 10,000 cells, and a slot synthesizes to
+       about 14,000, so four slots alone exceed the 32,000 cells planned for
+       the block.
+     - serious
+     - ``SLOTS`` is 3, the count nearest the plan, and the planned size is
+       corrected to the synthesized one. Sharing the multipliers between the
+       two cycles of a sample would save about a third of a slot but puts a
+       mux in the loop, which the plan rejected.
+     - run 001 and the unit counts of later runs
+   * - S7
+     - With a 5,000-count carrier the block exponent is 7, so noise of a few
+       counts sits at the FFT's LSB and a noise bin reads a log power of 0 or
+       32. That step exceeds the default detection threshold of 27, and
+       isolated noise bins became persistent peaks that took a spare slot.
+     - minor
+     - None yet. A spare slot on a noise bin adapts on the residual and does
+       no harm beyond its own noise gain.
+     - ``offbin`` with four slots, where the fourth slot took noise bins
+   * - S8
+     - The tracker's busy fell one cycle before the allocator saw its done
+       pulse, so ``STOPPED`` could read high, and a table or bin access be
+       accepted, in that cycle.
+     - minor
+     - The tracker stays busy in the cycle of its done pulse.
+     - ``registers``: ``FRAME_PAIRS`` checked whenever ``STOPPED`` is seen

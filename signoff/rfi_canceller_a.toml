@@ -1,0 +1,140 @@
+# RFI canceller, revision A
+include = "signoff/rfi_canceller_a.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/rfi_canceller/a/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/rfi_canceller/a/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rfi_canceller/a/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# Ports in the other mode
+# The specification constrains every port in both modes: the functional ports
+# keep their budgets against the shift clocks, and the scan ports, which are
+# static in func, get the budgets of the sample ports (chain 7 those of APB,
+# which the 3.3 ns bar covers too).
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+load_ff = 10
+
+# Drivers of the clock, reset and test pins
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous pins, each released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the pins reset every register directly; the tester holds them inactive while it shifts"
+
+# APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge*request_q"]
+reason = "request level from pclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge*acknowledge_q"]
+reason = "acknowledge level from clk to pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset*second_q"]
+reason = "core reset state from clk to pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge*held_address", "u_bridge*held_write", "u_bridge*held_wdata", "u_bridge*held_strobe"]
+reason = "access fields held in pclk registers while the request level crosses; the core captures them on a request seen through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge*result_rdata", "u_bridge*result_error"]
+reason = "answer held in clk registers while the acknowledge level crosses; the APB side reads it on an acknowledge seen through its synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops before the power grid and stitches the chains after global placement; the RTL ties scan_out low"
