@@ -13,7 +13,7 @@ REPORTS = build/flow/reports/ihp-sg13g2/rfi_canceller/$(FLOW_VARIANT)
 OUT = build/rfi_canceller_$(REVISION)
 SIGNOFF_CONFIG = signoff/rfi_canceller_$(REVISION).toml
 
-.PHONY: all synth floorplan place ci ci-flow check-flow check-floorplan test-check-floorplan test-check-flow early reports clean-flow
+.PHONY: all synth floorplan place ci ci-function ci-flow check-flow check-floorplan test-check-floorplan test-check-flow early reports clean-flow
 all: place
 
 # Flow stages
@@ -38,12 +38,20 @@ ci-flow: floorplan
 
 PLACED_ODB ?= 3_5_place_dp.odb
 
-# Everything CI runs on the flow, in order
-ci: ci-flow
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory test-check-floorplan
-	$(MAKE) --no-print-directory test-check-flow
+# Everything CI runs, in order, with a count of the steps at the end
+CI_STEPS = ci-function ci-flow early check-floorplan test-check-floorplan test-check-flow
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off's function checks on the RTL and the testbench
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES)
 
 check-flow:
 	for mode in func shift; do \

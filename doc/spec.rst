@@ -333,7 +333,8 @@ starts.
 
 1. For each slot in order 0 to ``SLOTS - 1``: a slot in mode HOLD_OFF becomes
    free. A slot in mode PIN with bin ``q`` becomes assigned to ``q`` with the
-   pin flag, unless it is already assigned to ``q``. A slot in mode AUTO that
+   pin flag, unless it is already assigned to ``q``, in which case its
+   assignment and flag stay as they are. A slot in mode AUTO that
    is assigned to a bin whose ``pers`` is clear becomes free.
 2. For each free slot in mode AUTO, in order 0 to ``SLOTS - 1``, the allocator
    takes the strongest candidate. A bin ``c`` is a candidate when ``pers[c]``
@@ -529,6 +530,94 @@ mode the reset synchronizers are bypassed, so that resets come from the pins.
 No chain ends on the first stage of a synchronizer. The scan ports exist in
 the RTL, where ``scan_out`` is tied low until the flow stitches the chains.
 
+Size and floorplan
+------------------
+
+The plan estimated 32,000 cells, 18,000 of them in four slots. The first
+synthesis gave about 14,000 cells per slot, because each slot holds eight
+18-bit products that take about 10,000 cells however they are built. ``SLOTS``
+is therefore 3, the count that comes nearest the plan, and the planned size is
+corrected to the synthesized one. Counts leave out the buffers that synthesis
+inserts and the floorplan removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Estimate
+   * - Slots (3)
+     - 41,210
+     - 18,000 (4 slots)
+   * - FFT and window
+     - 8,470
+     - 6,500
+   * - Tracker
+     - 2,777
+     - 3,500
+   * - Rest
+     - 3,274
+     - 4,000
+   * - Total
+     - 55,731
+     - 32,000
+
+The starting utilization is the cell area (0.667 mm², plus
+0.021 mm² for the tie cells that the floorplan splits) and the macro
+area (0.847 mm²) over the core area, as OpenROAD computes it at the
+floorplan. At 51% and 2.5:1 that gives revision A a core of
+2,746 x 1,096 um. Revision B keeps the height and, at 56%, is 2,501 um wide,
+so it gives up a strip of 245 um along the east edge. That is above the floor
+of 2,340 um that its macros and halos need, so the height follows the 2.5:1
+rule. The floorplan script derives these figures from each synthesis.
+
+The macros stand in three rows, placed from the core edges so that a change of
+height moves only the slot band. The north row hangs from the north edge with
+its pins facing south, the middle row has its pin edge 383 um below the north
+edge with its pins facing north, and the south row stands on the south edge
+with its pins facing north. Every macro lies west of x = 2,330 um, so revision
+B keeps them all. Halos are 30 um on pin edges and 10 um elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east (x of the west edge in um)
+     - Orientation
+   * - North
+     - ``cap0`` (10), ``cap1`` (447), ``fft0`` (894), ``fft1`` (1,617)
+     - R0
+   * - Middle
+     - ``wtab`` (150), ``fft2`` (894), ``fft3`` (1,617)
+     - MX
+   * - South
+     - ``hist0`` (10), ``hist1`` (1,184), ``pers`` (1,988)
+     - MX
+
+The frame band between the north and middle rows, 186 um between halos, holds
+capture under the capture buffers and the FFT engine between the banks. Pair P
+(``fft0`` over ``fft2``) and pair Q (``fft1`` over ``fft3``) face each other
+across it. The slot band between the middle and south rows holds the input
+stage at the west pins, the slots from west to east, the output stage at the
+east pins, the tracker over the history memories, the allocator over ``pers``
+and the registers and bridge over the south pin window. SRAMs block Metal1 to
+Metal4, so Metal5 crosses them and nothing else does.
+
+``in_*`` pins sit on the west edge at y = 290 to 430 um and ``out_*`` pins on
+the east edge at the same heights and in the same order. The south pins sit
+in the window x = 814 to 1,164 um with ``clk`` in its middle. No pin is on the
+north edge and none lies in revision B's strip.
+
+Power
+-----
+
+Supplies are ``VDD`` and ``VSS``. Metal1 rails follow the rows, Metal5 straps
+run east to west over each macro row and join the SRAM supply pins on Metal4,
+and TopMetal1 straps run north to south over the whole core as the block's
+supply pins. Nothing is drawn on TopMetal2, which belongs to the chip. The
+static IR drop is held to 3% per rail, fed at the crossings of the chip's
+TopMetal2 stripes with our TopMetal1 straps.
+
 Unit interfaces
 ---------------
 
@@ -571,7 +660,8 @@ handshakes between units follow these rules.
        is finished, with read data on ``table_rdata``.
    * - ``pers_*``
      - The allocator reads the persistence memory only while ``tracker_busy``
-       is low. ``pers_rdata`` follows one cycle after ``pers_request``.
+       is low. ``pers_rdata`` follows two cycles after ``pers_request``,
+       because the macro's output is registered first.
    * - ``bin_request``, ``bin_done``
      - Bin reads from the registers, only while stopped. ``bin_rdata`` holds
        the ``BIN_DATA`` fields when ``bin_done`` pulses.

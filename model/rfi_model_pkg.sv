@@ -357,8 +357,8 @@ package rfi_model_pkg;
           if (!assigned[s] || assigned_bin[s] != slot_pin_bin[s]) begin
             assigned[s] = 1;
             assigned_bin[s] = slot_pin_bin[s];
+            pinned[s] = 1;
           end
-          pinned[s] = 1;
         end else if (assigned[s] && !persistent[assigned_bin[s]]) begin
           assigned[s] = 0;
         end

@@ -45,3 +45,12 @@ standard-cell and macro area over the core.
      - not routed
      - not routed
      - 1.860 mm² (56%)
+   * - `004 <004-three-slots.rst>`_
+     - placement with repair (3_6), ``SLOTS`` = 3
+     - +0.076
+     - 0.00
+     - 7.202
+     - 0.000
+     - not routed
+     - not routed
+     - 1.650 mm² (55%)
