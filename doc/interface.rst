@@ -4,7 +4,7 @@ RFI canceller interface
 The block has a sample input from the down-converter, a residual output to
 the event buffer, an APB4 slave for control, and scan ports. This document
 gives what is seen at the ports and registers. The behaviour behind them is in
-the specification (``doc/spec.rst``).
+the RFI canceller specification.
 
 Ports
 -----

@@ -13,9 +13,9 @@ two previous samples and subtracts the prediction.
 The digitizer carries three instances. The block is delivered as one hard macro
 in two outlines, revision A and revision B, built from the same netlist.
 
-This document is the reference for the RTL, the reference model in
-``model/`` and the testbench. Ports and registers are specified in the
-interface document (``doc/interface.rst``).
+This document is the reference for the RTL, the reference model and the
+testbench. Ports and registers are specified in the RFI canceller interface
+document.
 
 Units
 -----
@@ -621,7 +621,7 @@ TopMetal2 stripes with our TopMetal1 straps.
 Unit interfaces
 ---------------
 
-The top module (``rtl/rfi_canceller.sv``) gives every unit's ports. The
+The top module ``rfi_canceller`` gives every unit's ports. The
 handshakes between units follow these rules.
 
 .. list-table::
