@@ -13,14 +13,28 @@ REPORTS = build/flow/reports/ihp-sg13g2/rfi_canceller/$(FLOW_VARIANT)
 OUT = build/rfi_canceller_$(REVISION)
 SIGNOFF_CONFIG = signoff/rfi_canceller_$(REVISION).toml
 
-.PHONY: all synth floorplan place ci ci-function ci-flow check-flow check-floorplan test-check-floorplan test-check-flow early reports clean-flow
-all: place
+.PHONY: all synth floorplan place final views ci ci-function ci-flow check-flow check-floorplan test-check-floorplan test-check-flow early reports clean-flow signoff
+all: final
 
 # Flow stages
+# Revision B takes revision A's synthesized netlist as it stands, so its
+# synthesis step only copies that file.
+A_NETLIST = build/flow/results/ihp-sg13g2/rfi_canceller/a/1_2_yosys.v
+ifeq ($(REVISION),b)
+# The flow writes no canonical netlist when it is given one, so the marker
+# takes the netlist's date and the flow then finds synthesis up to date.
+synth: $(A_NETLIST)
+	$(FLOW) synth
+	touch -r $(RESULTS)/1_2_yosys.v $(RESULTS)/1_1_yosys_canonicalize.rtlil
+
+$(A_NETLIST):
+	$(MAKE) --no-print-directory synth REVISION=a
+else
 synth:
 	$(FLOW) synth
 	@mkdir -p $(OUT)
 	tclsh flow/unit_cells.tcl $(REPORTS)/synth_stat.txt | tee $(OUT)/unit_cells.rpt
+endif
 
 floorplan: synth
 	$(FLOW) floorplan
@@ -28,7 +42,24 @@ floorplan: synth
 	cp $(REPORTS)/outline.rpt $(OUT)/outline.rpt
 
 place: floorplan
-	$(FLOW) place_repair_timing
+	$(FLOW) place
+
+# Clock tree, routing, fill, final report and GDS
+final: floorplan
+	$(FLOW) finish
+
+# Hand-off views
+# Each timing view is written in a session of its own, because with several
+# corners loaded the fast view takes the slow corner's clock-to-output.
+HANDOFF = build/handoff/rfi_canceller_$(REVISION)
+views:
+	@mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  $(FLOW) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/rfi_canceller_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp $(RESULTS)/rfi_canceller.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # CI: the flow through global and detailed placement, then its own checks.
 # Detailed placement is included so that halos and supplies can be judged.
@@ -51,7 +82,7 @@ ci:
 
 # Sign-off's function checks on the RTL and the testbench
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 
 check-flow:
 	for mode in func shift; do \
@@ -92,3 +123,75 @@ reports:
 
 clean-flow:
 	rm -rf build/flow/*/ihp-sg13g2/rfi_canceller/$(FLOW_VARIANT) $(OUT)
+
+# Sign-off of both revisions
+# Rebuilds both layouts, writes their views, runs signoff on both
+# configurations and then the project's own scripts. Each step is recorded
+# and the next one runs whatever its verdict, so that one pass shows every
+# miss. Revision B starts from revision A's netlist, so A is synthesized first.
+SIGNOFF_CORES ?= 7
+STEPS = build/steps
+RECORD = tclsh scripts/record_step.tcl $(STEPS)
+
+signoff:
+	rm -rf $(STEPS)
+	$(RECORD) synth-a $(MAKE) --no-print-directory synth REVISION=a NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory -j2 step-layout-a step-layout-b
+	$(MAKE) --no-print-directory -j2 step-signoff-a step-signoff-b
+	$(MAKE) --no-print-directory -j3 $(OWN_STEPS)
+	tclsh scripts/record_step.tcl $(STEPS) --summary
+
+# The feed points follow the final straps, so the committed list is written
+# again from the layout before signoff reads it.
+step-layout-%:
+	$(RECORD) layout-$* $(MAKE) --no-print-directory final REVISION=$* NUM_CORES=$(SIGNOFF_CORES)
+	$(RECORD) power-sources-$* env ODB=$(FINAL)/$*/6_final.odb OUT=signoff/rfi_canceller_$*.power.toml \
+	  $(OPENROAD_ONE) scripts/power_sources.tcl
+	$(RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* NUM_CORES=$(SIGNOFF_CORES)
+
+step-signoff-%:
+	$(RECORD) signoff-$* signoff run signoff/rfi_canceller_$*.toml -j $(SIGNOFF_CORES)
+
+# Own scripts after layout
+FINAL = build/flow/results/ihp-sg13g2/rfi_canceller
+OPENROAD_ONE = openroad -exit -no_init -no_splash -threads 1
+OWN_STEPS = step-tm2-a step-tm2-b step-utilization step-pins step-layout-cases \
+  step-scan-a step-scan-b step-four-state step-latency step-netlist-cases
+REPORTS_ALL = build/flow/reports/ihp-sg13g2/rfi_canceller
+NETSIM = build/netsim
+step-tm2-%:
+	$(RECORD) tm2-spacing-$* klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/$*/6_final.gds -rd top=rfi_canceller
+
+step-utilization:
+	$(RECORD) utilization $(OPENROAD_ONE) scripts/check_utilization.tcl
+
+step-pins:
+	$(RECORD) pins $(OPENROAD_ONE) scripts/check_pins.tcl
+
+# Each layout check is seen to fail on its damaged cases
+step-layout-cases:
+	$(RECORD) cases-tm2 tclsh scripts/layout_cases.tcl tm2 "klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/a/6_final.gds -rd top=rfi_canceller"
+	$(RECORD) cases-utilization tclsh scripts/layout_cases.tcl util "$(OPENROAD_ONE) scripts/check_utilization.tcl"
+	$(RECORD) cases-pins tclsh scripts/layout_cases.tcl pins "$(OPENROAD_ONE) scripts/check_pins.tcl"
+
+step-scan-%:
+	$(RECORD) scan-shift-$* tclsh scripts/scan_shift.tcl $(FINAL)/$*/6_final.v $(REPORTS_ALL)/$*/scan_chains.rpt $(NETSIM)/scan_shift_$*
+
+step-four-state:
+	$(RECORD) four-state-rtl tclsh scripts/four_state.tcl rtl $(NETSIM)/four_state_rtl
+	$(RECORD) four-state-a tclsh scripts/four_state.tcl $(FINAL)/a/6_final.v $(NETSIM)/four_state_a
+	$(RECORD) four-state-b tclsh scripts/four_state.tcl $(FINAL)/b/6_final.v $(NETSIM)/four_state_b
+
+step-latency:
+	$(RECORD) latency tclsh scripts/netlist_latency.tcl $(FINAL)/a/6_final.v $(FINAL)/b/6_final.v $(NETSIM)/latency
+
+# Each simulation check is seen to fail on a damaged netlist
+step-netlist-cases:
+	$(RECORD) cases-scan-cut tclsh scripts/netsim_case.tcl tests/cases/scan_shift_cut_link.tcl $(FINAL)/a/6_final.v $(NETSIM)/cases/cut \
+	  tclsh scripts/scan_shift.tcl DAMAGED $(REPORTS_ALL)/a/scan_chains.rpt $(NETSIM)/cases/cut/run
+	$(RECORD) cases-scan-enable tclsh scripts/netsim_case.tcl tests/cases/scan_shift_enable_low.tcl $(FINAL)/a/6_final.v $(NETSIM)/cases/enable \
+	  tclsh scripts/scan_shift.tcl DAMAGED $(REPORTS_ALL)/a/scan_chains.rpt $(NETSIM)/cases/enable/run
+	$(RECORD) cases-four-state tclsh scripts/netsim_case.tcl tests/cases/four_state_reset_open.tcl $(FINAL)/a/6_final.v $(NETSIM)/cases/reset \
+	  tclsh scripts/four_state.tcl DAMAGED $(NETSIM)/cases/reset/run
+	$(RECORD) cases-latency tclsh scripts/netsim_case.tcl tests/cases/netlist_latency_output_stage.tcl $(FINAL)/b/6_final.v $(NETSIM)/cases/stage \
+	  tclsh scripts/netlist_latency.tcl $(FINAL)/a/6_final.v DAMAGED $(NETSIM)/cases/stage/run

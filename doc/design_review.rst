@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work started,
 by readers who had no part in it and who worked concrete cases through it. A
 second reading of the plan added cases S1 to S4, which were fixed in the
 specification before the affected unit was written. Findings S5 to S8 came
-later, from the first synthesis and the testbench, and S5 and S6 are still
-open. The last column names the testbench run (``+test=NAME``) or flow run
-that covers it.
+later, from the first synthesis and the testbench, and S6 is still open. The
+last column names the testbench run (``+test=NAME``) or flow run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ that covers it.
      - serious
      - Only a local maximum of the median is a candidate, and bins within two
        of an assigned bin count as assigned.
-     - ``offbin``: one slot per carrier holds; its suppression bound fails (S5)
+     - ``offbin``: one slot per carrier holds; passes
    * - R4
      - A released slot kept its last prediction, so the output never again
        equalled the input.
@@ -95,8 +95,7 @@ that covers it.
        wraps, so bin 128 was seeded with -j.
      - minor
      - Scale 32,767 and saturating negation.
-     - ``seeds``: bins 0, 128, 256 and 384 match the model exactly; its
-       suppression bound fails (S5)
+     - ``seeds``: bins 0, 128 and 256 match the model exactly; passes
    * - R12
      - The 3% IR-drop figure covers only the block, while the chip's drop to
        the TopMetal2 crossings adds to it.
@@ -149,11 +148,18 @@ that covers it.
        ``offbin`` settle at 14 to 19 dB of suppression, where one carrier
        alone reaches 42 to 52 dB.
      - serious
-     - Open. The slot's error would have to reach its update through the
-       slots downstream, which breaks the five-cycle loop bound, or the
-       update would need a narrowband error. Either is an architecture change
-       that needs its own review.
-     - ``seeds`` and ``offbin`` fail their 20 dB bound, listed as misses
+     - Each slot updates on a regressor, its input passed through one
+       first-order notch (1 - V z^-1) per downstream slot, with V that slot's
+       seed at 12 bits. The products are formed off the loop from registered
+       values, and prediction, loop and latency are unchanged. The final
+       error was ruled out because it breaks the five-cycle loop bound. The
+       notch turns the own carrier's regressor by arg(1 - V e^(-jw)), near 90
+       degrees for a downstream carrier within a few bins, which slows
+       convergence there. No phase correction is made.
+       The sections add about 10,500 cells to the three slots (35,400 to
+       45,900 in a synthesis of the slot alone).
+     - ``seeds`` 49.5 dB, ``offbin`` 43.0 dB, ``guard`` 47.3 dB, ``taps``
+       peak Re(w0) 1.80; pass
    * - S6
      - The plan's 4,500 cells per slot assumed cheap multipliers. Eight
        18-bit products take about 10,000 cells, and a slot synthesizes to

@@ -116,17 +116,18 @@ one sample older than in textbook LMS. The multiplication is done in the two
 cycles before ``x[n]`` arrives, so only the subtraction lies on the cascade
 path.
 
-After ``e[n]`` is known, an active slot updates both taps with sign-error LMS:
+After ``e[n]`` is known, an active slot updates both taps with sign-error LMS
+on its regressor ``r`` (defined below):
 
 .. code-block:: text
 
    sr = -1 if e_r[n] < 0 else +1
    si = -1 if e_i[n] < 0 else +1
-   for k in 0, 1 with y = x[n-1-k]:
+   for k in 0, 1 with y = r[n-1-k]:
      A_k_r = sat_34(A_k_r + ((sr * y_r + si * y_i) << (15 - mu)))
      A_k_i = sat_34(A_k_i + ((si * y_r - sr * y_i) << (15 - mu)))
 
-which is ``w_k += 2^(-16-mu) * csgn(e[n]) * conj(x[n-1-k])`` with the step
+which is ``w_k += 2^(-16-mu) * csgn(e[n]) * conj(r[n-1-k])`` with the step
 exponent ``mu`` of the slot (``STEP`` register, 0 to 15). The smallest step,
 one count at ``mu = 15``, equals the tap LSB, so no update is truncated.
 
@@ -153,6 +154,65 @@ bit and a 16-bit complex seed ``(seed_r, seed_i)`` at the table's scale
 An inactive slot has zero taps and makes no update. Its multipliers keep
 running on zero taps, and the subtractor takes zero, so it passes its input
 exactly. Only the tap and update registers are clock gated.
+
+Regressor
+~~~~~~~~~
+
+A slot's input still holds the carriers of every slot downstream of it. With
+``x`` as the regressor, each slot converges to the joint two-tap predictor of
+all those carriers instead of a notch at its own, and three equal carriers at
+bins 0, 128 and 256 end only 2.3 dB down. The regressor therefore removes
+each downstream carrier with a first-order notch at that slot's seed, while
+the prediction, the subtraction and the loop stay as they are.
+
+Slot ``s`` has ``D = SLOTS - 1 - s`` sections, and section ``j`` belongs to
+slot ``s + j``. Over the accepted samples ``m`` at the slot's input:
+
+.. code-block:: text
+
+   u_0[m] = x[m]
+   Q_j[m] = (V_j * u_(j-1)[m-1]) >>> 11        (exact complex product)
+   u_j[m] = u_(j-1)[m] - Q_j[m]                 j = 1 to D
+   r[m]   = u_D[m]
+
+where ``m = 0`` is the first sample after reset and every ``u_j[-1]`` is
+zero. The last slot has no section, so its ``r`` is ``x``. ``V_j`` is the 12-bit coefficient
+``(seed_r >>> 4, seed_i >>> 4)`` of the last command that loaded slot
+``s + j`` with its active bit set. It is zero after reset and after a command
+that loaded that slot with the active bit clear, so an inactive downstream
+slot leaves ``r`` unchanged. Each slot keeps its own copy, taken from the
+command bus as the command sample passes.
+
+``Q_j[m]`` uses ``V_j`` as it stands after the commands carried by samples up
+to ``m-1``. At an epoch boundary, ``r[N0-1]`` is therefore still formed with
+the old coefficients and ``r[N0]`` with the new ones, and the first update
+after the boundary (sample ``N0``) uses ``r[N0-1]`` and ``r[N0-2]``. The
+sections run on every accepted sample, whether the slot is active or not.
+
+With a ``V_j`` part of magnitude up to 2,048 (any table contents), a section
+can triple a part of its input, so ``u_j`` has ``W + 2j`` bits and ``r``
+has ``W + 2D`` bits (18 for slot 0 at ``SLOTS = 3``). Nothing wraps and
+nothing saturates. Where the update term at ``mu = 0`` is wider than the tap
+(``SLOTS`` above 3), the accumulation is carried out at its width before
+``sat_34``.
+
+In hardware, ``Q_j[m]`` is formed from registered values (``V_j`` and
+``u_(j-1)[m-1]``) in the cycle in which sample ``m`` enters the slot. Its
+Booth rows are reduced to two carry-save rows, and the rows from bit 11 up,
+with the carry out of the bits below, are registered on that edge. In the
+next cycle every ``u_j[m]`` is formed from ``x[m]`` and the rows of sections
+1 to ``j`` as one sum and registered, the last one being ``r[m]``. Its sum
+and difference enter the update registers with the next sample, so the update
+of sample ``m + 1`` reads only registers and nothing is added to the tap
+loop.
+
+Each section also turns the slot's own carrier in the regressor, by
+``arg(1 - V_j * e^(-j*w_s))`` at the own carrier's frequency ``w_s``. The
+update direction is turned by the same angle, which is close to 90 degrees
+when the downstream carrier lies within a few bins, and convergence is then
+slower. No phase correction is made. In a floating-point model of the
+cascade, three equal carriers at bins 100.5, 103.5 and 106.5 still settle
+45 dB down.
 
 Output stage and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~

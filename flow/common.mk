@@ -80,3 +80,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Fill
+# Decap cells break the kit's M1.b beside some cells, so rows are filled with
+# plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -151,6 +151,43 @@ foreach chain $chains {
 }
 set chains $paired
 
+# Chain ends
+# A scan output shows its chain's last flip-flop in every mode. Registers that
+# the specification leaves without reset would leave it unknown after a
+# reset, so each chain ends on the last flip-flop of its walk whose reset pin
+# is driven by logic rather than a tie cell. Synchronizer stages stay where
+# the pairing put them.
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set synchronizer_stages [concat [dict keys $partners] [lmap inst $second_stages {$inst getName}]]
+set ended {}
+foreach chain $chains {
+    set last ""
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+        set inst [lindex $chain $i]
+        if {[$inst getName] ni $synchronizer_stages && [has_reset $inst]} {
+            set last $i
+            break
+        }
+    }
+    if {$last eq ""} {
+        utl::error FLW 934 "no flip-flop with a reset can end a chain of [llength $chain]"
+    }
+    lappend ended [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+}
+set chains $ended
+
 # Stitch
 proc output_net {inst} {
     set q [$inst findITerm Q]

@@ -93,6 +93,14 @@ package rfi_model_pkg;
     longint delayed_r[MAX_SLOTS][2];
     longint delayed_i[MAX_SLOTS][2];
 
+    // Regressor notch sections, r[n-1] and r[n-2] of each slot
+    longint regressor_r[MAX_SLOTS][2];
+    longint regressor_i[MAX_SLOTS][2];
+    longint section_r[MAX_SLOTS][MAX_SLOTS];
+    longint section_i[MAX_SLOTS][MAX_SLOTS];
+    longint notch_r[MAX_SLOTS];
+    longint notch_i[MAX_SLOTS];
+
     // Assignment that the slot applies
     int status_bin[MAX_SLOTS];
     bit status_pinned[MAX_SLOTS];
@@ -161,6 +169,12 @@ package rfi_model_pkg;
         command_active[s] = 0;
         command_seed_r[s] = 0;
         command_seed_i[s] = 0;
+        notch_r[s] = 0;
+        notch_i[s] = 0;
+        for (int j = 0; j < MAX_SLOTS; j++) begin
+          section_r[s][j] = 0;
+          section_i[s][j] = 0;
+        end
         for (int k = 0; k < 2; k++) begin
           tap_r[s][k] = 0;
           tap_i[s][k] = 0;
@@ -168,6 +182,8 @@ package rfi_model_pkg;
           delayed_i[s][k] = 0;
           past_r[s][k] = 0;
           past_i[s][k] = 0;
+          regressor_r[s][k] = 0;
+          regressor_i[s][k] = 0;
         end
       end
       commands_pending = 0;
@@ -272,6 +288,10 @@ package rfi_model_pkg;
       longint si;
       longint y_r;
       longint y_i;
+      longint u_r;
+      longint u_i;
+      longint q_r;
+      longint q_i;
       int shift;
 
       m0_r = delayed_r[s][0] >>> 16;
@@ -289,7 +309,7 @@ package rfi_model_pkg;
         e_i = x_i;
       end
 
-      // Sign-error update
+      // Sign-error update on r[n-1] and r[n-2]
       delayed_r[s] = tap_r[s];
       delayed_i[s] = tap_i[s];
       if (active[s] && !discard_update) begin
@@ -297,17 +317,34 @@ package rfi_model_pkg;
         si = (e_i < 0) ? -1 : 1;
         shift = 15 - step[s];
         for (int k = 0; k < 2; k++) begin
-          y_r = past_r[s][k];
-          y_i = past_i[s][k];
+          y_r = regressor_r[s][k];
+          y_i = regressor_i[s][k];
           tap_r[s][k] = saturate(tap_r[s][k] + ((sr * y_r + si * y_i) <<< shift), 34);
           tap_i[s][k] = saturate(tap_i[s][k] + ((si * y_r - sr * y_i) <<< shift), 34);
         end
+      end
+
+      // Notch sections for the downstream slots, section j at slot s + j,
+      // with the coefficients after the commands of the previous sample
+      u_r = x_r;
+      u_i = x_i;
+      for (int j = 1; s + j < slot_count; j++) begin
+        q_r = (notch_r[s + j] * section_r[s][j - 1] - notch_i[s + j] * section_i[s][j - 1]) >>> 11;
+        q_i = (notch_r[s + j] * section_i[s][j - 1] + notch_i[s + j] * section_r[s][j - 1]) >>> 11;
+        section_r[s][j - 1] = u_r;
+        section_i[s][j - 1] = u_i;
+        u_r = u_r - q_r;
+        u_i = u_i - q_i;
       end
 
       past_r[s][1] = past_r[s][0];
       past_i[s][1] = past_i[s][0];
       past_r[s][0] = x_r;
       past_i[s][0] = x_i;
+      regressor_r[s][1] = regressor_r[s][0];
+      regressor_i[s][1] = regressor_i[s][0];
+      regressor_r[s][0] = u_r;
+      regressor_i[s][0] = u_i;
       x_r = e_r;
       x_i = e_i;
     endfunction
@@ -317,6 +354,8 @@ package rfi_model_pkg;
       for (int s = 0; s < slot_count; s++) begin
         if (command_load[s]) begin
           active[s] = command_active[s];
+          notch_r[s] = command_active[s] ? longint'(command_seed_r[s]) >>> 4 : 0;
+          notch_i[s] = command_active[s] ? longint'(command_seed_i[s]) >>> 4 : 0;
           for (int k = 0; k < 2; k++) begin
             tap_r[s][k] = 0;
             tap_i[s][k] = 0;

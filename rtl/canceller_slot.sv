@@ -4,8 +4,10 @@
 // passes on the saturated difference. The next prediction is formed in the two
 // cycles after a sample arrives: radix-4 Booth rows of all eight real products
 // are reduced in carry-save form in the first cycle and added in the second.
-// One cycle after the subtraction the taps step along the sign of the residual,
-// and a load command on the last sample of an epoch seeds or clears them.
+// One cycle after the subtraction the taps step along the sign of the residual
+// times a regressor, which is the input passed through one first-order notch
+// for every downstream slot, so that their carriers do not steer this slot's
+// taps. A load command on the last sample of an epoch seeds or clears the taps.
 module canceller_slot #(
   parameter int WIDTH        = 14,
   parameter int INDEX        = 0,
@@ -38,22 +40,41 @@ module canceller_slot #(
   localparam int TERMS           = 4 * DIGITS + 1;
   localparam int FIELD           = COMMAND_BITS * INDEX;
 
+  // Notch sections, one per downstream slot, each adding two bits
+  localparam int SECTIONS        = SLOTS - 1 - INDEX;
+  localparam int NOTCH_BITS      = 12;
+  localparam int NOTCH_DIGITS    = NOTCH_BITS / 2;
+  localparam int NOTCH_SHIFT     = NOTCH_BITS - 1;
+  localparam int NOTCH_TERMS     = 2 * NOTCH_DIGITS + 1;
+  localparam int REGRESSOR_BITS  = WIDTH + 2 * SECTIONS;
+  localparam int SOURCE_BITS     = REGRESSOR_BITS + 1;
+  localparam int ADD_BITS        = (SOURCE_BITS + 15 > TAP_BITS ? SOURCE_BITS + 15 : TAP_BITS) + 1;
+
   // Carry-save schedule
-  function automatic int rows_after(int levels);
-    rows_after = TERMS;
+  function automatic int rows_after(int inputs, int levels);
+    rows_after = inputs;
     for (int l = 0; l < levels; l++) begin
       rows_after = rows_after - rows_after / 3;
     end
   endfunction
 
-  function automatic int tree_levels();
+  function automatic int tree_levels(int inputs);
     tree_levels = 0;
-    while (rows_after(tree_levels) > 2) begin
+    while (rows_after(inputs, tree_levels) > 2) begin
       tree_levels = tree_levels + 1;
     end
   endfunction
 
-  localparam int LEVELS = tree_levels();
+  // Booth sign correction of a section's two products
+  function automatic logic [63:0] notch_sign_constant(int operand_bits);
+    notch_sign_constant = '0;
+    for (int d = 0; d < NOTCH_DIGITS; d++) begin
+      notch_sign_constant = notch_sign_constant - (64'(2) << (operand_bits + 2 * d));
+    end
+  endfunction
+
+  localparam int LEVELS       = tree_levels(TERMS);
+  localparam int NOTCH_LEVELS = tree_levels(NOTCH_TERMS);
 
   // Levels reduced before the stage register, any others join the final add
   localparam int SPLIT = LEVELS;
@@ -216,15 +237,15 @@ module canceller_slot #(
   // Each level holds its rows side by side in one vector, row r at r*SUM_BITS.
   for (genvar p = 0; p < 2; p++) begin : g_tree
     for (genvar l = 0; l <= LEVELS; l++) begin : g_level
-      logic [rows_after(l)*SUM_BITS-1:0] rows;
+      logic [rows_after(TERMS, l)*SUM_BITS-1:0] rows;
 
       if (l == 0) begin : g_terms
         assign rows = terms[p];
       end else begin : g_reduce
-        localparam int INPUTS = rows_after(l - 1);
+        localparam int INPUTS = rows_after(TERMS, l - 1);
         localparam int GROUPS = INPUTS / 3;
 
-        logic [rows_after(l)*SUM_BITS-1:0] reduced;
+        logic [rows_after(TERMS, l)*SUM_BITS-1:0] reduced;
 
         for (genvar g = 0; g < GROUPS; g++) begin : g_group
           logic [SUM_BITS-1:0] a;
@@ -239,7 +260,7 @@ module canceller_slot #(
         end
 
         if (INPUTS > 3 * GROUPS) begin : g_pass
-          assign reduced[rows_after(l)*SUM_BITS-1:2*GROUPS*SUM_BITS] = g_level[l-1].rows[INPUTS*SUM_BITS-1:3*GROUPS*SUM_BITS];
+          assign reduced[rows_after(TERMS, l)*SUM_BITS-1:2*GROUPS*SUM_BITS] = g_level[l-1].rows[INPUTS*SUM_BITS-1:3*GROUPS*SUM_BITS];
         end
 
         // Stage register
@@ -310,41 +331,238 @@ module canceller_slot #(
     end
   end
 
+  // Regressor notch sections
+  // Section j removes the carrier of slot INDEX+j. Its product rows are
+  // registered in every cycle, the last time on the edge that takes the sample
+  // in, so a coefficient loaded with the command sample first acts on the
+  // sample after it.
+  logic signed [REGRESSOR_BITS-1:0] regressor_i;
+  logic signed [REGRESSOR_BITS-1:0] regressor_q;
+
+  if (SECTIONS > 0) begin : g_notched
+    localparam int NOTCH_SUM = REGRESSOR_BITS + NOTCH_SHIFT;
+
+    // Registered rows of every section, Q_j = upper_a + upper_b + carry
+    logic [REGRESSOR_BITS-1:0] upper_a_i [1:SECTIONS];
+    logic [REGRESSOR_BITS-1:0] upper_a_q [1:SECTIONS];
+    logic [REGRESSOR_BITS-1:0] upper_b_i [1:SECTIONS];
+    logic [REGRESSOR_BITS-1:0] upper_b_q [1:SECTIONS];
+    logic                      carry_i   [1:SECTIONS];
+    logic                      carry_q   [1:SECTIONS];
+
+    for (genvar j = 1; j <= SECTIONS; j++) begin : g_section
+      localparam int IN_BITS    = WIDTH + 2 * (j - 1);
+      localparam int OUT_BITS   = IN_BITS + 2;
+      localparam int SLOT_FIELD = COMMAND_BITS * (INDEX + j);
+
+      // Coefficient of the downstream slot, zero while it is inactive
+      logic signed [NOTCH_BITS-1:0] notch_i;
+      logic signed [NOTCH_BITS-1:0] notch_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          notch_i <= '0;
+          notch_q <= '0;
+        end else if (capture & command_in[SLOT_FIELD+COMMAND_BITS-1]) begin
+          notch_i <= command_in[SLOT_FIELD+COMMAND_BITS-2] ? command_in[SLOT_FIELD+31:SLOT_FIELD+32-NOTCH_BITS] : '0;
+          notch_q <= command_in[SLOT_FIELD+COMMAND_BITS-2] ? command_in[SLOT_FIELD+15:SLOT_FIELD+16-NOTCH_BITS] : '0;
+        end
+      end
+
+      // Section input of the previous sample
+      logic signed [IN_BITS-1:0] older_i;
+      logic signed [IN_BITS-1:0] older_q;
+
+      if (j == 1) begin : g_input
+        assign older_i = current_i;
+        assign older_q = current_q;
+      end else begin : g_chain
+        assign older_i = g_section[j-1].stored_i;
+        assign older_q = g_section[j-1].stored_q;
+      end
+
+      // Booth digits of the coefficient, indexed by part
+      logic [1:0][NOTCH_BITS:0]     notch_window;
+      logic [1:0][NOTCH_DIGITS-1:0] notch_one;
+      logic [1:0][NOTCH_DIGITS-1:0] notch_two;
+      logic [1:0][NOTCH_DIGITS-1:0] notch_minus;
+      logic [1:0][IN_BITS-1:0]      notch_operand;
+
+      assign notch_window[0]  = {notch_i, 1'b0};
+      assign notch_window[1]  = {notch_q, 1'b0};
+      assign notch_operand[0] = older_i;
+      assign notch_operand[1] = older_q;
+
+      for (genvar c = 0; c < 2; c++) begin : g_part
+        for (genvar d = 0; d < NOTCH_DIGITS; d++) begin : g_digit
+          assign notch_one[c][d]   = notch_window[c][2*d+1] ^ notch_window[c][2*d];
+          assign notch_two[c][d]   = (notch_window[c][2*d+2] & ~notch_window[c][2*d+1] & ~notch_window[c][2*d])
+                                   | (~notch_window[c][2*d+2] & notch_window[c][2*d+1] & notch_window[c][2*d]);
+          assign notch_minus[c][d] = notch_window[c][2*d+2];
+        end
+      end
+
+      // Partial products, sign rows as in the prediction
+      // Product k of output part p multiplies coefficient part k with sample
+      // part k^p. Only the Q-by-Q product of the I part subtracts.
+      localparam logic [NOTCH_SUM-1:0] NOTCH_CONSTANT = NOTCH_SUM'(notch_sign_constant(IN_BITS));
+
+      logic [1:0][NOTCH_TERMS-1:0][NOTCH_SUM-1:0] notch_terms;
+      logic [1:0][1:0][NOTCH_DIGITS-1:0]          notch_flip;
+
+      for (genvar p = 0; p < 2; p++) begin : g_output
+        for (genvar k = 0; k < 2; k++) begin : g_product
+          for (genvar d = 0; d < NOTCH_DIGITS; d++) begin : g_row
+            logic [IN_BITS:0] chosen;
+            logic [IN_BITS:0] signed_row;
+            logic [IN_BITS:0] row;
+
+            assign chosen              = notch_one[k][d] ? {notch_operand[k^p][IN_BITS-1], notch_operand[k^p]}
+                                       : notch_two[k][d] ? {notch_operand[k^p], 1'b0}
+                                       : '0;
+            assign notch_flip[p][k][d] = notch_minus[k][d] ^ (p == 0 && k == 1);
+            assign signed_row          = chosen ^ {(IN_BITS+1){notch_flip[p][k][d]}};
+            assign row                 = {~signed_row[IN_BITS], signed_row[IN_BITS-1:0]};
+
+            if (d == 0) begin : g_first
+              assign notch_terms[p][2*d+k] = NOTCH_SUM'(row);
+            end else begin : g_next
+              assign notch_terms[p][2*d+k] = (NOTCH_SUM'(row) << (2 * d)) | (NOTCH_SUM'(notch_flip[p][k][d-1]) << (2 * d - 2));
+            end
+          end
+        end
+
+        assign notch_terms[p][NOTCH_TERMS-1] = NOTCH_CONSTANT
+                                             + (NOTCH_SUM'(2'(notch_flip[p][0][NOTCH_DIGITS-1]) + 2'(notch_flip[p][1][NOTCH_DIGITS-1])) << (2 * NOTCH_DIGITS - 2));
+      end
+
+      // Carry-save tree, and the carry out of the bits below the shift
+      logic [1:0][NOTCH_SUM-1:0]   row_a;
+      logic [1:0][NOTCH_SUM-1:0]   row_b;
+      logic [1:0][NOTCH_SHIFT:0]   low_sum;
+
+      for (genvar p = 0; p < 2; p++) begin : g_sum
+        for (genvar l = 0; l <= NOTCH_LEVELS; l++) begin : g_level
+          logic [rows_after(NOTCH_TERMS, l)*NOTCH_SUM-1:0] rows;
+
+          if (l == 0) begin : g_terms
+            assign rows = notch_terms[p];
+          end else begin : g_reduce
+            localparam int INPUTS = rows_after(NOTCH_TERMS, l - 1);
+            localparam int GROUPS = INPUTS / 3;
+
+            for (genvar g = 0; g < GROUPS; g++) begin : g_group
+              logic [NOTCH_SUM-1:0] a;
+              logic [NOTCH_SUM-1:0] b;
+              logic [NOTCH_SUM-1:0] c;
+
+              assign a = g_level[l-1].rows[3*g*NOTCH_SUM +: NOTCH_SUM];
+              assign b = g_level[l-1].rows[(3*g+1)*NOTCH_SUM +: NOTCH_SUM];
+              assign c = g_level[l-1].rows[(3*g+2)*NOTCH_SUM +: NOTCH_SUM];
+              assign rows[2*g*NOTCH_SUM +: NOTCH_SUM]     = a ^ b ^ c;
+              assign rows[(2*g+1)*NOTCH_SUM +: NOTCH_SUM] = ((a & b) | (a & c) | (b & c)) << 1;
+            end
+
+            if (INPUTS > 3 * GROUPS) begin : g_pass
+              assign rows[rows_after(NOTCH_TERMS, l)*NOTCH_SUM-1:2*GROUPS*NOTCH_SUM] = g_level[l-1].rows[INPUTS*NOTCH_SUM-1:3*GROUPS*NOTCH_SUM];
+            end
+          end
+        end
+
+        assign row_a[p]   = g_level[NOTCH_LEVELS].rows[NOTCH_SUM-1:0];
+        assign row_b[p]   = g_level[NOTCH_LEVELS].rows[2*NOTCH_SUM-1:NOTCH_SUM];
+        assign low_sum[p] = (NOTCH_SHIFT+1)'(row_a[p][NOTCH_SHIFT-1:0]) + (NOTCH_SHIFT+1)'(row_b[p][NOTCH_SHIFT-1:0]);
+      end
+
+      // Product rows
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          upper_a_i[j] <= '0;
+          upper_a_q[j] <= '0;
+          upper_b_i[j] <= '0;
+          upper_b_q[j] <= '0;
+          carry_i[j]   <= 1'b0;
+          carry_q[j]   <= 1'b0;
+        end else begin
+          upper_a_i[j] <= row_a[0][NOTCH_SUM-1:NOTCH_SHIFT];
+          upper_a_q[j] <= row_a[1][NOTCH_SUM-1:NOTCH_SHIFT];
+          upper_b_i[j] <= row_b[0][NOTCH_SUM-1:NOTCH_SHIFT];
+          upper_b_q[j] <= row_b[1][NOTCH_SUM-1:NOTCH_SHIFT];
+          carry_i[j]   <= low_sum[0][NOTCH_SHIFT];
+          carry_q[j]   <= low_sum[1][NOTCH_SHIFT];
+        end
+      end
+
+      // Section output, registered with the sample after the subtraction
+      // Sections are taken from j down to 1, so that no two sums share a
+      // leading term and synthesis keeps each one a separate carry-save tree.
+      logic signed [OUT_BITS-1:0] filtered_i;
+      logic signed [OUT_BITS-1:0] filtered_q;
+      logic signed [OUT_BITS-1:0] stored_i;
+      logic signed [OUT_BITS-1:0] stored_q;
+
+      always_comb begin
+        filtered_i = OUT_BITS'(current_i);
+        filtered_q = OUT_BITS'(current_q);
+        for (int i = j; i >= 1; i--) begin
+          filtered_i = filtered_i - OUT_BITS'(upper_a_i[i]) - OUT_BITS'(upper_b_i[i]) - OUT_BITS'(carry_i[i]);
+          filtered_q = filtered_q - OUT_BITS'(upper_a_q[i]) - OUT_BITS'(upper_b_q[i]) - OUT_BITS'(carry_q[i]);
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stored_i <= '0;
+          stored_q <= '0;
+        end else if (current_valid) begin
+          stored_i <= filtered_i;
+          stored_q <= filtered_q;
+        end
+      end
+    end
+
+    assign regressor_i = g_section[SECTIONS].stored_i;
+    assign regressor_q = g_section[SECTIONS].stored_q;
+  end else begin : g_plain
+    assign regressor_i = current_i;
+    assign regressor_q = current_q;
+  end
+
   // Update terms
-  // With s = x_i + x_q and d = x_q - x_i, the update of the I tap part is
+  // With s = r_i + r_q and d = r_q - r_i, the update of the I tap part is
   // s or d by the residual's sign pattern and the Q part the other one, so the
   // accumulators need no adder for the sample parts. Both sums are registered
   // along the sample delay, which keeps them off the accumulate path.
-  logic signed [WIDTH:0] current_sum;
-  logic signed [WIDTH:0] current_difference;
-  logic signed [WIDTH:0] previous_sum;
-  logic signed [WIDTH:0] previous_difference;
-  logic signed [WIDTH:0] older_sum;
-  logic signed [WIDTH:0] older_difference;
-  logic                  negative_i;
-  logic                  negative_q;
-  logic                  swap;
-  logic [3:0]            shift;
+  logic signed [SOURCE_BITS-1:0] current_sum;
+  logic signed [SOURCE_BITS-1:0] current_difference;
+  logic signed [SOURCE_BITS-1:0] previous_sum;
+  logic signed [SOURCE_BITS-1:0] previous_difference;
+  logic signed [SOURCE_BITS-1:0] older_sum;
+  logic signed [SOURCE_BITS-1:0] older_difference;
+  logic                          negative_i;
+  logic                          negative_q;
+  logic                          swap;
+  logic [3:0]                    shift;
 
-  assign current_sum        = (WIDTH+1)'(current_i) + (WIDTH+1)'(current_q);
-  assign current_difference = (WIDTH+1)'(current_q) - (WIDTH+1)'(current_i);
+  assign current_sum        = SOURCE_BITS'(regressor_i) + SOURCE_BITS'(regressor_q);
+  assign current_difference = SOURCE_BITS'(regressor_q) - SOURCE_BITS'(regressor_i);
   assign negative_i         = e_i[WIDTH];
   assign negative_q         = e_q[WIDTH];
   assign swap               = negative_i ^ negative_q;
   assign shift              = ~step;
 
   function automatic logic signed [TAP_BITS-1:0] accumulate(
-    input logic signed [TAP_BITS-1:0] tap,
-    input logic signed [WIDTH:0]      source,
-    input logic                       negate,
-    input logic [3:0]                 amount
+    input logic signed [TAP_BITS-1:0]    tap,
+    input logic signed [SOURCE_BITS-1:0] source,
+    input logic                          negate,
+    input logic [3:0]                    amount
   );
-    logic [TAP_BITS:0]   shifted;
-    logic [TAP_BITS+1:0] total;
-    shifted = (TAP_BITS+1)'(source) << amount;
-    total   = {tap[TAP_BITS-1], tap, 1'b1} + {shifted ^ {(TAP_BITS+1){negate}}, negate};
-    if (total[TAP_BITS+1] != total[TAP_BITS]) begin
-      accumulate = {total[TAP_BITS+1], {(TAP_BITS-1){~total[TAP_BITS+1]}}};
+    logic [ADD_BITS-1:0] shifted;
+    logic [ADD_BITS:0]   total;
+    shifted = ADD_BITS'(source) << amount;
+    total   = {ADD_BITS'(tap), 1'b1} + {shifted ^ {ADD_BITS{negate}}, negate};
+    if (total[ADD_BITS:TAP_BITS] != '0 && total[ADD_BITS:TAP_BITS] != '1) begin
+      accumulate = {total[ADD_BITS], {(TAP_BITS-1){~total[ADD_BITS]}}};
     end else begin
       accumulate = total[TAP_BITS:1];
     end

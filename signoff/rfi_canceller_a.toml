@@ -1,11 +1,15 @@
 # RFI canceller, revision A
-include = "signoff/rfi_canceller_a.limits.toml"
+include = ["signoff/rfi_canceller_a.limits.toml", "signoff/rfi_canceller_a.power.toml"]
 design = "design.json"
+
+# The flow variant whose layout is judged
+[vars]
+variant = "a"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rfi_canceller/a/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rfi_canceller/a/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rfi_canceller/a/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

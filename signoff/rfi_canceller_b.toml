@@ -1,12 +1,17 @@
 # RFI canceller, revision B
-# The narrowed outline is pending; until it is locked this mirrors revision A.
-include = "signoff/rfi_canceller_b.limits.toml"
+# Laid out from revision A's synthesized netlist, which equivalence compares
+# with the final layout.
+include = ["signoff/rfi_canceller_b.limits.toml", "signoff/rfi_canceller_b.power.toml"]
 design = "design.json"
 
+# The flow variant whose layout is judged
+[vars]
+variant = "b"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/rfi_canceller/b/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rfi_canceller/b/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rfi_canceller/b/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/rfi_canceller/a/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,7 @@
+# Two TopMetal2 strips 6 um wide and 100 um long, exactly 5 um apart
+# expect: pass
+strips = layout.create_cell("tm2_strips")
+drawing = layout.layer(134, 0)
+strips.shapes(drawing).insert(pya.DBox(0, 0, 6, 100))
+strips.shapes(drawing).insert(pya.DBox(11, 0, 17, 100))
+top.insert(pya.DCellInstArray(strips.cell_index(), pya.DTrans(20.0, 20.0)))

@@ -1,0 +1,7 @@
+# A 6 um and a 2 um TopMetal2 strip, 100 um long and 3 um apart
+# expect: violations
+strips = layout.create_cell("tm2_strips")
+drawing = layout.layer(134, 0)
+strips.shapes(drawing).insert(pya.DBox(0, 0, 6, 100))
+strips.shapes(drawing).insert(pya.DBox(9, 0, 11, 100))
+top.insert(pya.DCellInstArray(strips.cell_index(), pya.DTrans(20.0, 20.0)))
