@@ -75,7 +75,15 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+
+# Repair margins
+# Repair works on estimated wires, and the first routed layout still had
+# slew and capacitance misses on long FFT and SRAM nets and hold misses of up
+# to 0.14 ns at SRAM inputs in extracted timing, so every repair keeps some
+# headroom.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

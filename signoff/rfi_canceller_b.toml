@@ -99,6 +99,12 @@ driver = "sg13g2_buf_4"
 name = "test_mode"
 driver = "sg13g2_buf_4"
 
+# Inputs that the function ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the registers are 32-bit words, so the byte address bits are not decoded, and every access is accepted whatever its protection type"
+
 # Resets
 [[crossing]]
 scheme = "reset"
