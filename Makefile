@@ -5,7 +5,8 @@ NUM_CORES ?= 8
 # Yosys's ABC hangs with a long TMPDIR
 export TMPDIR = /tmp
 
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile is not safe in parallel, so it always runs serially.
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config_$(REVISION).mk NUM_CORES=$(NUM_CORES)
 FLOW_VARIANT ?= $(REVISION)
 RESULTS = build/flow/results/ihp-sg13g2/rfi_canceller/$(FLOW_VARIANT)

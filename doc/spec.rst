@@ -509,6 +509,39 @@ No clock is divided or generated inside the block. The 60 MS/s cadence is the
 stop the FFT engine, tracker and allocator while they idle and the tap logic
 of inactive slots.
 
+Clock trees
+~~~~~~~~~~~
+
+Both clocks enter in the south pin window, ``clk`` in its middle and
+``pclk`` just west of it, and each gets one balanced tree. The tree builder
+puts the ten SRAM clock pins and the clock gates' CLK pins on a macro tree and
+the ungated flip-flops on a register tree, and gives every gate's output a
+tree of its own. It then delays the shorter branches until the arrivals
+match. The rules are these:
+
+* No net of a tree drives more than 8 pins, because the library's fanout
+  limit of 8 binds clock nets too. Leaf clusters hold at most 8 sinks within
+  50 um, and the trunk is buffered every 100 um. The builder can still give
+  a small gated tree a root buffer with 16 leaves, so after the tree the
+  flow splits every clock net with more than 8 loads behind copies of its
+  driver.
+* The registers on port paths (input stage, output stage, APB side of the
+  bridge) must arrive within 2% of the period or 300 ps of the mean clock
+  arrival, the bound that sign-off holds them to, because the port budgets
+  count from that mean.
+* The slew at every clock pin must stay within 150 ps at the typical
+  corner.
+* The SRAMs are clocked from the ungated clock. The 512-word ones
+  (``cap0``, ``cap1``, ``pers``) may be clocked earlier than the flip-flops
+  that take their data, which buys read time, but they are not: their read
+  paths meet timing with a balanced tree, and an earlier clock would eat the
+  hold margin at their inputs, which was the tighter of the two in the first
+  routed layout.
+
+After the tree the constraints are read again, so that the port budgets count
+from the tree's mean arrival, and only then are slew, capacitance, setup and
+hold repaired.
+
 Crossings
 ~~~~~~~~~
 
