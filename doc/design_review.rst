@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work started,
 by readers who had no part in it and who worked concrete cases through it. A
 second reading of the plan added cases S1 to S4, which were fixed in the
 specification before the affected unit was written. Findings S5 to S8 came
-later, from the first synthesis and the testbench, and S6 is still open. The
-last column names the testbench run (``+test=NAME``) or flow run that covers
-it.
+later, from the first synthesis and the testbench. S9 and S10 came from a
+review of the S5 fix by a reader who had only the requirements and the
+specification and who worked the cases on a bit-level model of the cascade
+written from the specification. S6, S9 and S10 are still open. The last
+column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +189,29 @@ it.
      - minor
      - The tracker stays busy in the cycle of its done pulse.
      - ``registers``: ``FRAME_PAIRS`` checked whenever ``STOPPED`` is seen
+   * - S9
+     - With the S5 fix, the notch sections turn a slot's own carrier in its
+       regressor by the sum of their angles, and two downstream carriers on
+       the same side of it take that past 90 degrees. Carriers of 3,000,
+       2,500 and 2,000 at bins 100, 150 and 230: slot 0 starts at 59 dB and
+       falls to 21 dB by epoch 37 as its update turns against it. Slot 0 is
+       past 90 degrees in a quarter of random three-carrier cases.
+     - serious
+     - Open. Passing the residual through the same sections before its sign
+       is taken turns both by the same angle and also removes the case in
+       S10. It adds one product per section on the residual history and a
+       third operand to the subtraction, and the error then holds residuals
+       up to two samples older than the loop's own, so it needs its own
+       review against the five-cycle and three-sample bounds.
+     - none yet
+   * - S10
+     - The residual's sign still holds the downstream carriers, and its
+       intermodulation products (such as 2 f_b - f_c) land on the slot's own
+       carrier for equally spaced carriers. At bins 0, 128 and 256, 5 of 24
+       random phase sets leave a carrier at 11 to 12 dB in epoch 3.
+       Carriers of 4,000, 2,000 and 1,000 at bins 100, 150 and 200 drive
+       slot 0's taps to -4.0 and its residual into saturation, and the
+       output ends far above the input.
+     - serious
+     - Open, with S9.
+     - none yet; the ``seeds`` run passes with its own phases

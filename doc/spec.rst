@@ -207,12 +207,12 @@ of sample ``m + 1`` reads only registers and nothing is added to the tap
 loop.
 
 Each section also turns the slot's own carrier in the regressor, by
-``arg(1 - V_j * e^(-j*w_s))`` at the own carrier's frequency ``w_s``. The
-update direction is turned by the same angle, which is close to 90 degrees
-when the downstream carrier lies within a few bins, and convergence is then
-slower. No phase correction is made. In a floating-point model of the
-cascade, three equal carriers at bins 100.5, 103.5 and 106.5 still settle
-45 dB down.
+``arg(1 - V_j * e^(-j*w_s))`` at the own carrier's frequency ``w_s``, and
+the update direction turns with it. The angles of a slot's sections add, so
+two downstream carriers on the same side of its own can take the update past
+90 degrees, and the slot then walks away from its carrier. The residual's
+sign also still holds the downstream carriers. Both are known faults of this
+scheme, with cases in the design review (S9 and S10).
 
 Output stage and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
