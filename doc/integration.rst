@@ -19,9 +19,12 @@ on Metal3, south pins on Metal2. Signals use Metal1 to Metal5 only.
 The block's supply pins are its TopMetal1 straps, which run north to south
 over the whole core. Nothing is drawn on TopMetal2, which is left to the chip.
 The chip's grid must cross the TopMetal1 straps with TopMetal2 stripes and
-drop vias at the crossings. The static IR drop of the block from those
-crossings is to be taken from the sign-off ``ir`` check once the block is
-routed; it has not been run yet, so no figure or stripe pitch is given here.
+drop vias at the crossings. The block's static IR drop is computed with the
+chip feeding it at those crossings only, for TopMetal2 stripes that run east
+to west every 200 um from 100 um above the core's south edge, each with a
+via on every TopMetal1 strap of its net (``scripts/power_sources.tcl`` writes
+the points). A denser chip grid only lowers the block's share. The chip's
+own drop down to the crossings comes on top of the block's figure.
 
 Clocks and resets
 -----------------

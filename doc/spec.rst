@@ -630,8 +630,10 @@ The plan estimated 32,000 cells, 18,000 of them in four slots. The first
 synthesis gave about 14,000 cells per slot, because each slot holds eight
 18-bit products that take about 10,000 cells however they are built. ``SLOTS``
 is therefore 3, the count that comes nearest the plan, and the planned size is
-corrected to the synthesized one. Counts leave out the buffers that synthesis
-inserts and the floorplan removes.
+corrected to the synthesized one. The regressor sections (design review S5)
+then added about 12,000 cells to the slots, most of them in slot 0, which has
+two sections. Counts leave out the buffers that synthesis inserts and the
+floorplan removes.
 
 .. list-table::
    :header-rows: 1
@@ -640,19 +642,19 @@ inserts and the floorplan removes.
      - Cells
      - Estimate
    * - Slots (3)
-     - 41,210
+     - 53,177
      - 18,000 (4 slots)
    * - FFT and window
-     - 8,470
+     - 8,387
      - 6,500
    * - Tracker
-     - 2,777
+     - 2,779
      - 3,500
    * - Rest
-     - 3,274
+     - 3,253
      - 4,000
    * - Total
-     - 55,731
+     - 67,596
      - 32,000
 
 The starting utilization is the cell area (0.667 mm², plus

@@ -13,6 +13,13 @@ synth = "build/flow/results/ihp-sg13g2/rfi_canceller/a/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.gds"
 
+# Deck rules
+# The kit's extra rules take over 50 minutes a deck on one core at this size
+# (two of them in run 005), and a release leaves them out above 10,000 cells,
+# so the working runs leave them out too.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
