@@ -189,6 +189,27 @@ foreach chain $chains {
 set chains $ended
 
 # Stitch
+# Sign-off wants a buffer between every switching port and the logic. The
+# flow buffers most ports at the floorplan, but not those that the RTL leaves
+# unread or ties, so the stitch adds one at such a scan port. The buffer is
+# dropped at the pin and legalized with the rest.
+proc port_buffer {port from name input output {to ""}} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    if {$to eq ""} {
+        set to [odb::dbNet_create $block "${name}_net"]
+    }
+    odb::dbITerm_connect [$buffer findITerm $input] $from
+    odb::dbITerm_connect [$buffer findITerm $output] $to
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $to
+}
+
 proc output_net {inst} {
     set q [$inst findITerm Q]
     set net [$q getNet]
@@ -204,12 +225,22 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [lindex $chains $chain]
     set clock [lindex $chain_clocks $chain]
 
-    # Scan input: past the port buffer, if the flow put one there
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Scan input: past the port buffer, or a new one where the flow put none
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_port$chain"]
+        $port connect $net
+    }
+    set buffered 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
             set net [[[$iterm getInst] findITerm X] getNet]
+            set buffered 1
         }
+    }
+    if {!$buffered} {
+        set net [port_buffer $port $net "scan_in_buffer$chain" A X]
     }
     foreach inst $members {
         odb::dbITerm_connect [$inst findITerm SCD] $net
@@ -233,7 +264,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     } else {
         set tie_net $sink_net
         $port disconnect
-        $port connect $net
+        set port_net [odb::dbNet_create $block "scan_out_port$chain"]
+        $port connect $port_net
+        port_buffer $port $net "scan_out_buffer$chain" A X $port_net
     }
     if {$tie_net ne "NULL"} {
         set loads 0
