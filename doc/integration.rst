@@ -23,8 +23,11 @@ drop vias at the crossings. The block's static IR drop is computed with the
 chip feeding it at those crossings only, for TopMetal2 stripes that run east
 to west every 200 um from 100 um above the core's south edge, each with a
 via on every TopMetal1 strap of its net (``scripts/power_sources.tcl`` writes
-the points). A denser chip grid only lowers the block's share. The chip's
-own drop down to the crossings comes on top of the block's figure.
+the points). A denser chip grid only lowers the block's share. With the
+workload's power (65.9 mW in revision A, 65.7 mW in B), sign-off's static
+analysis at the typical corner gave the block 0.064% (A) and 0.076% (B) of
+drop from those points in run 007. The chip's own drop down to the crossings
+comes on top of the block's figure.
 
 Clocks and resets
 -----------------
@@ -66,3 +69,14 @@ Latency
 A residual leaves the block ``3 + 2 * SLOTS`` cycles after its sample enters,
 9 cycles with the three slots of this build, whatever the slots do. The event
 buffer must delay the raw trace and timestamp by the same amount.
+
+Views
+-----
+
+``make views REVISION=a`` (or ``b``) writes each revision's hand-off views to
+``build/handoff/``: the GDS, a LEF abstract, Liberty timing models at the
+slow, typical and fast corners, the final netlist, its SPEF and the SDC. Each
+Liberty model is written in a session with only its own corner loaded,
+because with several loaded the fast model takes the slow corner's
+clock-to-output and hides hold misses at the top. The views are rebuilt from
+the repository with the layout; none is committed.

@@ -657,12 +657,12 @@ floorplan removes.
      - 67,596
      - 32,000
 
-The starting utilization is the cell area (0.667 mm², plus
+The starting utilization is the cell area (0.796 mm², plus
 0.021 mm² for the tie cells that the floorplan splits) and the macro
 area (0.847 mm²) over the core area, as OpenROAD computes it at the
 floorplan. At 51% and 2.5:1 that gives revision A a core of
-2,746 x 1,096 um. Revision B keeps the height and, at 56%, is 2,501 um wide,
-so it gives up a strip of 245 um along the east edge. That is above the floor
+2,860 x 1,142 um. Revision B keeps the height and, at 56%, is 2,604 um wide,
+so it gives up a strip of 255 um along the east edge. That is above the floor
 of 2,340 um that its macros and halos need, so the height follows the 2.5:1
 rule. The floorplan script derives these figures from each synthesis.
 

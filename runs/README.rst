@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Timing is
-setup at the slow corner in ``func`` after the stage named, with wires
-estimated from placement; hold is the worst of both corners. Area is the
-standard-cell and macro area over the core.
+setup at the slow corner in ``func`` after the stage named: with wires
+estimated from placement up to run 004, and from sign-off's extraction for
+routed runs. Hold is the worst corner. Area is the standard-cell and macro
+area over the core.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +55,40 @@ standard-cell and macro area over the core.
      - not routed
      - not routed
      - 1.650 mm² (55%)
+   * - `005 <005-first-route.rst>`_
+     - run 004 routed, GDS, sign-off (no function group)
+     - -1.078
+     - -20.25
+     - not split out
+     - -0.142
+     - 0
+     - 0 (main rules)
+     - not measured
+   * - `006 <006-revision-b-congestion.rst>`_
+     - revision B, global route
+     - -0.07 (global-route wires)
+     - -1.75
+     - not split out
+     - not judged
+     - 1, then 0 with lower adjustments
+     - not routed
+     - 56% at the start
+   * - `007 <007-both-revisions.rst>`_, A
+     - ``make signoff``: GDS, views, sign-off, own scripts
+     - -3.445
+     - -65.6
+     - not split out
+     - -0.077
+     - 0
+     - 0
+     - 3.26 mm² core, 57.2%
+   * - `007 <007-both-revisions.rst>`_, B
+     - the same
+     - -0.726
+     - -12.65
+     - not split out
+     - -0.222
+     - 0
+     - 0
+     - 2.97 mm² core, 63.4%
+

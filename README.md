@@ -11,28 +11,36 @@ own clock. It is built in IHP SG13G2 with ten SRAM macros, as a hard macro in
 two outlines: revision A, and revision B with an east strip given to the
 neighbour.
 
-![Revision A placed (run 004)](runs/004-three-slots.png)
+![Revision A routed (run 007)](runs/007-revision-a.png)
 
-**The block is not signed off.** The trial netlist is placed with timing met;
-clock tree, routing, revision B and the full sign-off are the next work. Open
-items stand in `signoff/pending`.
+**The block is not signed off.** Both revisions are routed to GDS and through
+`signoff` (run 007), which ends in SIGNOFF FAIL on timing, slew and
+capacitance, clock-pin slew and the RTL comparison; every miss stands in
+`signoff/pending` with its figure. The slot regressor has two open faults
+from its review (design review S9 and S10), so the RTL is not frozen.
 
 ## Targets
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner | 8.333 ns, placed WNS >= -0.42 ns | +0.076 ns placed, ideal clocks | run 004 (commit 77312b6) |
-| APB clock | 20 ns | +7.20 ns placed | run 004 |
-| Hold, slow and fast | >= 0 | 0.000 ns placed | run 004 |
-| Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | bench `workload` |
-| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles in every run (SLOTS = 3) | bench, all runs |
-| Slots | 3 to 5 | 3 | run 004 |
-| Cells | 32,000 planned | 55,731 (buffers left out) | run 004 |
-| Starting utilization, revision A | 51% | 51.00%, core 2,746 x 1,096 um | run 004 |
-| Starting utilization, revision B | 56% | not built (width 2,501 um derived) | run 004 outline |
-| Multi-carrier cancellation | each slot cancels one carrier | 18.3 dB with three carriers, bound 20 dB: open | bench `offbin`, `seeds` |
-| Static IR drop | 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS | not reached | |
+| Target | Requirement | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -3.445 ns (81 endpoints) | -0.726 ns (31 endpoints) | 007, sign-off |
+| Hold, all corners | >= 0 | -0.077 ns | -0.222 ns | 007, sign-off |
+| Port register skew | within 300 ps of the mean | 0.227 ns | 0.153 ns | 007, sign-off |
+| Clock-pin slew, typical | <= 150 ps | 193 ps (3 pins over) | 199 ps (1 pin over) | 007, sign-off |
+| Static IR drop | 3% per rail | 0.064% | 0.076% | 007, sign-off, fed at TopMetal2 crossings |
+| DRC, LVS, antenna, routing | clean | clean | clean | 007, sign-off (extra deck rules left out) |
+| Die | | 2,869.44 x 1,149.12 um | 2,614.08 x 1,149.12 um | 007 |
+| Core | about 2.5:1 | 2,859.84 x 1,141.56 um | 2,604.48 x 1,141.56 um | 007 |
+| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 007, own script |
+| Final utilization | | 57.19% | 63.36% | 007, own script |
+| West and south pins, east pin order and heights | B equal to A | | equal | 007, own script |
+| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | bench on RTL and on both final netlists |
+| Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | | bench `workload` |
+| Multi-carrier cancellation | each slot cancels one carrier | 49.5 dB (`seeds`), 43.0 dB (`offbin`) | | bench; see design review S9, S10 |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | | CI, sign-off |
+| Mutants | 26 of 30, 14 of 20 | passes | | CI, sign-off |
+| Cells | 32,000 planned | 67,596 (buffers left out) | same netlist | 007 synthesis |
+| Power, workload | | 65.9 mW | 65.7 mW | 007, sign-off |
 
 ## Layout of the repository
 
@@ -40,11 +48,11 @@ items stand in `signoff/pending`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rfi_canceller.sv` is the top |
 | `model/` | bit-accurate reference model, a package that the testbench imports |
-| `tb/` | self-checking top-level testbench, eleven runs |
+| `tb/` | self-checking top-level testbench, eleven runs, and a clock-gate model for netlist simulation |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS settings and our hooks: outline, macros, pins, power grid, scan, checks |
-| `scripts/` | the floorplan and scan check and the layout picture |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, clock tree, checks |
+| `scripts/` | our own checks: floorplan and scan, scan shift, four-state, latency, utilization, pins, TopMetal2 spacing; feed points for IR |
+| `signoff/` | sign-off configurations, locked limits, feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | damaged inputs on which our own checks must fail |
@@ -53,8 +61,8 @@ items stand in `signoff/pending`.
 
 The project needs the installed `signoff` command (version 1.6), which is the
 project's sign-off, together with OpenROAD-flow-scripts in `$FLOW_HOME`,
-OpenROAD, Yosys with `read_slang`, Verilator 5, KLayout and the IHP SG13G2 kit
-in `$PDK_ROOT`.
+OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Tcl
+and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Commands
 
@@ -62,17 +70,27 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 
     make ci
 
-It runs sign-off's function checks (`lock`, `design`, `bench`, `mutants`),
-the flow of revision A through detailed placement with the flow's own checks
-in both modes, `signoff run --early` on the placed database, the floorplan and
-scan check, and both of our checks on their damaged cases. It takes about 20
-minutes on 8 threads. Other targets:
+It runs sign-off's function checks (`lock`, `design`, `bench`, `mutants`,
+`coverage`), the flow of revision A through detailed placement with the
+flow's own checks in both modes, `signoff run --early` on the placed
+database, the floorplan and scan check, and both of those checks on their
+damaged cases. It takes about 25 minutes on 8 threads. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth` | synthesis and the cell count per unit |
-| `make floorplan` | outline from the synthesized area, macros, pins, power grid, scan swap |
-| `make place` | placement with scan stitching and timing repair |
-| `make reports PLACED_ODB=3_6_place_repair_timing.odb` | timing by path class, band densities, layout picture |
+| `make signoff` | both revisions from synthesis to GDS and views, `signoff` on both, then our own scripts and their damaged cases; about 2 hours on 12 threads, with a summary of every step at the end |
+| `make final REVISION=a` (or `b`) | one revision to GDS; B takes A's synthesized netlist |
+| `make views REVISION=a` | LEF abstract, Liberty at the slow, typical and fast corners (one session each), GDS, netlist, SPEF and SDC in `build/handoff/` |
+| `make synth`, `make floorplan`, `make place` | the flow up to that stage |
+| `make reports PLACED_ODB=3_5_place_dp.odb` | timing by path class, band densities, layout picture |
 
-The block is one level, so there is no flat timing across a hierarchy.
+`make signoff` records each step's log and status in `build/steps/`. Our own
+scripts cover what `signoff` leaves to the project: a scan shift simulation
+through every chain of both final netlists, a four-state simulation in
+Icarus (RTL and both netlists) in which no control output is unknown after
+reset, the latency of both final netlists, starting and final utilization,
+the pin comparison between the revisions, and TopMetal2 spacing (the kit's
+TM2.bR) on both GDS files. The SDC sets no clock-path slew limit, so no own
+clock slew script is needed; `signoff` holds clock-pin slew to 150 ps at the
+typical corner. The block is one level, so there is no flat timing across a
+hierarchy.
