@@ -145,3 +145,15 @@ SRAM against each region (utilization -19.7% and 72.8%) and timing-driven
 buffering then stopped with ``[CRITICAL RSZ-2008] buffering pin
 u_fft/_15481_/Y: wire step options empty``, so the regions were taken out
 again. Keeping the FFT above the middle row is the first job of closure.
+
+Mutants after this run
+----------------------
+
+The mutant check passed in CI with six survivors. One more phase of the
+``fft_fullscale`` run (a carrier at bin 55.5 for frame A only) now catches two
+of them: 28 of 30 are caught over all modules and 18 of 20 in control logic.
+The four left change nothing that the ports can show, as far as we can see:
+the slot's ``command_active`` loads one cycle early but the command is stable
+by then; the butterfly's difference saturation cannot be reached with any
+table; an extra read of ``fft1`` during even stages is overwritten before use;
+and ``hist1`` read while idle loads nothing.

@@ -801,10 +801,11 @@ module tb_rfi_canceller;
 
   // Full-scale spectra against block floating point
   task automatic test_fft_fullscale();
+    logic [31:0] exponents;
     start_run();
     load_table();
     noise_amplitude = 2;
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 5; phase++) begin
       carriers.delete();
       stimulus_kind = STIMULUS_CARRIERS;
       case (phase)
@@ -819,7 +820,12 @@ module tb_rfi_canceller;
           bench.add_carrier(362.75, 8191.0);
         end
         2: stimulus_kind = STIMULUS_SQUARE;
-        default: bench.add_carrier(64.0, 8191.0);
+        3: bench.add_carrier(64.0, 8191.0);
+
+        // Midway between bins 55 and 56, the largest inputs of stage 8 all
+        // lie in the odd banks, so their range alone sets d_8. The carrier
+        // ends with frame A, which gives frame B a smaller block exponent.
+        default: bench.add_carrier(55.5, 5500.0, bench.sample_at(2 * phase, 0), bench.sample_at(2 * phase, 511));
       endcase
       reg_write(ADDR_CTRL, 1);
       bench.resume();
@@ -830,6 +836,11 @@ module tb_rfi_canceller;
       compare_bins();
       check_status(1'b1, 1'b1, 1'b1);
     end
+
+    // Distinct frame exponents
+    exponents = 32'(model.block_exp());
+    if (exponents[4:0] == exponents[12:8])
+      bench.fail($sformatf("frames A and B of the last epoch share the block exponent %0d", exponents[4:0]));
   endtask
 
   // Off-bin carriers take one slot each
