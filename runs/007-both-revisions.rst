@@ -87,7 +87,8 @@ it; it passes in the working checkout. The misses::
                    7 scan ports unbuffered
     B  clocks      199 ps clock-pin slew at typical, 1 pin
     A, B  rtl      792 register next states reported different from the RTL
-    A, B  record   no recorded figures yet
+    A, B  record   no recorded figures yet; recorded afterwards
+                   (runs/signoff.csv) by a second run on the same layouts
 
 .. list-table::
    :header-rows: 1

@@ -92,3 +92,8 @@ area over the core.
      - 0
      - 2.97 mm² core, 63.4%
 
+
+``signoff.csv`` holds the main figures of the last recorded run of each
+configuration. It is written by ``signoff run signoff/NAME.toml --record``,
+here on the layouts of run 007, and sign-off's ``record`` check holds later
+runs to it.
