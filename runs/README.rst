@@ -91,9 +91,26 @@ area over the core.
      - 0
      - 0
      - 2.97 mm² core, 63.4%
-
+   * - `008 <008-signoff-at-landing.rst>`_, A
+     - ``make signoff`` at the landed flow
+     - -3.462
+     - -94.94
+     - not split out
+     - -0.044
+     - 0
+     - 0
+     - 3.26 mm² core, 57.2%
+   * - `008 <008-signoff-at-landing.rst>`_, B
+     - the same
+     - -0.612
+     - -6.44
+     - not split out
+     - -0.159
+     - 0
+     - 0
+     - 2.97 mm² core, 63.4%
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 007, and sign-off's ``record`` check holds later
+here on the layouts of run 007 (revision A's exception count again on run 008), and sign-off's ``record`` check holds later
 runs to it.

@@ -6,7 +6,7 @@ rfi_canceller_a,bench_slots,3
 rfi_canceller_a,cell_area_um2,1.0201e+06
 rfi_canceller_a,core_area_um2,3.26468e+06
 rfi_canceller_a,die_area_um2,3.29733e+06
-rfi_canceller_a,excepted_endpoints,6210
+rfi_canceller_a,excepted_endpoints,6218
 rfi_canceller_a,exceptions,16
 rfi_canceller_a,hold_slack_ns,-0.076543
 rfi_canceller_a,latency_margin_cycles,0

@@ -11,10 +11,10 @@ own clock. It is built in IHP SG13G2 with ten SRAM macros, as a hard macro in
 two outlines: revision A, and revision B with an east strip given to the
 neighbour.
 
-![Revision A routed (run 007)](runs/007-revision-a.png)
+![Revision A routed (run 008)](runs/008-revision-a.png)
 
 **The block is not signed off.** Both revisions are routed to GDS and through
-`signoff` (run 007), which ends in SIGNOFF FAIL on timing, slew and
+`signoff` (runs 007 and 008), which ends with misses in timing, slew and
 capacitance, clock-pin slew and the RTL comparison; every miss stands in
 `signoff/pending` with its figure. The slot regressor has two open faults
 from its review (design review S9 and S10), so the RTL is not frozen.
@@ -23,16 +23,16 @@ from its review (design review S9 and S10), so the RTL is not frozen.
 
 | Target | Requirement | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -3.445 ns (81 endpoints) | -0.726 ns (31 endpoints) | 007, sign-off |
-| Hold, all corners | >= 0 | -0.077 ns | -0.222 ns | 007, sign-off |
-| Port register skew | within 300 ps of the mean | 0.227 ns | 0.153 ns | 007, sign-off |
-| Clock-pin slew, typical | <= 150 ps | 193 ps (3 pins over) | 199 ps (1 pin over) | 007, sign-off |
-| Static IR drop | 3% per rail | 0.064% | 0.076% | 007, sign-off, fed at TopMetal2 crossings |
-| DRC, LVS, antenna, routing | clean | clean | clean | 007, sign-off (extra deck rules left out) |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -3.462 ns (96 endpoints) | -0.612 ns (25 endpoints) | 008, sign-off |
+| Hold, all corners | >= 0 | -0.044 ns | -0.159 ns | 008, sign-off |
+| Port register skew | within 300 ps of the mean | 0.218 ns | 0.156 ns | 008, sign-off |
+| Clock-pin slew, typical | <= 150 ps | 221 ps (1 pin over) | 182 ps (2 pins over) | 008, sign-off |
+| Static IR drop | 3% per rail | 0.075% | 0.065% | 008, sign-off, fed at TopMetal2 crossings |
+| DRC, LVS, antenna, routing | clean | clean | clean | 008, sign-off (extra deck rules left out) |
 | Die | | 2,869.44 x 1,149.12 um | 2,614.08 x 1,149.12 um | 007 |
 | Core | about 2.5:1 | 2,859.84 x 1,141.56 um | 2,604.48 x 1,141.56 um | 007 |
 | Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 007, own script |
-| Final utilization | | 57.19% | 63.36% | 007, own script |
+| Final utilization | | 57.17% | 63.41% | 008, own script |
 | West and south pins, east pin order and heights | B equal to A | | equal | 007, own script |
 | Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | bench on RTL and on both final netlists |
 | Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | | bench `workload` |
@@ -40,7 +40,7 @@ from its review (design review S9 and S10), so the RTL is not frozen.
 | Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | | CI, sign-off |
 | Mutants | 26 of 30, 14 of 20 | passes | | CI, sign-off |
 | Cells | 32,000 planned | 67,596 (buffers left out) | same netlist | 007 synthesis |
-| Power, workload | | 65.9 mW | 65.7 mW | 007, sign-off |
+| Power, workload | | 65.9 mW | 65.9 mW | 008, sign-off |
 
 ## Layout of the repository
 
