@@ -71,7 +71,7 @@ ci-flow: floorplan
 PLACED_ODB ?= 3_5_place_dp.odb
 
 # Everything CI runs, in order, with a count of the steps at the end
-CI_STEPS = ci-function ci-flow early check-floorplan test-check-floorplan test-check-flow
+CI_STEPS = ci-function ci-flow early early-b check-floorplan test-check-floorplan test-check-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -107,6 +107,11 @@ test-check-flow:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/$(PLACED_ODB)
 
+# CI does not place revision B, so its constraints are held to the limits on
+# the synthesized netlist that it is built from.
+early-b: $(A_NETLIST)
+	signoff run signoff/rfi_canceller_b.toml --early $(A_NETLIST)
+
 # Placed timing by class, band densities and a layout picture
 REPORT_STEM = $(OUT)/$(basename $(PLACED_ODB))
 reports:
@@ -119,6 +124,7 @@ reports:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/layout_dump.tcl RUN_LOG_NAME_STEM=layout_dump \
 	  CHECK_ODB=$(PLACED_ODB) LAYOUT_DUMP=$(CURDIR)/$(REPORT_STEM).layout.txt > /dev/null
 	klayout -zz -r scripts/layout_image.py -rd dump=$(REPORT_STEM).layout.txt -rd png=$(REPORT_STEM).png
+	klayout -zz -r scripts/layout_image.py -rd dump=$(REPORT_STEM).layout.txt -rd png=$(REPORT_STEM).units.png -rd mode=unit
 	cat $(REPORT_STEM).density.rpt
 	sed -n '1,/^$$/p;/^class/,/^$$/p' $(REPORT_STEM).timing.rpt
 

@@ -666,12 +666,22 @@ so it gives up a strip of 255 um along the east edge. That is above the floor
 of 2,340 um that its macros and halos need, so the height follows the 2.5:1
 rule. The floorplan script derives these figures from each synthesis.
 
-The macros stand in three rows, placed from the core edges so that a change of
-height moves only the slot band. The north row hangs from the north edge with
-its pins facing south, the middle row has its pin edge 383 um below the north
-edge with its pins facing north, and the south row stands on the south edge
-with its pins facing north. Every macro lies west of x = 2,330 um, so revision
-B keeps them all. Halos are 30 um on pin edges and 10 um elsewhere.
+The macros stand in three rows in the north-west of the core, placed from
+the north edge, and the rest of the core is the slot band. The rows follow the
+frame path. The north row hangs from the north edge with its pins facing
+south, into the frame band, which holds capture under the capture buffers and
+the FFT engine between the banks. The middle row faces the frame band from
+below with the twiddle table and the second bank of each pair, so that pair P
+(``fft0`` over ``fft2``) and pair Q (``fft1`` over ``fft3``) face each other
+across the band. The south row stands back to back under the middle row, 20 um
+lower, with its pins facing south, so that the tracker and the allocator sit
+at the top of the slot band beside the history and persistence memories. The
+middle and south rows start 200 um from the west edge, which leaves a channel
+for the sample stream into capture, the bin stream out of the FFT engine and
+the table and register fields, because no wire crosses a row north to south.
+Every macro lies west of x = 2,330 um, so revision B keeps them all. Halos are
+30 um on pin edges and 10 um elsewhere, and the middle row's halo reaches the
+south row.
 
 .. list-table::
    :header-rows: 1
@@ -679,24 +689,33 @@ B keeps them all. Halos are 30 um on pin edges and 10 um elsewhere.
    * - Row
      - Macros, west to east (x of the west edge in um)
      - Orientation
-   * - North
-     - ``cap0`` (10), ``cap1`` (447), ``fft0`` (894), ``fft1`` (1,617)
+     - Pins face
+   * - North, top edge on the north edge
+     - ``cap0`` (10), ``cap1`` (447), ``fft0`` (883), ``fft1`` (1,606)
      - R0
-   * - Middle
-     - ``wtab`` (150), ``fft2`` (894), ``fft3`` (1,617)
+     - south
+   * - Middle, pin edge under the frame band
+     - ``wtab`` (200), ``fft2`` (883), ``fft3`` (1,606)
      - MX
-   * - South
-     - ``hist0`` (10), ``hist1`` (1,184), ``pers`` (1,988)
-     - MX
+     - north
+   * - South, 20 um under the middle row
+     - ``hist0`` (200), ``hist1`` (1,004), ``pers`` (1,808)
+     - R0
+     - south
 
-The frame band between the north and middle rows, 186 um between halos, holds
-capture under the capture buffers and the FFT engine between the banks. Pair P
-(``fft0`` over ``fft2``) and pair Q (``fft1`` over ``fft3``) face each other
-across it. The slot band between the middle and south rows holds the input
-stage at the west pins, the slots from west to east, the output stage at the
-east pins, the tracker over the history memories, the allocator over ``pers``
-and the registers and bridge over the south pin window. SRAMs block Metal1 to
-Metal4, so Metal5 crosses them and nothing else does.
+The frame band's height between the halos is the cell area of capture and
+the FFT engine, with 15 um² more for each flip-flop that scan replaces,
+at the placement density of 60%, over the width of the two bank pairs, and
+at least 150 um. The macro script computes it from the netlist. The rows
+alone keep the units in their bands: no placement region is used, because
+the global placer counts every macro of the core against a region's area
+and the detailed placer cannot legalize a region that holds macros. The
+slot band holds, from west to east, the input
+stage at the west pins, the slots in order and the output stage at the east
+pins, with the tracker and the allocator under the south row and the
+registers and bridge over the south pin window. East of the rows the slot
+band runs up to the north edge, and the last slot fills that column. SRAMs
+block Metal1 to Metal4, so Metal5 crosses them and nothing else does.
 
 ``in_*`` pins sit on the west edge at y = 290 to 430 um and ``out_*`` pins on
 the east edge at the same heights and in the same order. The south pins sit

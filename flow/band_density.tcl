@@ -1,39 +1,10 @@
-# Cell density of the frame band and the slot band
-# The frame band lies between the halos of the north and middle rows, the slot
-# band between those of the middle and south rows, both west of x = 2,330 um
-# where the rows stand, and the east part of the core for comparison. Density
-# is cell area over the area outside the halo blockages.
+# Cell density of the frame and slot bands, and where each unit's cells lie
+# Density is cell area over the band's area outside the macro halos.
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+source $::env(PROJECT_ROOT)/scripts/bands.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_west [expr {double([$core xMin]) / $dbu}]
-set core_south [expr {double([$core yMin]) / $dbu}]
-set core_east [expr {double([$core xMax]) / $dbu}]
-set core_north [expr {double([$core yMax]) / $dbu}]
-
-# Band edges from the macros that bound them
-proc macro_edge {wrappers side} {
-    set edges {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        if {[lindex [split [$inst getName] ./] 0] ni $wrappers} continue
-        lappend edges [expr {double([[$inst getBBox] $side]) / $::dbu}]
-    }
-    if {$side eq "yMin"} {
-        return [tcl::mathfunc::min {*}$edges]
-    }
-    return [tcl::mathfunc::max {*}$edges]
-}
-set frame_top [expr {[macro_edge {fft0 fft1} yMin] - 30.0}]
-set frame_bottom [expr {[macro_edge {fft2 fft3} yMax] + 30.0}]
-set slot_top [expr {[macro_edge {fft2 fft3} yMin] - 10.0}]
-set slot_bottom [expr {[macro_edge {hist0 hist1} yMax] + 30.0}]
-set east [expr {$core_west + 2330.0}]
-set bands [list \
-    frame [list $core_west $frame_bottom $east $frame_top] \
-    slot [list $core_west $slot_bottom $east $slot_top] \
-    east [list $east $core_south $core_east $core_north]]
+set core_box [list [band_um [$core xMin]] [band_um [$core yMin]] [band_um [$core xMax]] [band_um [$core yMax]]]
 
 proc overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
@@ -43,31 +14,48 @@ proc overlap {a b} {
     return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
 }
 
-proc um_box {box} {
-    return [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] \
-        [expr {double([$box xMax]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
-}
-
+# Free area of each band
+# Halos only touch one another, so their overlaps can be summed.
 set blocked {}
 foreach blockage [$block getBlockages] {
-    lappend blocked [um_box [$blockage getBBox]]
+    set box [$blockage getBBox]
+    lappend blocked [list [band_um [$box xMin]] [band_um [$box yMin]] [band_um [$box xMax]] [band_um [$box yMax]]]
+}
+set frame_free 0.0
+foreach box [frame_boxes] {
+    set frame_free [expr {$frame_free + [overlap $box $box]}]
+    foreach region $blocked {
+        set frame_free [expr {$frame_free - [overlap $box $region]}]
+    }
+}
+set core_free [overlap $core_box $core_box]
+foreach region $blocked {
+    set core_free [expr {$core_free - [overlap $core_box $region]}]
+}
+set free [dict create frame $frame_free slot [expr {$core_free - $frame_free}]]
+
+set areas [unit_bands]
+set totals {frame 0.0 slot 0.0 channel 0.0}
+dict for {unit entry} $areas {
+    foreach band {frame slot channel} {
+        dict set totals $band [expr {[dict get $totals $band] + [dict get $entry $band]}]
+    }
 }
 
-puts [format "%-6s %-36s %10s %10s %8s" band "x0 y0 x1 y1 (um, core)" "free um2" "cells um2" density]
-foreach {name box} $bands {
-    lassign $box x0 y0 x1 y1
-    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
-    # Each halo blockage holds its macro, and neighbouring halos only touch.
-    foreach region $blocked {
-        set free [expr {$free - [overlap $box $region]}]
-    }
-    set cells 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$inst isPlaced] || [string match *fill* [$master getName]]} continue
-        set cells [expr {$cells + [overlap $box [um_box [$inst getBBox]]]}]
-    }
-    puts [format "%-6s %-36s %10.0f %10.0f %7.1f%%" $name \
-        [format "%.0f %.0f %.0f %.0f" [expr {$x0 - $core_west}] [expr {$y0 - $core_south}] [expr {$x1 - $core_west}] [expr {$y1 - $core_south}]] \
-        $free $cells [expr {100.0 * $cells / $free}]]
+# The channel counts with the frame band here.
+dict set totals frame [expr {[dict get $totals frame] + [dict get $totals channel]}]
+puts [format "%-6s %12s %12s %8s" band "free um2" "cells um2" density]
+foreach band {frame slot} {
+    puts [format "%-6s %12.0f %12.0f %7.1f%%" $band [dict get $free $band] [dict get $totals $band] \
+        [expr {100.0 * [dict get $totals $band] / [dict get $free $band]}]]
+}
+puts ""
+puts [format "%-12s %6s %12s %12s %12s %8s" unit home "frame um2" "channel um2" "slot um2" outside]
+foreach unit [lsort [dict keys $areas]] {
+    set entry [dict get $areas $unit]
+    set home [home_band $unit]
+    set total [expr {[dict get $entry frame] + [dict get $entry slot] + [dict get $entry channel]}]
+    set outside [expr {$home eq "any" ? 0.0 : $total - [dict get $entry $home] - [dict get $entry channel]}]
+    puts [format "%-12s %6s %12.0f %12.0f %12.0f %7.1f%%" $unit $home [dict get $entry frame] \
+        [dict get $entry channel] [dict get $entry slot] [expr {100.0 * $outside / $total}]]
 }

@@ -1,6 +1,6 @@
 # ORFS settings shared by revisions A and B
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 
 export DESIGN_NAME = rfi_canceller
 export DESIGN_NICKNAME = rfi_canceller

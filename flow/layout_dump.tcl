@@ -16,9 +16,12 @@ foreach blockage [$block getBlockages] {
     puts $out "halo [box_um [$blockage getBBox]]"
 }
 
-# Standard cell area in bins of 20 um
+source $::env(PROJECT_ROOT)/scripts/bands.tcl
+
+# Standard cell area in bins of 20 um, and the unit with most area in each
 set bin 20.0
 set cells {}
+set units {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -29,11 +32,26 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced] || [string match *fill* [$master getName]]} continue
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     set key "[expr {int(($x0 + $x1) / 2 / $bin)}] [expr {int(($y0 + $y1) / 2 / $bin)}]"
-    dict set cells $key [expr {([dict exists $cells $key] ? [dict get $cells $key] : 0.0) + ($x1 - $x0) * ($y1 - $y0)}]
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    dict set cells $key [expr {([dict exists $cells $key] ? [dict get $cells $key] : 0.0) + $area}]
+    set unit_key [list {*}$key [unit_of [$inst getName]]]
+    dict set units $unit_key [expr {([dict exists $units $unit_key] ? [dict get $units $unit_key] : 0.0) + $area}]
 }
 dict for {key area} $cells {
     lassign $key i j
     puts $out "density [expr {$i * $bin}] [expr {$j * $bin}] [expr {($i + 1) * $bin}] [expr {($j + 1) * $bin}] [format %.3f [expr {$area / $bin / $bin}]]"
+}
+set leading {}
+dict for {unit_key area} $units {
+    lassign $unit_key i j unit
+    if {$unit eq "other"} continue
+    if {![dict exists $leading "$i $j"] || [lindex [dict get $leading "$i $j"] 1] < $area} {
+        dict set leading "$i $j" [list $unit $area]
+    }
+}
+dict for {key entry} $leading {
+    lassign $key i j
+    puts $out "unit [lindex $entry 0] [expr {$i * $bin}] [expr {$j * $bin}] [expr {($i + 1) * $bin}] [expr {($j + 1) * $bin}]"
 }
 
 foreach bterm [$block getBTerms] {

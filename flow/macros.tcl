@@ -1,26 +1,29 @@
 # SRAM placement
-# Three rows, placed from the core edges so that a change of height moves
-# only the slot band. The north row hangs from the north edge with its pins
-# facing south, the middle row has its pin edge 383 um below the north edge
-# with pins facing north, and the south row stands on the south edge with
-# pins facing north. Every macro lies west of x = 2,330 um, so revision B
-# keeps them all. x counts from the core's west edge.
+# The frame path's memories stand in three rows in the north-west of the
+# core, and the rest of the core, south of them and east of them, is the slot
+# band. The north row hangs from the north edge with its pins facing south,
+# into the frame band that holds capture and the FFT engine. The middle row
+# faces that band from below, with the twiddle table and the second bank of
+# each pair. The south row stands back to back under the middle row with its
+# pins facing south, so that the tracker and the allocator sit at the top of
+# the slot band beside their memories. x counts from the core's west edge;
+# the middle and south rows leave a channel 190 um wide at the west edge for
+# the sample stream into capture, the bin stream out of the FFT engine and
+# the table and register fields, since nothing crosses a row north to south.
 set rows {
-    cap0  north R0  10
-    cap1  north R0  447
-    fft0  north R0  894
-    fft1  north R0  1617
-    wtab  middle MX 150
-    fft2  middle MX 894
-    fft3  middle MX 1617
-    hist0 south MX  10
-    hist1 south MX  1184
-    pers  south MX  1988
+    cap0  north  R0 10
+    cap1  north  R0 447
+    fft0  north  R0 883
+    fft1  north  R0 1606
+    wtab  middle MX 200
+    fft2  middle MX 883
+    fft3  middle MX 1606
+    hist0 south  R0 200
+    hist1 south  R0 1004
+    pers  south  R0 1808
 }
-set middle_pin_edge 383.0
 set pin_halo 30.0
 set side_halo 10.0
-set east_limit 2330.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,9 +43,9 @@ if {[llength $macros] != [expr {[llength $rows] / 4}]} {
     utl::error FLW 910 "found [llength $macros] macros, the floorplan has [expr {[llength $rows] / 4}]"
 }
 
-foreach {wrapper row orientation x} $rows {
+proc macro_of {wrapper} {
     set found {}
-    foreach inst $macros {
+    foreach inst $::macros {
         if {[regexp "^${wrapper}\[./\]" [$inst getName]]} {
             lappend found $inst
         }
@@ -50,21 +53,50 @@ foreach {wrapper row orientation x} $rows {
     if {[llength $found] != 1} {
         utl::error FLW 911 "expected one macro under $wrapper, found [llength $found]"
     }
-    set inst [lindex $found 0]
+    return [lindex $found 0]
+}
+
+proc height_of {wrapper} {
+    return [expr {double([[[macro_of $wrapper] getMaster] getHeight]) / $::dbu}]
+}
+
+# Frame band height
+# Capture and the FFT engine are placed between the halos of the north and
+# middle rows, under the two bank pairs. The band takes their cell area with
+# the scan flip-flops' growth at the placement density, over the width of the
+# bank pairs, and at least 150 um.
+set frame_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_fft|u_capture)[./]} [$inst getName]]} continue
+    set master [$inst getMaster]
+    set frame_area [expr {$frame_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isSequential]} {
+        incr flop_count
+    }
+}
+# A scan flip-flop is 15 um2 larger than the plain one.
+set scan_growth [expr {15.0 * $flop_count}]
+set pairs_width [expr {2 * [expr {double([[[macro_of fft0] getMaster] getWidth]) / $dbu}] + 2 * $side_halo}]
+set frame_height [expr {($frame_area + $scan_growth) / $::env(PLACE_DENSITY) / $pairs_width}]
+set frame_height [expr {max(150.0, ceil($frame_height))}]
+
+# Row tops
+set north_bottom [expr {$core_north - [height_of fft0]}]
+set middle_top [expr {$north_bottom - $pin_halo - $frame_height - $pin_halo}]
+set south_top [expr {$middle_top - [height_of fft2] - 2 * $side_halo}]
+
+foreach {wrapper row orientation x} $rows {
+    set inst [macro_of $wrapper]
     set master [$inst getMaster]
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-
     switch $row {
         north { set y [expr {$core_north - $height}] }
-        middle { set y [expr {$core_north - $middle_pin_edge - $height}] }
-        south { set y $core_south }
+        middle { set y [expr {$middle_top - $height}] }
+        south { set y [expr {$south_top - $height}] }
     }
-    set west [expr {$core_west + $x}]
-    if {$x + $width > $east_limit} {
-        utl::error FLW 912 "$wrapper would reach past x = $east_limit um"
-    }
-    place_macro -macro_name [$inst getName] -location [list $west $y] -orientation $orientation
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_west + $x}] $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 
     # Halo as a placement blockage, wider on the pin edge
@@ -73,6 +105,11 @@ foreach {wrapper row orientation x} $rows {
     set right [expr {double([$box xMax]) / $dbu + $side_halo}]
     set bottom [expr {double([$box yMin]) / $dbu - ($orientation eq "R0" ? $pin_halo : $side_halo)}]
     set top [expr {double([$box yMax]) / $dbu + ($orientation eq "MX" ? $pin_halo : $side_halo)}]
+    # The middle row's halo reaches down to the south row, so that no cell is
+    # left in a pocket under the shorter table macro.
+    if {$row eq "middle"} {
+        set bottom $south_top
+    }
     set left [expr {max($left, $core_west)}]
     set right [expr {min($right, $core_east)}]
     set bottom [expr {max($bottom, $core_south)}]
@@ -82,3 +119,5 @@ foreach {wrapper row orientation x} $rows {
         [expr {double([$box xMin]) / $dbu - $core_west}] [expr {double([$box xMax]) / $dbu - $core_west}] \
         [expr {double([$box yMin]) / $dbu - $core_south}] [expr {double([$box yMax]) / $dbu - $core_south}]]
 }
+puts [format "frame band %.0f um between halos for %.0f um2 of capture and FFT cells (%d flip-flops)" \
+    $frame_height $frame_area $flop_count]

@@ -56,6 +56,91 @@ foreach net [$block getNets] {
     utl::info FLW 940 "[$net getName]: [llength $loads] loads split behind $groups buffers"
 }
 utl::info FLW 941 "$split clock nets split to a fanout of $fanout_limit or less"
+
+# Flip-flops with a slow clock edge
+# The tree builder leaves a few flip-flops on trunk nets, among the leaf
+# buffers and hundreds of um from the driver, where the slew reaches 200 to
+# 300 ps at the slow corner against 150 ps allowed at the typical one. Every
+# flip-flop whose clock slew is over 100 ps here is moved behind a leaf buffer
+# of its own: groups of at most 8 within 40 um of one another share one, a
+# copy of the driver's cell at the group's centre. Moving some changes the
+# load on the trunk, so this is repeated up to three times.
+set slew_limit 0.100
+set spread [expr {round(40.0 * $dbu)}]
+set moved 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set far {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $slew_limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            utl::warn FLW 943 "[get_full_name $pin] has a slow clock edge and no buffer driving it"
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        dict lappend far [$net getName] [list $iterm $x $y]
+    }
+    if {![dict size $far]} break
+
+    dict for {net_name sinks} $far {
+        set net [$block findNet $net_name]
+        set driver_master ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver_master [[$candidate getInst] getMaster]
+            }
+        }
+        set groups {}
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                set group [lindex $groups $index]
+                lassign [lindex $group 0] first first_x first_y
+                if {[llength $group] < $fanout_limit && abs($x - $first_x) + abs($y - $first_y) <= $spread} {
+                    lset groups $index [linsert $group end $sink]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $sink]
+            }
+        }
+        set index 0
+        foreach group $groups {
+            set name "${net_name}_near${pass}_$index"
+            incr index
+            set buffer [odb::dbInst_create $block $driver_master "${name}_buffer"]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            odb::dbITerm_connect [$buffer findITerm A] $net
+            odb::dbITerm_connect [$buffer findITerm X] $output
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                lassign $sink iterm x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                odb::dbITerm_disconnect $iterm
+                odb::dbITerm_connect $iterm $output
+                incr moved
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    estimate_parasitics -placement
+}
+utl::info FLW 942 "$moved flip-flops with a clock slew over [expr {round(1000 * $slew_limit)}] ps moved behind leaf buffers of their own"
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout, then setup and hold

@@ -84,18 +84,21 @@ if {[[$floorplan getCoreArea] dx] != [$core dx] || [[$floorplan getCoreArea] dy]
 verdict [format "outline %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect] $problems
 
 # Macros
-# Rows from the core edges, orientation by row, all west of 2,330 um.
+# Three rows in the north-west: the north row on the north edge with pins
+# south, the middle row with pins north under the frame band, and the south
+# row back to back under it with pins south, 20 um lower. All lie west of
+# 2,330 um, out of revision B's strip.
 set rows {
     cap0  north  R0 10   RM_IHPSG13_1P_512x32_c2_bm_bist
     cap1  north  R0 447  RM_IHPSG13_1P_512x32_c2_bm_bist
-    fft0  north  R0 894  RM_IHPSG13_2P_256x32_c2_bm_bist
-    fft1  north  R0 1617 RM_IHPSG13_2P_256x32_c2_bm_bist
-    wtab  middle MX 150  RM_IHPSG13_1P_256x48_c2_bm_bist
-    fft2  middle MX 894  RM_IHPSG13_2P_256x32_c2_bm_bist
-    fft3  middle MX 1617 RM_IHPSG13_2P_256x32_c2_bm_bist
-    hist0 south  MX 10   RM_IHPSG13_1P_256x64_c2_bm_bist
-    hist1 south  MX 1184 RM_IHPSG13_1P_256x64_c2_bm_bist
-    pers  south  MX 1988 RM_IHPSG13_1P_512x16_c2_bm_bist
+    fft0  north  R0 883  RM_IHPSG13_2P_256x32_c2_bm_bist
+    fft1  north  R0 1606 RM_IHPSG13_2P_256x32_c2_bm_bist
+    wtab  middle MX 200  RM_IHPSG13_1P_256x48_c2_bm_bist
+    fft2  middle MX 883  RM_IHPSG13_2P_256x32_c2_bm_bist
+    fft3  middle MX 1606 RM_IHPSG13_2P_256x32_c2_bm_bist
+    hist0 south  R0 200  RM_IHPSG13_1P_256x64_c2_bm_bist
+    hist1 south  R0 1004 RM_IHPSG13_1P_256x64_c2_bm_bist
+    pers  south  R0 1808 RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 set tolerance 1.0
 set problems {}
@@ -109,6 +112,7 @@ foreach inst [$block getInsts] {
 if {$macro_count != [llength $rows] / 5} {
     lappend problems "$macro_count macros, the floorplan has [expr {[llength $rows] / 5}]"
 }
+set row_tops {}
 foreach {wrapper row orientation x master} $rows {
     set inst ""
     foreach candidate [$block getInsts] {
@@ -123,7 +127,6 @@ foreach {wrapper row orientation x master} $rows {
     set box [$inst getBBox]
     set west [expr {[um [$box xMin]] - $core_west}]
     set east [expr {[um [$box xMax]] - $core_west}]
-    set south [expr {[um [$box yMin]] - $core_south}]
     set north [expr {[um [$box yMax]] - $core_south}]
     if {[[$inst getMaster] getName] ne $master} {
         lappend problems "$wrapper is [[$inst getMaster] getName]"
@@ -137,20 +140,28 @@ foreach {wrapper row orientation x master} $rows {
     if {$east > 2330.0} {
         lappend problems [format "%s reaches x = %.2f um, in revision B's strip" $wrapper $east]
     }
-    switch $row {
-        north { set edge_error [expr {$north - $core_height}] }
-        middle { set edge_error [expr {$north - ($core_height - 383.0)}] }
-        south { set edge_error $south }
-    }
-    if {abs($edge_error) > $tolerance} {
-        lappend problems [format "%s is %.2f um off its %s row" $wrapper $edge_error $row]
-    }
+    dict lappend row_tops $row $north
     set pin_bottom [expr {$orientation eq "R0"}]
     lappend halos $wrapper [list \
         [expr {max([um [$box xMin]] - 10.0, $core_west)}] \
         [expr {max([um [$box yMin]] - ($pin_bottom ? 30.0 : 10.0), $core_south)}] \
         [expr {min([um [$box xMax]] + 10.0, $core_east)}] \
         [expr {min([um [$box yMax]] + ($pin_bottom ? 10.0 : 30.0), $core_north)}]]
+}
+# Each row's top edges are level, the north row's on the core edge.
+dict for {row tops} $row_tops {
+    if {[tcl::mathfunc::max {*}$tops] - [tcl::mathfunc::min {*}$tops] > $tolerance} {
+        lappend problems "the $row row's top edges are not level"
+    }
+}
+if {[dict exists $row_tops north] && abs([lindex [dict get $row_tops north] 0] - $core_height) > $tolerance} {
+    lappend problems "the north row is off the north edge"
+}
+if {[dict exists $row_tops middle] && [dict exists $row_tops south]} {
+    set gap [expr {[lindex [dict get $row_tops middle] 0] - 136.97 - [lindex [dict get $row_tops south] 0]}]
+    if {abs($gap - 20.0) > $tolerance} {
+        lappend problems [format "the south row stands %.2f um under the middle row, not 20" $gap]
+    }
 }
 verdict "macro rows and orientations" $problems
 
@@ -173,6 +184,33 @@ foreach inst [$block getInsts] {
     }
 }
 verdict "halos clear of cells" $problems
+
+# Units in their bands
+# Capture and the FFT engine belong in the frame band, every other unit but
+# the input stage in the slot band, and the west channel between the bands is
+# open to both. The placer is not held to the bands, and it puts the end of
+# the FFT engine's readout next to the tracker and the register fields next
+# to the table, so up to 15% of a unit's cell area may lie outside its band
+# and the channel.
+source $::env(PROJECT_ROOT)/scripts/bands.tcl
+set bound 15.0
+set problems {}
+set areas [unit_bands]
+foreach unit {fft capture slot0 slot1 slot2 tracker allocator sample_out regs bridge} {
+    if {![dict exists $areas $unit]} {
+        lappend problems "no cells of $unit"
+        continue
+    }
+    set entry [dict get $areas $unit]
+    set home [home_band $unit]
+    set total [expr {[dict get $entry frame] + [dict get $entry slot] + [dict get $entry channel]}]
+    set outside [expr {100.0 * ($total - [dict get $entry $home] - [dict get $entry channel]) / $total}]
+    puts [format "  %-10s %5.1f%% outside the %s band" $unit $outside $home]
+    if {$outside > $bound} {
+        lappend problems [format "%.1f%% of %s lies outside the %s band" $outside $unit $home]
+    }
+}
+verdict "units in their bands" $problems
 
 # Pins
 proc pin_place {bterm} {
