@@ -101,6 +101,10 @@ package rfi_model_pkg;
     longint notch_r[MAX_SLOTS];
     longint notch_i[MAX_SLOTS];
 
+    // Error sections, the difference history v_(j-1)[n-1] of each slot
+    longint error_section_r[MAX_SLOTS][MAX_SLOTS];
+    longint error_section_i[MAX_SLOTS][MAX_SLOTS];
+
     // Assignment that the slot applies
     int status_bin[MAX_SLOTS];
     bit status_pinned[MAX_SLOTS];
@@ -174,6 +178,8 @@ package rfi_model_pkg;
         for (int j = 0; j < MAX_SLOTS; j++) begin
           section_r[s][j] = 0;
           section_i[s][j] = 0;
+          error_section_r[s][j] = 0;
+          error_section_i[s][j] = 0;
         end
         for (int k = 0; k < 2; k++) begin
           tap_r[s][k] = 0;
@@ -292,6 +298,12 @@ package rfi_model_pkg;
       longint u_i;
       longint q_r;
       longint q_i;
+      longint d_r;
+      longint d_i;
+      longint f_r;
+      longint f_i;
+      longint n_r;
+      longint n_i;
       int shift;
 
       m0_r = delayed_r[s][0] >>> 16;
@@ -302,19 +314,36 @@ package rfi_model_pkg;
       p_i = (m0_r * past_i[s][0] + m0_i * past_r[s][0] + m1_r * past_i[s][1] + m1_i * past_r[s][1]) >>> 15;
 
       if (active[s]) begin
-        e_r = saturate(x_r - p_r, 15 + s);
-        e_i = saturate(x_i - p_i, 15 + s);
+        d_r = x_r - p_r;
+        d_i = x_i - p_i;
       end else begin
-        e_r = x_r;
-        e_i = x_i;
+        d_r = x_r;
+        d_i = x_i;
+      end
+      e_r = saturate(d_r, 15 + s);
+      e_i = saturate(d_i, 15 + s);
+
+      // Error sections on the difference, each operand saturated to its
+      // section's width and cut to its top bits with a one below them
+      f_r = d_r;
+      f_i = d_i;
+      for (int j = 1; s + j < slot_count; j++) begin
+        n_r = 2 * (saturate(error_section_r[s][j - 1], 13 + s + 2 * j) >>> 4) + 1;
+        n_i = 2 * (saturate(error_section_i[s][j - 1], 13 + s + 2 * j) >>> 4) + 1;
+        q_r = (notch_r[s + j] * n_r - notch_i[s + j] * n_i) >>> 8;
+        q_i = (notch_r[s + j] * n_i + notch_i[s + j] * n_r) >>> 8;
+        error_section_r[s][j - 1] = f_r;
+        error_section_i[s][j - 1] = f_i;
+        f_r = f_r - q_r;
+        f_i = f_i - q_i;
       end
 
       // Sign-error update on r[n-1] and r[n-2]
       delayed_r[s] = tap_r[s];
       delayed_i[s] = tap_i[s];
       if (active[s] && !discard_update) begin
-        sr = (e_r < 0) ? -1 : 1;
-        si = (e_i < 0) ? -1 : 1;
+        sr = (f_r < 0) ? -1 : 1;
+        si = (f_i < 0) ? -1 : 1;
         shift = 15 - step[s];
         for (int k = 0; k < 2; k++) begin
           y_r = regressor_r[s][k];

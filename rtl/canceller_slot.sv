@@ -4,10 +4,11 @@
 // passes on the saturated difference. The next prediction is formed in the two
 // cycles after a sample arrives: radix-4 Booth rows of all eight real products
 // are reduced in carry-save form in the first cycle and added in the second.
-// One cycle after the subtraction the taps step along the sign of the residual
-// times a regressor, which is the input passed through one first-order notch
-// for every downstream slot, so that their carriers do not steer this slot's
-// taps. A load command on the last sample of an epoch seeds or clears the taps.
+// One cycle after the subtraction the taps step along the sign of the
+// difference times a regressor. Both are passed through one first-order notch
+// for every downstream slot, so that those carriers do not steer this slot's
+// taps and its own carrier is turned alike in both. A load command on the last
+// sample of an epoch seeds or clears the taps.
 module canceller_slot #(
   parameter int WIDTH        = 14,
   parameter int INDEX        = 0,
@@ -49,6 +50,11 @@ module canceller_slot #(
   localparam int REGRESSOR_BITS  = WIDTH + 2 * SECTIONS;
   localparam int SOURCE_BITS     = REGRESSOR_BITS + 1;
   localparam int ADD_BITS        = (SOURCE_BITS + 15 > TAP_BITS ? SOURCE_BITS + 15 : TAP_BITS) + 1;
+
+  // Error sections, on the difference before saturation
+  localparam int ERROR_DROP      = 4;
+  localparam int ERROR_SHIFT     = NOTCH_SHIFT + 1 - ERROR_DROP;
+  localparam int ERROR_BITS      = (WIDTH + 2 * SECTIONS + 1 > WIDTH + 6) ? WIDTH + 2 * SECTIONS + 1 : WIDTH + 6;
 
   // Carry-save schedule
   function automatic int rows_after(int inputs, int levels);
@@ -331,18 +337,23 @@ module canceller_slot #(
     end
   end
 
-  // Regressor notch sections
-  // Section j removes the carrier of slot INDEX+j. Its product rows are
-  // registered in every cycle, the last time on the edge that takes the sample
-  // in, so a coefficient loaded with the command sample first acts on the
-  // sample after it.
+  // Notch sections
+  // Section j removes the carrier of slot INDEX+j twice: from the input, which
+  // gives the regressor, and from the difference, whose sign steers the
+  // update. The regressor's product rows are registered in every cycle, the
+  // last time on the edge that takes the sample in, so a coefficient loaded
+  // with the command sample first acts on the sample after it. The error
+  // products are formed in the cycle after the subtraction and held until the
+  // next one, which gives them the same convention.
   logic signed [REGRESSOR_BITS-1:0] regressor_i;
   logic signed [REGRESSOR_BITS-1:0] regressor_q;
+  logic                             negative_i;
+  logic                             negative_q;
 
   if (SECTIONS > 0) begin : g_notched
     localparam int NOTCH_SUM = REGRESSOR_BITS + NOTCH_SHIFT;
 
-    // Registered rows of every section, Q_j = upper_a + upper_b + carry
+    // Registered rows of every regressor section, Q_j = upper_a + upper_b + carry
     logic [REGRESSOR_BITS-1:0] upper_a_i [1:SECTIONS];
     logic [REGRESSOR_BITS-1:0] upper_a_q [1:SECTIONS];
     logic [REGRESSOR_BITS-1:0] upper_b_i [1:SECTIONS];
@@ -350,10 +361,22 @@ module canceller_slot #(
     logic                      carry_i   [1:SECTIONS];
     logic                      carry_q   [1:SECTIONS];
 
+    // Registered error products, sign-extended
+    logic [ERROR_BITS-1:0]     error_product_i [1:SECTIONS];
+    logic [ERROR_BITS-1:0]     error_product_q [1:SECTIONS];
+
+    // Sign of the difference after every section
+    logic                      error_negative_i;
+    logic                      error_negative_q;
+
     for (genvar j = 1; j <= SECTIONS; j++) begin : g_section
-      localparam int IN_BITS    = WIDTH + 2 * (j - 1);
-      localparam int OUT_BITS   = IN_BITS + 2;
-      localparam int SLOT_FIELD = COMMAND_BITS * (INDEX + j);
+      localparam int IN_BITS      = WIDTH + 2 * (j - 1);
+      localparam int OUT_BITS     = IN_BITS + 2;
+      localparam int SLOT_FIELD   = COMMAND_BITS * (INDEX + j);
+      localparam int KEPT_BITS    = IN_BITS + 1 - ERROR_DROP;
+      localparam int ERROR_INPUT  = KEPT_BITS + 1;
+      localparam int ERROR_SUM    = ERROR_INPUT + NOTCH_BITS;
+      localparam int ERROR_OUTPUT = ERROR_SUM - ERROR_SHIFT;
 
       // Coefficient of the downstream slot, zero while it is inactive
       logic signed [NOTCH_BITS-1:0] notch_i;
@@ -381,17 +404,38 @@ module canceller_slot #(
         assign older_q = g_section[j-1].stored_q;
       end
 
+      // Error operand, the previous difference before this section
+      // It is saturated to IN_BITS + 1 bits and cut to the bits from
+      // ERROR_DROP up, and a one is appended so that the cut does not bias
+      // the product. The first section's operand is the residual itself.
+      logic [KEPT_BITS-1:0] kept_i;
+      logic [KEPT_BITS-1:0] kept_q;
+
+      if (j == 1) begin : g_residual
+        assign kept_i = e_i[WIDTH:ERROR_DROP];
+        assign kept_q = e_q[WIDTH:ERROR_DROP];
+      end else begin : g_history
+        localparam int HISTORY_BITS = ERROR_BITS - ERROR_DROP;
+
+        logic [HISTORY_BITS-1:0] history_i;
+        logic [HISTORY_BITS-1:0] history_q;
+
+        assign history_i = g_section[j-1].g_keep.history_i;
+        assign history_q = g_section[j-1].g_keep.history_q;
+        assign kept_i = (history_i[HISTORY_BITS-1:KEPT_BITS-1] == '0 || history_i[HISTORY_BITS-1:KEPT_BITS-1] == '1)
+                      ? history_i[KEPT_BITS-1:0] : {history_i[HISTORY_BITS-1], {(KEPT_BITS-1){~history_i[HISTORY_BITS-1]}}};
+        assign kept_q = (history_q[HISTORY_BITS-1:KEPT_BITS-1] == '0 || history_q[HISTORY_BITS-1:KEPT_BITS-1] == '1)
+                      ? history_q[KEPT_BITS-1:0] : {history_q[HISTORY_BITS-1], {(KEPT_BITS-1){~history_q[HISTORY_BITS-1]}}};
+      end
+
       // Booth digits of the coefficient, indexed by part
       logic [1:0][NOTCH_BITS:0]     notch_window;
       logic [1:0][NOTCH_DIGITS-1:0] notch_one;
       logic [1:0][NOTCH_DIGITS-1:0] notch_two;
       logic [1:0][NOTCH_DIGITS-1:0] notch_minus;
-      logic [1:0][IN_BITS-1:0]      notch_operand;
 
-      assign notch_window[0]  = {notch_i, 1'b0};
-      assign notch_window[1]  = {notch_q, 1'b0};
-      assign notch_operand[0] = older_i;
-      assign notch_operand[1] = older_q;
+      assign notch_window[0] = {notch_i, 1'b0};
+      assign notch_window[1] = {notch_q, 1'b0};
 
       for (genvar c = 0; c < 2; c++) begin : g_part
         for (genvar d = 0; d < NOTCH_DIGITS; d++) begin : g_digit
@@ -402,79 +446,99 @@ module canceller_slot #(
         end
       end
 
-      // Partial products, sign rows as in the prediction
-      // Product k of output part p multiplies coefficient part k with sample
-      // part k^p. Only the Q-by-Q product of the I part subtracts.
-      localparam logic [NOTCH_SUM-1:0] NOTCH_CONSTANT = NOTCH_SUM'(notch_sign_constant(IN_BITS));
+      // Complex products, path 0 for the regressor and path 1 for the error
+      for (genvar path = 0; path < 2; path++) begin : g_path
+        localparam int OPERAND_BITS = path == 0 ? IN_BITS : ERROR_INPUT;
+        localparam int SUM          = path == 0 ? NOTCH_SUM : ERROR_SUM;
 
-      logic [1:0][NOTCH_TERMS-1:0][NOTCH_SUM-1:0] notch_terms;
-      logic [1:0][1:0][NOTCH_DIGITS-1:0]          notch_flip;
+        logic [1:0][OPERAND_BITS-1:0] section_operand;
 
-      for (genvar p = 0; p < 2; p++) begin : g_output
-        for (genvar k = 0; k < 2; k++) begin : g_product
-          for (genvar d = 0; d < NOTCH_DIGITS; d++) begin : g_row
-            logic [IN_BITS:0] chosen;
-            logic [IN_BITS:0] signed_row;
-            logic [IN_BITS:0] row;
-
-            assign chosen              = notch_one[k][d] ? {notch_operand[k^p][IN_BITS-1], notch_operand[k^p]}
-                                       : notch_two[k][d] ? {notch_operand[k^p], 1'b0}
-                                       : '0;
-            assign notch_flip[p][k][d] = notch_minus[k][d] ^ (p == 0 && k == 1);
-            assign signed_row          = chosen ^ {(IN_BITS+1){notch_flip[p][k][d]}};
-            assign row                 = {~signed_row[IN_BITS], signed_row[IN_BITS-1:0]};
-
-            if (d == 0) begin : g_first
-              assign notch_terms[p][2*d+k] = NOTCH_SUM'(row);
-            end else begin : g_next
-              assign notch_terms[p][2*d+k] = (NOTCH_SUM'(row) << (2 * d)) | (NOTCH_SUM'(notch_flip[p][k][d-1]) << (2 * d - 2));
-            end
-          end
+        if (path == 0) begin : g_input_operand
+          assign section_operand[0] = older_i;
+          assign section_operand[1] = older_q;
+        end else begin : g_error_operand
+          assign section_operand[0] = {kept_i, 1'b1};
+          assign section_operand[1] = {kept_q, 1'b1};
         end
 
-        assign notch_terms[p][NOTCH_TERMS-1] = NOTCH_CONSTANT
-                                             + (NOTCH_SUM'(2'(notch_flip[p][0][NOTCH_DIGITS-1]) + 2'(notch_flip[p][1][NOTCH_DIGITS-1])) << (2 * NOTCH_DIGITS - 2));
-      end
+        // Partial products, sign rows as in the prediction
+        // Product k of output part p multiplies coefficient part k with sample
+        // part k^p. Only the Q-by-Q product of the I part subtracts.
+        localparam logic [SUM-1:0] NOTCH_CONSTANT = SUM'(notch_sign_constant(OPERAND_BITS));
 
-      // Carry-save tree, and the carry out of the bits below the shift
-      logic [1:0][NOTCH_SUM-1:0]   row_a;
-      logic [1:0][NOTCH_SUM-1:0]   row_b;
-      logic [1:0][NOTCH_SHIFT:0]   low_sum;
+        logic [1:0][NOTCH_TERMS-1:0][SUM-1:0] notch_terms;
+        logic [1:0][1:0][NOTCH_DIGITS-1:0]    notch_flip;
 
-      for (genvar p = 0; p < 2; p++) begin : g_sum
-        for (genvar l = 0; l <= NOTCH_LEVELS; l++) begin : g_level
-          logic [rows_after(NOTCH_TERMS, l)*NOTCH_SUM-1:0] rows;
+        for (genvar p = 0; p < 2; p++) begin : g_output
+          for (genvar k = 0; k < 2; k++) begin : g_product
+            for (genvar d = 0; d < NOTCH_DIGITS; d++) begin : g_row
+              logic [OPERAND_BITS:0] chosen;
+              logic [OPERAND_BITS:0] signed_row;
+              logic [OPERAND_BITS:0] row;
 
-          if (l == 0) begin : g_terms
-            assign rows = notch_terms[p];
-          end else begin : g_reduce
-            localparam int INPUTS = rows_after(NOTCH_TERMS, l - 1);
-            localparam int GROUPS = INPUTS / 3;
+              assign chosen              = notch_one[k][d] ? {section_operand[k^p][OPERAND_BITS-1], section_operand[k^p]}
+                                         : notch_two[k][d] ? {section_operand[k^p], 1'b0}
+                                         : '0;
+              assign notch_flip[p][k][d] = notch_minus[k][d] ^ (p == 0 && k == 1);
+              assign signed_row          = chosen ^ {(OPERAND_BITS+1){notch_flip[p][k][d]}};
+              assign row                 = {~signed_row[OPERAND_BITS], signed_row[OPERAND_BITS-1:0]};
 
-            for (genvar g = 0; g < GROUPS; g++) begin : g_group
-              logic [NOTCH_SUM-1:0] a;
-              logic [NOTCH_SUM-1:0] b;
-              logic [NOTCH_SUM-1:0] c;
-
-              assign a = g_level[l-1].rows[3*g*NOTCH_SUM +: NOTCH_SUM];
-              assign b = g_level[l-1].rows[(3*g+1)*NOTCH_SUM +: NOTCH_SUM];
-              assign c = g_level[l-1].rows[(3*g+2)*NOTCH_SUM +: NOTCH_SUM];
-              assign rows[2*g*NOTCH_SUM +: NOTCH_SUM]     = a ^ b ^ c;
-              assign rows[(2*g+1)*NOTCH_SUM +: NOTCH_SUM] = ((a & b) | (a & c) | (b & c)) << 1;
-            end
-
-            if (INPUTS > 3 * GROUPS) begin : g_pass
-              assign rows[rows_after(NOTCH_TERMS, l)*NOTCH_SUM-1:2*GROUPS*NOTCH_SUM] = g_level[l-1].rows[INPUTS*NOTCH_SUM-1:3*GROUPS*NOTCH_SUM];
+              if (d == 0) begin : g_first
+                assign notch_terms[p][2*d+k] = SUM'(row);
+              end else begin : g_next
+                assign notch_terms[p][2*d+k] = (SUM'(row) << (2 * d)) | (SUM'(notch_flip[p][k][d-1]) << (2 * d - 2));
+              end
             end
           end
+
+          assign notch_terms[p][NOTCH_TERMS-1] = NOTCH_CONSTANT
+                                               + (SUM'(2'(notch_flip[p][0][NOTCH_DIGITS-1]) + 2'(notch_flip[p][1][NOTCH_DIGITS-1])) << (2 * NOTCH_DIGITS - 2));
         end
 
-        assign row_a[p]   = g_level[NOTCH_LEVELS].rows[NOTCH_SUM-1:0];
-        assign row_b[p]   = g_level[NOTCH_LEVELS].rows[2*NOTCH_SUM-1:NOTCH_SUM];
-        assign low_sum[p] = (NOTCH_SHIFT+1)'(row_a[p][NOTCH_SHIFT-1:0]) + (NOTCH_SHIFT+1)'(row_b[p][NOTCH_SHIFT-1:0]);
+        // Carry-save tree
+        logic [1:0][SUM-1:0] row_a;
+        logic [1:0][SUM-1:0] row_b;
+
+        for (genvar p = 0; p < 2; p++) begin : g_sum
+          for (genvar l = 0; l <= NOTCH_LEVELS; l++) begin : g_level
+            logic [rows_after(NOTCH_TERMS, l)*SUM-1:0] rows;
+
+            if (l == 0) begin : g_terms
+              assign rows = notch_terms[p];
+            end else begin : g_reduce
+              localparam int INPUTS = rows_after(NOTCH_TERMS, l - 1);
+              localparam int GROUPS = INPUTS / 3;
+
+              for (genvar g = 0; g < GROUPS; g++) begin : g_group
+                logic [SUM-1:0] a;
+                logic [SUM-1:0] b;
+                logic [SUM-1:0] c;
+
+                assign a = g_level[l-1].rows[3*g*SUM +: SUM];
+                assign b = g_level[l-1].rows[(3*g+1)*SUM +: SUM];
+                assign c = g_level[l-1].rows[(3*g+2)*SUM +: SUM];
+                assign rows[2*g*SUM +: SUM]     = a ^ b ^ c;
+                assign rows[(2*g+1)*SUM +: SUM] = ((a & b) | (a & c) | (b & c)) << 1;
+              end
+
+              if (INPUTS > 3 * GROUPS) begin : g_pass
+                assign rows[rows_after(NOTCH_TERMS, l)*SUM-1:2*GROUPS*SUM] = g_level[l-1].rows[INPUTS*SUM-1:3*GROUPS*SUM];
+              end
+            end
+          end
+
+          assign row_a[p] = g_level[NOTCH_LEVELS].rows[SUM-1:0];
+          assign row_b[p] = g_level[NOTCH_LEVELS].rows[2*SUM-1:SUM];
+        end
       end
 
-      // Product rows
+      // Regressor rows and the carry out of the bits below the shift
+      logic [1:0][NOTCH_SHIFT:0] low_sum;
+
+      for (genvar p = 0; p < 2; p++) begin : g_low
+        assign low_sum[p] = (NOTCH_SHIFT+1)'(g_path[0].row_a[p][NOTCH_SHIFT-1:0]) + (NOTCH_SHIFT+1)'(g_path[0].row_b[p][NOTCH_SHIFT-1:0]);
+      end
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           upper_a_i[j] <= '0;
@@ -484,14 +548,36 @@ module canceller_slot #(
           carry_i[j]   <= 1'b0;
           carry_q[j]   <= 1'b0;
         end else begin
-          upper_a_i[j] <= row_a[0][NOTCH_SUM-1:NOTCH_SHIFT];
-          upper_a_q[j] <= row_a[1][NOTCH_SUM-1:NOTCH_SHIFT];
-          upper_b_i[j] <= row_b[0][NOTCH_SUM-1:NOTCH_SHIFT];
-          upper_b_q[j] <= row_b[1][NOTCH_SUM-1:NOTCH_SHIFT];
+          upper_a_i[j] <= g_path[0].row_a[0][NOTCH_SUM-1:NOTCH_SHIFT];
+          upper_a_q[j] <= g_path[0].row_a[1][NOTCH_SUM-1:NOTCH_SHIFT];
+          upper_b_i[j] <= g_path[0].row_b[0][NOTCH_SUM-1:NOTCH_SHIFT];
+          upper_b_q[j] <= g_path[0].row_b[1][NOTCH_SUM-1:NOTCH_SHIFT];
           carry_i[j]   <= low_sum[0][NOTCH_SHIFT];
           carry_q[j]   <= low_sum[1][NOTCH_SHIFT];
         end
       end
+
+      // Error product, added up and held from one residual to the next
+      logic [ERROR_SUM-1:0]            error_total_i;
+      logic [ERROR_SUM-1:0]            error_total_q;
+      logic signed [ERROR_OUTPUT-1:0]  error_held_i;
+      logic signed [ERROR_OUTPUT-1:0]  error_held_q;
+
+      assign error_total_i = g_path[1].row_a[0] + g_path[1].row_b[0];
+      assign error_total_q = g_path[1].row_a[1] + g_path[1].row_b[1];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          error_held_i <= '0;
+          error_held_q <= '0;
+        end else if (e_valid) begin
+          error_held_i <= error_total_i[ERROR_SUM-1:ERROR_SHIFT];
+          error_held_q <= error_total_q[ERROR_SUM-1:ERROR_SHIFT];
+        end
+      end
+
+      assign error_product_i[j] = ERROR_BITS'(error_held_i);
+      assign error_product_q[j] = ERROR_BITS'(error_held_q);
 
       // Section output, registered with the sample after the subtraction
       // Sections are taken from j down to 1, so that no two sums share a
@@ -519,18 +605,65 @@ module canceller_slot #(
           stored_q <= filtered_q;
         end
       end
+
+      // Difference through sections 1 to j, in the subtraction cycle
+      // The sum starts from the sample and takes the prediction last, so that
+      // it shares no partial sum with the residual's own subtraction.
+      logic [ERROR_BITS-1:0] passed_sum_i;
+      logic [ERROR_BITS-1:0] passed_sum_q;
+
+      always_comb begin
+        passed_sum_i = ERROR_BITS'(current_i);
+        passed_sum_q = ERROR_BITS'(current_q);
+        for (int i = j; i >= 1; i--) begin
+          passed_sum_i = passed_sum_i - error_product_i[i];
+          passed_sum_q = passed_sum_q - error_product_q[i];
+        end
+        passed_sum_i = passed_sum_i - ERROR_BITS'(subtrahend_i);
+        passed_sum_q = passed_sum_q - ERROR_BITS'(subtrahend_q);
+      end
+
+      // Only the bits that the next section's operand keeps are stored.
+      if (j < SECTIONS) begin : g_keep
+        logic [ERROR_BITS-ERROR_DROP-1:0] history_i;
+        logic [ERROR_BITS-ERROR_DROP-1:0] history_q;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            history_i <= '0;
+            history_q <= '0;
+          end else if (current_valid) begin
+            history_i <= passed_sum_i[ERROR_BITS-1:ERROR_DROP];
+            history_q <= passed_sum_q[ERROR_BITS-1:ERROR_DROP];
+          end
+        end
+      end else begin : g_sign
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            error_negative_i <= 1'b0;
+            error_negative_q <= 1'b0;
+          end else if (current_valid) begin
+            error_negative_i <= passed_sum_i[ERROR_BITS-1];
+            error_negative_q <= passed_sum_q[ERROR_BITS-1];
+          end
+        end
+      end
     end
 
     assign regressor_i = g_section[SECTIONS].stored_i;
     assign regressor_q = g_section[SECTIONS].stored_q;
+    assign negative_i  = error_negative_i;
+    assign negative_q  = error_negative_q;
   end else begin : g_plain
     assign regressor_i = current_i;
     assign regressor_q = current_q;
+    assign negative_i  = e_i[WIDTH];
+    assign negative_q  = e_q[WIDTH];
   end
 
   // Update terms
   // With s = r_i + r_q and d = r_q - r_i, the update of the I tap part is
-  // s or d by the residual's sign pattern and the Q part the other one, so the
+  // s or d by the error sign pattern and the Q part the other one, so the
   // accumulators need no adder for the sample parts. Both sums are registered
   // along the sample delay, which keeps them off the accumulate path.
   logic signed [SOURCE_BITS-1:0] current_sum;
@@ -539,15 +672,11 @@ module canceller_slot #(
   logic signed [SOURCE_BITS-1:0] previous_difference;
   logic signed [SOURCE_BITS-1:0] older_sum;
   logic signed [SOURCE_BITS-1:0] older_difference;
-  logic                          negative_i;
-  logic                          negative_q;
   logic                          swap;
   logic [3:0]                    shift;
 
   assign current_sum        = SOURCE_BITS'(regressor_i) + SOURCE_BITS'(regressor_q);
   assign current_difference = SOURCE_BITS'(regressor_q) - SOURCE_BITS'(regressor_i);
-  assign negative_i         = e_i[WIDTH];
-  assign negative_q         = e_q[WIDTH];
   assign swap               = negative_i ^ negative_q;
   assign shift              = ~step;
 
