@@ -8,7 +8,7 @@ specification before the affected unit was written. Findings S5 to S8 came
 later, from the first synthesis and the testbench. S9 and S10 came from a
 review of the S5 fix by a reader who had only the requirements and the
 specification and who worked the cases on a bit-level model of the cascade
-written from the specification. S6, S9 and S10 are still open. The last
+written from the specification. S6 is still open. The last
 column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -197,13 +197,19 @@ column names the testbench run (``+test=NAME``) or flow run that covers it.
        falls to 21 dB by epoch 37 as its update turns against it. Slot 0 is
        past 90 degrees in a quarter of random three-carrier cases.
      - serious
-     - Open. Passing the residual through the same sections before its sign
-       is taken turns both by the same angle and also removes the case in
-       S10. It adds one product per section on the residual history and a
-       third operand to the subtraction, and the error then holds residuals
-       up to two samples older than the loop's own, so it needs its own
-       review against the five-cycle and three-sample bounds.
-     - none yet
+     - Fixed. The update takes its sign from the difference passed through
+       the same sections as the regressor, so the own carrier is turned by
+       the same angle in both and the correlation goes with
+       ``|1 - V e^(-jw)|^2``. Each section adds one product on the
+       difference history, with the operand cut to its top bits and a one
+       appended (12 to 14 bits). The products are formed from registered
+       values in the cycle after the subtraction, the sum and its sign lie
+       in the subtraction cycle, and the loop stays at four cycles with taps
+       two samples stale. The error holds differences up to two samples
+       older. The slots grow from 53,177 to 63,477 cells in synthesis.
+     - ``carriers``: this case 46.4 to 46.8 dB from epoch 3 to 22, each
+       carrier 70.7 dB or more down; ``seeds`` 48.7 dB, ``offbin`` 43.9 dB,
+       ``guard`` 47.3 dB; pass
    * - S10
      - The residual's sign still holds the downstream carriers, and its
        intermodulation products (such as 2 f_b - f_c) land on the slot's own
@@ -213,5 +219,8 @@ column names the testbench run (``+test=NAME``) or flow run that covers it.
        slot 0's taps to -4.0 and its residual into saturation, and the
        output ends far above the input.
      - serious
-     - Open, with S9.
-     - none yet; the ``seeds`` run passes with its own phases
+     - Fixed with S9. The downstream carriers and their products are
+       notched out of the difference before its sign is taken.
+     - ``carriers``: the 4,000, 2,000 and 1,000 case 50.9 to 51.2 dB from
+       epoch 3 to 12, and eight random phase sets at bins 0, 128 and 256
+       48.4 to 48.6 dB in epoch 3; pass

@@ -117,23 +117,24 @@ cycles before ``x[n]`` arrives, so only the subtraction lies on the cascade
 path.
 
 After ``e[n]`` is known, an active slot updates both taps with sign-error LMS
-on its regressor ``r`` (defined below):
+on its regressor ``r`` and its error ``f`` (both defined below):
 
 .. code-block:: text
 
-   sr = -1 if e_r[n] < 0 else +1
-   si = -1 if e_i[n] < 0 else +1
+   sr = -1 if f_r[n] < 0 else +1
+   si = -1 if f_i[n] < 0 else +1
    for k in 0, 1 with y = r[n-1-k]:
      A_k_r = sat_34(A_k_r + ((sr * y_r + si * y_i) << (15 - mu)))
      A_k_i = sat_34(A_k_i + ((si * y_r - sr * y_i) << (15 - mu)))
 
-which is ``w_k += 2^(-16-mu) * csgn(e[n]) * conj(r[n-1-k])`` with the step
+which is ``w_k += 2^(-16-mu) * csgn(f[n]) * conj(r[n-1-k])`` with the step
 exponent ``mu`` of the slot (``STEP`` register, 0 to 15). The smallest step,
 one count at ``mu = 15``, equals the tap LSB, so no update is truncated.
 
-The tap loop (multiply, multiply, subtract with sign, accumulate) closes in four
-cycles, against the bound of five. A prediction uses taps updated up to two
-samples earlier, against the bound of three.
+The tap loop (multiply, multiply, subtract with the error's sign, accumulate)
+closes in four cycles, against the bound of five. A prediction uses taps
+updated up to two samples earlier, against the bound of three. The cycles are
+listed under "Slot timing" below.
 
 Activation and release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -206,13 +207,119 @@ and difference enter the update registers with the next sample, so the update
 of sample ``m + 1`` reads only registers and nothing is added to the tap
 loop.
 
+Error
+~~~~~
+
 Each section also turns the slot's own carrier in the regressor, by
-``arg(1 - V_j * e^(-j*w_s))`` at the own carrier's frequency ``w_s``, and
-the update direction turns with it. The angles of a slot's sections add, so
-two downstream carriers on the same side of its own can take the update past
-90 degrees, and the slot then walks away from its carrier. The residual's
-sign also still holds the downstream carriers. Both are known faults of this
-scheme, with cases in the design review (S9 and S10).
+``arg(1 - V_j * e^(-j*w_s))`` at the own carrier's frequency ``w_s``. Two
+downstream carriers on the same side of it can add up to more than 90
+degrees, and the residual's sign still follows the downstream carriers and
+their intermodulation products. The sign of the update is therefore taken from
+the difference passed through the same sections. The own carrier is then
+turned by the same angle in the error and in the regressor, so the
+correlation that steers the taps goes with ``|1 - V_j * e^(-j*w_s)|^2`` and
+keeps its direction, and the downstream carriers leave the sign. With the taps
+held still, ``f`` is the prediction error of ``r``.
+
+With ``d[n]`` the difference before saturation (``x[n] - p[n]`` while the
+slot is active and ``x[n]`` while it is inactive, so that ``e[n] =
+sat_(W+1)(d[n])``):
+
+.. code-block:: text
+
+   v_0[n]   = d[n]
+   N_j[n]   = 2 * (sat_(W+2j-1)(v_(j-1)[n]) >>> 4) + 1
+   QE_j[n]  = (V_j * N_j[n-1]) >>> 8          (exact complex product)
+   v_j[n]   = v_(j-1)[n] - QE_j[n]             j = 1 to D
+   f[n]     = v_D[n]
+
+where every ``v_j[-1]`` is zero. ``V_j`` is the regressor's coefficient, and
+``QE_j[n]`` uses it as it stands after the commands carried by samples up to
+``n-1``, as ``Q_j[n]`` does. The last slot has no section, and its ``f`` is
+``d``, whose sign is that of ``e``. The sections run on every accepted
+sample, whether the slot is active or not.
+
+The operand ``N_j`` is the section's input saturated to the width of the
+regressor's ``u_(j-1)`` plus one (``W + 1`` for the first section, which makes
+it the residual itself), cut to its bits from bit 4 up, with a one appended
+below them. ``8 * N_j`` is then within 8 of the saturated input and carries no
+mean offset. A plain cut would put a constant of about 7.5 counts times
+``V_j`` into ``f``, which a slot on bin 0 would follow. The cut changes
+``QE_j`` by at most 16 counts per part, which the sign sees as a small added
+noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits
+     - Slot 0 at ``SLOTS = 3``
+   * - ``N_j``
+     - ``W + 2j - 4``
+     - 12 and 14
+   * - ``QE_j``
+     - ``W + 2j``
+     - 16 and 18
+   * - ``v_j`` and ``f``
+     - ``max(W + 6, W + 2D + 1)``
+     - 20
+   * - stored ``v_j`` (``j < D``), bits from 4 up
+     - ``max(W + 2, W + 2D - 3)``
+     - 16
+
+``|d|`` is at most ``2^(W+3) + 2^(W-1)`` and ``|QE_j|`` at most
+``2^(W+2j-1) + 17``, so ``v_j`` and ``f`` fit the width in the table and
+nothing wraps.
+
+In hardware, ``QE_j[n+1]`` is formed in the cycle after the subtraction of
+sample ``n``, from the residual register (``N_1``), the registered top bits of
+``v_(j-1)[n]`` and ``V_j``. Its Booth rows are reduced to two carry-save rows,
+added and held until the next residual. In the subtraction cycle of sample
+``n+1``, ``f`` and every ``v_j`` with ``j < D`` are each formed from the
+sample, the prediction and the held products as one sum. The sum runs beside
+the residual's own subtraction and saturation and starts from the same
+registers. ``f``'s sign is registered for the update in the next cycle and
+``v_j``'s top bits for the next product.
+
+The error ``f[n]`` holds the difference of sample ``n`` and, through the
+products, those of samples ``n-1`` to ``n-D`` (two at ``SLOTS = 3``). Each of
+them was formed with the taps that predicted its own sample, so the newest
+term is as fresh as the residual and the oldest is ``D`` samples older. The
+taps themselves keep the staleness given above.
+
+Slot timing
+~~~~~~~~~~~
+
+At the full cadence, with sample ``n`` presented at the slot's input in cycle
+0, a slot does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Prediction and taps
+     - Regressor
+     - Error
+   * - 0
+     - sample ``n`` presented, update of sample ``n-1``
+     - rows of ``Q_j[n]``
+     - ``QE_j[n]`` from ``e[n-1]`` and ``v[n-1]``
+   * - 1
+     - subtraction ``e[n]``, Booth rows of ``p[n+1]``
+     - sums ``u_j[n]``
+     - sums ``v_j[n]``, sign of ``f[n]``
+   * - 2
+     - ``e[n]`` leaves, final add of ``p[n+1]``, update of sample ``n``
+     - ``r[n]`` into the update registers
+     - ``QE_j[n+1]`` from ``e[n]`` and ``v[n]``
+
+Cycle 2 is cycle 0 of sample ``n+1``. Taps updated in cycle 2 of sample
+``n`` feed the Booth rows in cycle 1 of sample ``n+1`` and the final add in
+its cycle 2. The subtraction and the error's sign of sample ``n+2`` follow in
+its cycle 1 and its update in cycle 2, four cycles in all. With a longer gap
+between samples,
+the prediction, the held products and the update registers wait with their
+sample, so the results do not depend on the gaps.
 
 Output stage and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -632,8 +739,9 @@ synthesis gave about 14,000 cells per slot, because each slot holds eight
 is therefore 3, the count that comes nearest the plan, and the planned size is
 corrected to the synthesized one. The regressor sections (design review S5)
 then added about 12,000 cells to the slots, most of them in slot 0, which has
-two sections. Counts leave out the buffers that synthesis inserts and the
-floorplan removes.
+two sections, and the error sections (S9 and S10) another 10,300. Counts are
+from a synthesis of revision A (``make synth``) and leave out the buffers that
+synthesis inserts and the floorplan removes.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +750,7 @@ floorplan removes.
      - Cells
      - Estimate
    * - Slots (3)
-     - 53,177
+     - 63,477
      - 18,000 (4 slots)
    * - FFT and window
      - 8,387
@@ -651,10 +759,10 @@ floorplan removes.
      - 2,779
      - 3,500
    * - Rest
-     - 3,253
+     - 3,309
      - 4,000
    * - Total
-     - 67,596
+     - 77,952
      - 32,000
 
 The starting utilization is the cell area (0.796 mm², plus
