@@ -365,7 +365,7 @@ module canceller_slot #(
     logic [ERROR_BITS-1:0]     error_product_i [1:SECTIONS];
     logic [ERROR_BITS-1:0]     error_product_q [1:SECTIONS];
 
-    // Sign of the difference after every section
+    // Sign of the difference after the last section
     logic                      error_negative_i;
     logic                      error_negative_q;
 
