@@ -1,15 +1,34 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by readers who had no part in it and who worked concrete cases through it. A
+The plan was reviewed against the requirements before design work started, by
+readers who had no part in it and who worked concrete cases through it. A
 second reading of the plan added cases S1 to S4, which were fixed in the
 specification before the affected unit was written. Findings S5 to S8 came
 later, from the first synthesis and the testbench. S9 and S10 came from a
 review of the S5 fix by a reader who had only the requirements and the
 specification and who worked the cases on a bit-level model of the cascade
-written from the specification. S6 is still open. The last
-column names the testbench run (``+test=NAME``) or flow run that covers it.
+written from the specification. A review of the S9 and S10 fix from the
+specification alone worked the slot's loop and staleness count, the S9 and S10
+cases, 120 random sets of three off-bin carriers and the edge cases on a model
+of the specification's equations, and found S11 and S12. With every carrier on
+an active slot, the own carrier turns by the same angle in error and
+regressor, and no case went wrong. The S9 case ended 77 dB or more down per
+carrier, the 4,000, 2,000 and 1,000 case 78 dB, the worst of 24 phase sets at
+bins 0, 128 and 256 was 60 dB and the worst random set 40 dB. A downstream
+slot loaded at an epoch boundary or released after its carrier had gone, a
+slot loaded while downstream carriers are strong, and two pins on the same or
+neighbouring bins all settled again within the epoch after the change. No
+residual saturated, even with a 7,000-count carrier opposite slot 0's bin
+(largest difference 14,698). The widths of the new products were recomputed
+for any table contents, and nothing wraps. Reset and the inactive slot were
+checked against the equations only (zero histories and coefficients, and ``e``
+equal to ``x``). The latency of 3 + 2 x ``SLOTS`` is unchanged, because the
+error sections are off the sample path. Input gaps, the frame path and
+allocator (slots were loaded directly), other values of ``SLOTS``, the gate
+timing of the subtraction cycle and a ``STEP`` change on an active slot were
+not worked. S6, S11 and S12 are still open. The last column names the
+testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +243,41 @@ column names the testbench run (``+test=NAME``) or flow run that covers it.
      - ``carriers``: the 4,000, 2,000 and 1,000 case 50.9 to 51.2 dB from
        epoch 3 to 12, and eight random phase sets at bins 0, 128 and 256
        48.4 to 48.6 dB in epoch 3; pass
+   * - S11
+     - A carrier without an active slot stays in every slot's error and
+       regressor, so the slots still converge to the joint predictor that S5
+       describes. Carriers of 2,500 at bins 0, 128 and 256, with only slot 0
+       loaded while the other two wait to become persistent: slot 0's own
+       carrier is 13 dB down in its first epoch, 3.4 dB in the second and 2.5
+       dB after. Five carriers for three slots (3,000, 1,500 and 1,000 at bins
+       100, 150 and 200 on slots, 1,500 at bins 300 and 400 without): the
+       assigned carriers end 20, 6.5 and 3.3 dB down. In the S9 case, a
+       hold-off of slot 1 with its carrier still present takes slots 0 and 2
+       from 77 dB or more to 14 and 17 dB. The error sections change none of
+       this, because an inactive slot's coefficient is zero. Worked at
+       ``STEP`` 8 with noise of 4 counts rms per part.
+     - serious
+     - Open. Confine each slot's update to its own carrier, for example by
+       holding ``w0`` within a small distance of the seed and ``w1`` near
+       zero. A bound of 1/64 kept slot 0's carrier 70 dB down in the first
+       case but raised the two waiting carriers by 3 and 6 dB, so the choice
+       needs a decision and a review of its own.
+     - none yet
+   * - S12
+     - The update of sample ``n`` takes its sign from ``f[n]``, which holds
+       ``d[n-2]`` through two products, and ``d[n-2]`` was predicted with the
+       taps after the update of sample ``n-4``. In slot 0 at ``SLOTS = 3`` a
+       tap change therefore steers an update eight cycles later (``p[n-2]``,
+       ``e[n-2]``, ``QE_1[n-1]``, ``v_1[n-1]``, ``QE_2[n]``, sign of
+       ``f[n]``), with taps four samples old, against the five cycles and
+       three samples stale that the specification's bound allows. The
+       specification counts only the newest term. No loss was seen from it.
+       With the S9 carriers moved off bin (100.3, 150.4 and 230.2), ``STEP`` 0
+       to 8 gave suppression within 1.6 dB of an error formed from the current
+       taps.
+     - minor
+     - Open. The specification should give the delays of the error's older
+       terms (three and four samples in slot 0) against the bound, with the
+       convergence argument that allows them, or the bound should be
+       restated for the prediction alone.
+     - none yet
