@@ -34,7 +34,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=passthrough", "+test=workload", "+test=fft_fullscale", "+test=offbin", "+test=release",
-                 "+test=registers", "+test=cadence", "+test=seeds", "+test=guard", "+test=taps", "+test=resets"]
+                 "+test=registers", "+test=cadence", "+test=seeds", "+test=guard", "+test=taps", "+test=resets",
+                 "+test=carriers"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rfi_model_pkg.sv",

@@ -130,6 +130,11 @@ module tb_rfi_canceller;
   int          latency_seen = -1;
   real         input_energy [int];
   real         output_energy [int];
+  bit          measure_carriers = 1'b0;
+  real         carrier_input_r [int];
+  real         carrier_input_i [int];
+  real         carrier_output_r [int];
+  real         carrier_output_i [int];
   longint      epoch_start_cycle [int];
   bit          track_tap = 1'b0;
   longint      tap_peak = 0;
@@ -149,6 +154,7 @@ module tb_rfi_canceller;
     real amplitude;
     int  first;
     int  last;
+    real phase;
   } carrier_t;
 
   carrier_t  carriers [$];
@@ -244,12 +250,14 @@ module tb_rfi_canceller;
     endfunction
 
     // Stimulus
-    function automatic void add_carrier(input real bin, input real amplitude, input int first = 0, input int last = NEVER);
+    function automatic void add_carrier(input real bin, input real amplitude, input int first = 0, input int last = NEVER,
+                                        input real phase = 0.0);
       carrier_t carrier;
       carrier.bin = bin;
       carrier.amplitude = amplitude;
       carrier.first = first;
       carrier.last = last;
+      carrier.phase = phase;
       carriers.push_back(carrier);
     endfunction
 
@@ -293,13 +301,38 @@ module tb_rfi_canceller;
       end
       foreach (carriers[k]) begin
         if (number >= carriers[k].first && number <= carriers[k].last) begin
-          real angle = 2.0 * PI * carriers[k].bin * real'(number) / 512.0;
+          real angle = 2.0 * PI * carriers[k].bin * real'(number) / 512.0 + carriers[k].phase;
           sum_i += carriers[k].amplitude * $cos(angle);
           sum_q += carriers[k].amplitude * $sin(angle);
         end
       end
       sample_i = clip14(sum_i + real'(next_noise()));
       sample_q = clip14(sum_q + real'(next_noise()));
+    endfunction
+
+    // Each carrier's content of a sample, summed per epoch under the key 8 * epoch + carrier
+    function automatic void add_carrier_content(input int number, input int value_i, input int value_q, input bit residual);
+      foreach (carriers[k]) begin
+        real angle = 2.0 * PI * carriers[k].bin * real'(number) / 512.0 + carriers[k].phase;
+        real along_r = real'(value_i) * $cos(angle) + real'(value_q) * $sin(angle);
+        real along_i = real'(value_q) * $cos(angle) - real'(value_i) * $sin(angle);
+        int  key = 8 * (number / EPOCH) + k;
+        if (residual) begin
+          if (!carrier_output_r.exists(key)) begin
+            carrier_output_r[key] = 0.0;
+            carrier_output_i[key] = 0.0;
+          end
+          carrier_output_r[key] += along_r;
+          carrier_output_i[key] += along_i;
+        end else begin
+          if (!carrier_input_r.exists(key)) begin
+            carrier_input_r[key] = 0.0;
+            carrier_input_i[key] = 0.0;
+          end
+          carrier_input_r[key] += along_r;
+          carrier_input_i[key] += along_i;
+        end
+      end
     endfunction
 
     // Sample driver and output checker
@@ -345,6 +378,7 @@ module tb_rfi_canceller;
       if (accepted_count % EPOCH == 0) epoch_start_cycle[accepted_count / EPOCH] = cycle;
       if (!input_energy.exists(accepted_count / EPOCH)) input_energy[accepted_count / EPOCH] = 0.0;
       input_energy[accepted_count / EPOCH] += real'(sample_i) * real'(sample_i) + real'(sample_q) * real'(sample_q);
+      if (measure_carriers) add_carrier_content(accepted_count, sample_i, sample_q, 1'b0);
       if (track_tap && model.slot_tap(0, 0, 0) > tap_peak) tap_peak = model.slot_tap(0, 0, 0);
       last_accept_cycle = cycle;
       next_allowed_cycle = cycle + 2 + longint'($urandom_range(gap_extra_max));
@@ -374,6 +408,7 @@ module tb_rfi_canceller;
                          entry.number, value_i, value_q, entry.in_i, entry.in_q));
         if (!output_energy.exists(entry.number / EPOCH)) output_energy[entry.number / EPOCH] = 0.0;
         output_energy[entry.number / EPOCH] += real'(value_i) * real'(value_i) + real'(value_q) * real'(value_q);
+        if (measure_carriers) add_carrier_content(entry.number, value_i, value_q, 1'b1);
         if (first_output_cycle < 0) first_output_cycle = cycle;
         last_output_cycle = cycle;
         output_count++;
@@ -397,14 +432,28 @@ module tb_rfi_canceller;
       stream_stop_at = NEVER;
     endfunction
 
-    function automatic void check_suppression(input int epoch, input real limit);
-      real ratio;
+    function automatic real residual_ratio(input int epoch);
       if (!input_energy.exists(epoch) || !output_energy.exists(epoch) || input_energy[epoch] == 0.0)
         fail($sformatf("no samples measured in epoch %0d", epoch));
-      ratio = output_energy[epoch] / input_energy[epoch];
+      return output_energy[epoch] / input_energy[epoch];
+    endfunction
+
+    function automatic void check_suppression(input int epoch, input real limit);
+      real ratio = residual_ratio(epoch);
       $display("epoch %0d: residual power %0.1f dB below the input", epoch, -10.0 * $log10(ratio));
       if (ratio > limit)
         fail($sformatf("residual in epoch %0d only %0.1f dB below the input", epoch, -10.0 * $log10(ratio)));
+    endfunction
+
+    // Residual power of one carrier against its input power
+    function automatic real carrier_ratio(input int epoch, input int carrier);
+      int key = 8 * epoch + carrier;
+      real input_power;
+      if (!carrier_input_r.exists(key) || !carrier_output_r.exists(key))
+        fail($sformatf("carrier %0d not measured in epoch %0d", carrier, epoch));
+      input_power = carrier_input_r[key] * carrier_input_r[key] + carrier_input_i[key] * carrier_input_i[key];
+      if (input_power == 0.0) fail($sformatf("carrier %0d absent from the input in epoch %0d", carrier, epoch));
+      return (carrier_output_r[key] * carrier_output_r[key] + carrier_output_i[key] * carrier_output_i[key]) / input_power;
     endfunction
 
     function automatic void apb_idle();
@@ -517,6 +566,10 @@ module tb_rfi_canceller;
       next_allowed_cycle = 0;
       input_energy.delete();
       output_energy.delete();
+      carrier_input_r.delete();
+      carrier_input_i.delete();
+      carrier_output_r.delete();
+      carrier_output_i.delete();
       epoch_start_cycle.delete();
       core_ready = 1'b1;
     endfunction
@@ -1083,6 +1136,95 @@ module tb_rfi_canceller;
     if (slots >= 2 && !bench.slot_on_bin(0)) bench.fail("no slot on the carrier at bin 0");
   endtask
 
+  // Three carriers on three pinned slots, after a core reset
+  task automatic restart_core();
+    pause_at(accepted_count);
+    bench.core_reset_assert();
+    #(RESET_LENGTH);
+    core_reset_release();
+    wait (core_ready);
+    repeat (4) @(negedge pclk);
+    carriers.delete();
+  endtask
+
+  task automatic carrier_case(input string name, input real carrier_bins [3], input real amplitudes [3],
+                              input real phases [3], input int mu, input int last_epoch, output bit missed);
+    real ratio;
+    real worst;
+    string line;
+    restart_core();
+    noise_amplitude = 3;
+    measure_carriers = 1'b1;
+    if (mu != STEP_RESET) reg_write(ADDR_STEP, bench.uniform_step(mu));
+    for (int s = 0; s < slots; s++) begin
+      if (s < 3) reg_write(bench.slot_ctrl_address(s), bench.slot_value(MODE_PIN, int'(carrier_bins[s])));
+      else reg_write(bench.slot_ctrl_address(s), bench.slot_value(MODE_HOLD_OFF, 0));
+    end
+    for (int k = 0; k < 3; k++) bench.add_carrier(carrier_bins[k], amplitudes[k], 0, NEVER, phases[k]);
+    reg_write(ADDR_CTRL, 1);
+    bench.resume();
+
+    // Only epoch 0 is processed. Its pass applies the pins at the end of epoch 1,
+    // and with no later pass the frame path stays idle.
+    wait_sample(bench.sample_at(0, 100));
+    reg_write(ADDR_CTRL, 0);
+    wait_sample(bench.sample_at(2, 600));
+    check_slots();
+    for (int s = 0; s < 3; s++)
+      if (slot_seen[s] !== (bench.slot_value(0, int'(carrier_bins[s])) | 32'h3))
+        bench.fail($sformatf("SLOT_STATUS[%0d] reads %08h", s, slot_seen[s]));
+
+    // Whole residual and each carrier, judged from epoch 3 on
+    missed = 1'b0;
+    for (int epoch = 2; epoch <= last_epoch; epoch++) begin
+      wait_sample(bench.sample_at(epoch + 1, 16));
+      ratio = bench.residual_ratio(epoch);
+      worst = ratio;
+      line = $sformatf("%s epoch %0d: residual %0.1f dB, carriers", name, epoch, -10.0 * $log10(ratio));
+      for (int k = 0; k < 3; k++) begin
+        ratio = bench.carrier_ratio(epoch, k);
+        if (ratio > worst) worst = ratio;
+        line = {line, $sformatf(" %0.1f", -10.0 * $log10(ratio))};
+      end
+      line = {line, $sformatf(" dB below the input; model slot 0 w0 (%0.3f, %0.3f)",
+                              real'(model.slot_tap(0, 0, 0)) / 2147483648.0, real'(model.slot_tap(0, 0, 1)) / 2147483648.0)};
+      if (epoch >= 3 && worst > 0.01) begin
+        line = {line, " MISSED"};
+        missed = 1'b1;
+      end
+      $display("%s", line);
+    end
+    pause_at(accepted_count);
+    measure_carriers = 1'b0;
+  endtask
+
+  task automatic test_carriers();
+    string missed_cases = "";
+    bit    missed;
+    real   phases [3];
+    start_run();
+    load_table();
+
+    // The update is 2^(-16-mu) csgn(e) conj(r), so at mu = 6 the taps drift along
+    // the same path as at the default step, four times sooner. At mu = 8 this case
+    // passes 20 dB between epochs 66 and 78, at mu = 6 between 17 and 20.
+    carrier_case("S9", '{100.0, 150.0, 230.0}, '{3000.0, 2500.0, 2000.0}, '{0.0, 0.0, 0.0}, 6, 22, missed);
+    if (missed) missed_cases = {missed_cases, " S9"};
+
+    carrier_case("S10 taps", '{100.0, 150.0, 200.0}, '{4000.0, 2000.0, 1000.0}, '{0.0, 0.0, 0.0}, STEP_RESET, 12, missed);
+    if (missed) missed_cases = {missed_cases, " S10-taps"};
+
+    for (int set = 0; set < 8; set++) begin
+      for (int k = 0; k < 3; k++) phases[k] = 2.0 * PI * real'($urandom) / 4294967296.0;
+      $display("S10 phases %0d: %0.3f %0.3f %0.3f rad", set, phases[0], phases[1], phases[2]);
+      carrier_case($sformatf("S10 phases %0d", set), '{0.0, 128.0, 256.0}, '{1800.0, 1800.0, 1800.0}, phases,
+                   STEP_RESET, 3, missed);
+      if (missed) missed_cases = {missed_cases, $sformatf(" S10-phases-%0d", set)};
+    end
+
+    if (missed_cases != "") bench.fail($sformatf("carrier left less than 20 dB down in%s", missed_cases));
+  endtask
+
   // Table writes refused until the block stops
   task automatic table_write_until_stopped();
     apb_result_t result;
@@ -1570,6 +1712,7 @@ module tb_rfi_canceller;
       "guard":         limit_us = 1000.0;
       "taps":          limit_us = 1200.0;
       "resets":        limit_us = 3000.0;
+      "carriers":      limit_us = 6000.0;
       default:         bench.fail($sformatf("unknown test %s", test_name));
     endcase
     fork
@@ -1590,6 +1733,7 @@ module tb_rfi_canceller;
       "seeds":         test_seeds();
       "guard":         test_guard();
       "taps":          test_taps();
+      "carriers":      test_carriers();
       default:         test_resets();
     endcase
 
