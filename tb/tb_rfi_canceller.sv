@@ -911,6 +911,14 @@ module tb_rfi_canceller;
       wait_sample(bench.sample_at(epoch, 600));
       check_slots();
       check_status(1'b1, 1'b0, 1'b1);
+
+      // Frame B took its thresholds at cycle 7,348 of the epoch, so these first
+      // act on the next epoch's frame A.
+      if (epoch == 4) begin
+        wait_sample(bench.sample_at(epoch, 3900));
+        reg_write(ADDR_DETECT_THRESHOLD, 40);
+        reg_write(ADDR_PERSIST_THRESHOLD, 3);
+      end
     end
     if (!(bench.slot_on_bin(100) || bench.slot_on_bin(101))) bench.fail("no slot on the carrier at bin 100.5");
     if (!(bench.slot_on_bin(511) || bench.slot_on_bin(0))) bench.fail("no slot on the carrier at bin 511.5");
@@ -1250,6 +1258,32 @@ module tb_rfi_canceller;
     if (refused == 0) bench.fail("no table write was refused after the disable");
   endtask
 
+  // STATUS read while FRAME_PAIRS counts the last epoch, then a pin written while
+  // the pass that this count starts is still sweeping the persistence memory
+  task automatic pin_during_pass(input int epoch, input int slot, input int bin);
+    int newest;
+    int old_reads = 0;
+    int counted_at;
+    if (!model.assigned[0] || model.slot_mode[0] != MODE_AUTO)
+      bench.fail("slot 0 not on an AUTO assignment, so the pass has no release sweep");
+    wait_sample(bench.sample_at(epoch - 1, 4000));
+    newest = model.frame_pairs();
+    forever begin
+      apb_read(ADDR_STATUS, status_seen, 1'b0);
+      bench.check_status_value(1'b0, 1'b0, 1'b0);
+      if (status_seen[31:16] == 16'(newest)) break;
+      if (status_seen[31:16] != 16'(newest - 1))
+        bench.fail($sformatf("FRAME_PAIRS reads %0d while counting from %0d to %0d", status_seen[31:16], newest - 1, newest));
+      old_reads++;
+      if (accepted_count > bench.sample_at(epoch, 1000)) bench.fail("FRAME_PAIRS did not count the tracking of the last epoch");
+    end
+    if (accepted_count < bench.sample_at(epoch, 0)) bench.fail("FRAME_PAIRS counted the last epoch before its next one began");
+    counted_at = accepted_count % EPOCH;
+    reg_write(bench.slot_ctrl_address(slot), bench.slot_value(MODE_PIN, bin));
+    $display("FRAME_PAIRS read %0d times before it counted, by position %0d; SLOT_CTRL[%0d] written by position %0d",
+             old_reads, counted_at, slot, accepted_count % EPOCH);
+  endtask
+
   task automatic test_registers();
     logic [31:0]  data;
     logic [31:0]  value;
@@ -1386,7 +1420,8 @@ module tb_rfi_canceller;
     wait_sample(bench.sample_at(3, 3800));
     reg_write(bench.slot_ctrl_address(1), bench.slot_value(MODE_HOLD_OFF + 1, 50));
     if (slots >= 3) reg_write(bench.slot_ctrl_address(2), bench.slot_value(MODE_AUTO, 0));
-    for (int epoch = 4; epoch < 8; epoch++) begin
+    for (int epoch = 4; epoch < 9; epoch++) begin
+      if (epoch == 6) pin_during_pass(epoch, 1, 420);
       wait_sample(bench.sample_at(epoch, 600));
       check_slots();
       check_status(1'b1, 1'b0, 1'b1);
@@ -1394,12 +1429,18 @@ module tb_rfi_canceller;
         wait_sample(bench.sample_at(epoch, 3800));
         reg_write(bench.slot_ctrl_address(3), bench.slot_value(MODE_PIN, 301));
       end
+      if (epoch == 7 && slot_seen[1][0]) bench.fail("slot 1 pinned by the pass that was running when SLOT_CTRL[1] was written");
+      if (epoch == 8 && slot_seen[1] !== (bench.slot_value(0, 420) | 32'h3))
+        bench.fail($sformatf("SLOT_STATUS[1] reads %08h, the pin written during the last pass not taken by this one", slot_seen[1]));
     end
     reg_write(ADDR_CTRL, 0);
-    pause_at(bench.sample_at(8, 10));
+    pause_at(bench.sample_at(9, 10));
     wait_stopped();
     compare_bins();
     check_status(1'b1, 1'b1, 1'b1);
+
+    // Refused table writes left the table as it was
+    check_table();
   endtask
 
   // Resets
