@@ -957,10 +957,21 @@ module tb_rfi_canceller;
       if (epoch >= 2 && epoch <= 10 && !bench.slot_on_bin(420)) bench.fail($sformatf("pinned slot not on bin 420 in epoch %0d", epoch));
       if (epoch == 5 && !bench.slot_on_bin(200)) bench.fail("no slot on the carrier at bin 200 in epoch 5");
       if (epoch == 10 && bench.slot_on_bin(200)) bench.fail("slot on the faded carrier at bin 200 not released by epoch 10");
+
+      // A second pin on the pinned bin: both slots hold it
+      if (epoch == 6 && slots >= 3) begin
+        wait_sample(bench.sample_at(epoch, 3800));
+        reg_write(bench.slot_ctrl_address(2), bench.slot_value(MODE_PIN, 420));
+      end
+      if ((epoch == 8 || epoch == 9) && slots >= 3 &&
+          (slot_seen[1] !== (bench.slot_value(0, 420) | 32'h3) || slot_seen[2] !== (bench.slot_value(0, 420) | 32'h3)))
+        bench.fail($sformatf("SLOT_STATUS[1] and [2] read %08h and %08h with both pinned to bin 420", slot_seen[1], slot_seen[2]));
+
       if (epoch == 9) begin
         wait_sample(bench.sample_at(epoch, 3800));
         reg_write(bench.slot_ctrl_address(0), bench.slot_value(MODE_HOLD_OFF, 0));
         reg_write(bench.slot_ctrl_address(1), bench.slot_value(MODE_HOLD_OFF + 1, 420));
+        if (slots >= 3) reg_write(bench.slot_ctrl_address(2), bench.slot_value(MODE_HOLD_OFF, 0));
       end
       if (epoch == 11 && bench.active_slots() != 0) bench.fail("slot still active after hold-off");
     end
