@@ -1155,7 +1155,7 @@ module tb_rfi_canceller;
     if (slots >= 2 && !bench.slot_on_bin(0)) bench.fail("no slot on the carrier at bin 0");
   endtask
 
-  // Three carriers on three pinned slots, after a core reset
+  // Three carriers on three pinned slots
   task automatic restart_core();
     pause_at(accepted_count);
     bench.core_reset_assert();
@@ -1171,7 +1171,6 @@ module tb_rfi_canceller;
     real ratio;
     real worst;
     string line;
-    restart_core();
     noise_amplitude = 3;
     measure_carriers = 1'b1;
     if (mu != STEP_RESET) reg_write(ADDR_STEP, bench.uniform_step(mu));
@@ -1227,13 +1226,16 @@ module tb_rfi_canceller;
     // The update is 2^(-16-mu) csgn(e) conj(r), so at mu = 6 the taps drift along
     // the same path as at the default step, four times sooner. At mu = 8 this case
     // passes 20 dB between epochs 66 and 78, at mu = 6 between 17 and 20.
+    restart_core();
     carrier_case("S9", '{100.0, 150.0, 230.0}, '{3000.0, 2500.0, 2000.0}, '{0.0, 0.0, 0.0}, 6, 22, missed);
     if (missed) missed_cases = {missed_cases, " S9"};
 
+    restart_core();
     carrier_case("S10 taps", '{100.0, 150.0, 200.0}, '{4000.0, 2000.0, 1000.0}, '{0.0, 0.0, 0.0}, STEP_RESET, 12, missed);
     if (missed) missed_cases = {missed_cases, " S10-taps"};
 
     for (int set = 0; set < 8; set++) begin
+      restart_core();
       for (int k = 0; k < 3; k++) phases[k] = 2.0 * PI * real'($urandom) / 4294967296.0;
       $display("S10 phases %0d: %0.3f %0.3f %0.3f rad", set, phases[0], phases[1], phases[2]);
       carrier_case($sformatf("S10 phases %0d", set), '{0.0, 128.0, 256.0}, '{1800.0, 1800.0, 1800.0}, phases,
