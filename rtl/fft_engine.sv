@@ -6,6 +6,7 @@
 // power, and the load of frame B takes the cycles that the readout of frame A
 // leaves free. The engine owns the window and twiddle table and serves seed
 // reads and register accesses in the cycles in which it does not read it.
+// Every bank and the table take their pins from registers of their own.
 module fft_engine (
   input  logic        clk,
   input  logic        rst_n,
@@ -200,9 +201,11 @@ module fft_engine (
   logic [1:0]  shift;
   logic [1:0]  next_shift;
   logic [4:0]  block_exponent;
-  logic [6:1]  load_pipe;
-  logic [6:1]  butterfly_pipe;
-  logic [6:1]  readout_pipe;
+  logic [7:1]  load_pipe;
+  logic [7:1]  butterfly_pipe;
+  logic [7:1]  readout_pipe;
+  logic [3:0]  write_select;
+  logic        write_copying;
 
   logic        drained;
   logic        last_stage;
@@ -218,9 +221,11 @@ module fft_engine (
   // Clock gates
   logic        engine_clk;
   logic        table_clk;
+  logic        copy_clk;
   logic        pair_p_clk;
   logic        pair_q_clk;
   logic        table_capture;
+  logic        copy_capture;
   logic        pair_p_capture;
   logic        pair_q_capture;
 
@@ -240,6 +245,13 @@ module fft_engine (
     .gated_clk   (table_clk)
   );
 
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_capture),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
   clock_gate u_pair_p_gate (
     .clk         (clk),
     .enable      (pair_p_capture),
@@ -257,7 +269,7 @@ module fft_engine (
   // Sequencing
   assign drained = !load_run && !butterfly_run && !readout_run
                 && load_pipe == '0 && butterfly_pipe == '0 && readout_pipe == '0
-                && bank_write_enable == '0 && !bin_valid;
+                && write_select == '0 && !write_copying && !bin_valid;
 
   assign last_stage    = stage == 4'd8;
   assign start_load_a  = phase == IDLE && frame_a_due;
@@ -397,9 +409,9 @@ module fft_engine (
       end
       readout_wait <= readout_issue;
 
-      load_pipe      <= {load_pipe[5:1], load_issue};
-      butterfly_pipe <= {butterfly_pipe[5:1], butterfly_issue};
-      readout_pipe   <= {readout_pipe[5:1], readout_issue};
+      load_pipe      <= {load_pipe[6:1], load_issue};
+      butterfly_pipe <= {butterfly_pipe[6:1], butterfly_issue};
+      readout_pipe   <= {readout_pipe[6:1], readout_issue};
     end
   end
 
@@ -407,35 +419,45 @@ module fft_engine (
   logic [16:0] issue_words;
   logic [7:0]  twiddle_index;
   logic [7:0]  window_index;
+  logic [3:0]  read_select;
+  logic        pair_p_read;
+  logic        pair_q_read;
   logic        table_read;
   logic [7:0]  table_read_address;
   logic [7:0]  read_address_even;
   logic [7:0]  read_address_odd;
-  logic        a_odd_bank [1:3];
+  logic        a_odd_bank [1:4];
 
   assign issue_words   = butterfly_words(butterfly_count, stage);
   assign twiddle_index = butterfly_count << (4'd8 - stage);
   assign window_index  = load_count[8] ? ~load_count[7:0] : load_count[7:0];
 
+  // The table is read one cycle ahead of the banks, because its data passes
+  // through one more register.
+  assign table_read         = butterfly_issue || load_issue;
+  assign table_read_address = butterfly_run ? twiddle_index : window_index;
+
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_read_enable <= '0;
-      table_read       <= 1'b0;
-      load_enable      <= 1'b0;
-      pair_p_capture   <= 1'b0;
-      pair_q_capture   <= 1'b0;
+      read_select    <= '0;
+      load_enable    <= 1'b0;
+      pair_p_read    <= 1'b0;
+      pair_q_read    <= 1'b0;
+      pair_p_capture <= 1'b0;
+      pair_q_capture <= 1'b0;
     end else begin
       if (butterfly_issue) begin
-        bank_read_enable <= stage[0] ? PAIR_Q : PAIR_P;
+        read_select <= stage[0] ? PAIR_Q : PAIR_P;
       end else if (readout_issue) begin
-        bank_read_enable <= ^readout_count ? PAIR_Q_ODD : PAIR_Q_EVEN;
+        read_select <= ^readout_count ? PAIR_Q_ODD : PAIR_Q_EVEN;
       end else begin
-        bank_read_enable <= '0;
+        read_select <= '0;
       end
-      table_read     <= butterfly_issue || load_issue;
       load_enable    <= load_issue;
-      pair_p_capture <= (bank_read_enable & PAIR_P) != '0;
-      pair_q_capture <= (bank_read_enable & PAIR_Q) != '0;
+      pair_p_read    <= (read_select & PAIR_P) != '0;
+      pair_q_read    <= (read_select & PAIR_Q) != '0;
+      pair_p_capture <= pair_p_read;
+      pair_q_capture <= pair_q_read;
     end
   end
 
@@ -445,14 +467,9 @@ module fft_engine (
     a_odd_bank[1]      <= butterfly_run ? issue_words[16] : ^readout_count;
     a_odd_bank[2]      <= a_odd_bank[1];
     a_odd_bank[3]      <= a_odd_bank[2];
-    table_read_address <= butterfly_run ? twiddle_index : window_index;
+    a_odd_bank[4]      <= a_odd_bank[3];
     load_address       <= load_count;
   end
-
-  assign bank_read_address[0] = read_address_even;
-  assign bank_read_address[1] = read_address_even;
-  assign bank_read_address[2] = read_address_odd;
-  assign bank_read_address[3] = read_address_odd;
 
   // Macro output registers
   logic [31:0] pair_p_even_word;
@@ -460,6 +477,7 @@ module fft_engine (
   logic [31:0] pair_q_even_word;
   logic [31:0] pair_q_odd_word;
   logic [47:0] table_word;
+  logic [47:0] table_copy;
 
   always_ff @(posedge pair_p_clk) begin
     pair_p_even_word <= bank_rdata[0];
@@ -471,8 +489,14 @@ module fft_engine (
     pair_q_odd_word  <= bank_rdata[3];
   end
 
+  // The table's output register has the copy as its only load, so it can sit
+  // beside the table while the copy goes to the multipliers.
   always_ff @(posedge table_clk) begin
     table_word <= wtab_rdata;
+  end
+
+  always_ff @(posedge copy_clk) begin
+    table_copy <= table_word;
   end
 
   // Operand select and shift
@@ -490,23 +514,23 @@ module fft_engine (
   logic signed [15:0] weight_cos_next;
   logic signed [15:0] weight_sin_next;
 
-  assign pair_q_select = readout_pipe[3] || stage[0];
+  assign pair_q_select = readout_pipe[4] || stage[0];
   assign even_word     = pair_q_select ? pair_q_even_word : pair_p_even_word;
   assign odd_word      = pair_q_select ? pair_q_odd_word : pair_p_odd_word;
-  assign a_word        = a_odd_bank[3] ? odd_word : even_word;
-  assign b_word        = a_odd_bank[3] ? even_word : odd_word;
+  assign a_word        = a_odd_bank[4] ? odd_word : even_word;
+  assign b_word        = a_odd_bank[4] ? even_word : odd_word;
 
   always_comb begin
-    if (butterfly_pipe[3]) begin
+    if (butterfly_pipe[4]) begin
       operand_word = b_word;
-    end else if (readout_pipe[3]) begin
+    end else if (readout_pipe[4]) begin
       operand_word = a_word;
     end else begin
       operand_word = load_data;
     end
   end
 
-  assign operand_shift  = butterfly_pipe[3] ? shift : 2'd0;
+  assign operand_shift  = butterfly_pipe[4] ? shift : 2'd0;
   assign operand_real   = shift_round(signed'(operand_word[31:16]), operand_shift);
   assign operand_imag   = shift_round(signed'(operand_word[15:0]), operand_shift);
   assign a_shifted_real = 15'(shift_round(signed'(a_word[31:16]), shift));
@@ -515,11 +539,11 @@ module fft_engine (
   // The load multiplies by (c, 0). The readout multiplies the bin by
   // (v_i, v_r), whose imaginary product is v_r^2 + v_i^2.
   always_comb begin
-    if (butterfly_pipe[3]) begin
-      weight_cos_next = signed'(table_word[31:16]);
-      weight_sin_next = signed'(table_word[15:0]);
-    end else if (load_pipe[3]) begin
-      weight_cos_next = signed'(table_word[47:32]);
+    if (butterfly_pipe[4]) begin
+      weight_cos_next = signed'(table_copy[31:16]);
+      weight_sin_next = signed'(table_copy[15:0]);
+    end else if (load_pipe[4]) begin
+      weight_cos_next = signed'(table_copy[47:32]);
       weight_sin_next = '0;
     end else begin
       weight_cos_next = signed'(a_word[15:0]);
@@ -545,12 +569,12 @@ module fft_engine (
   logic signed [16:0] twiddled_real;
   logic signed [31:0] imag_sum;
   logic signed [31:0] imag_rounding;
-  logic signed [14:0] a_real [4:6];
-  logic signed [14:0] a_imag [4:6];
+  logic signed [14:0] a_real [5:7];
+  logic signed [14:0] a_imag [5:7];
 
   localparam logic signed [31:0] HALF_LSB = 32'sd16384;
 
-  assign imag_rounding = readout_pipe[5] ? 32'sd0 : HALF_LSB;
+  assign imag_rounding = readout_pipe[6] ? 32'sd0 : HALF_LSB;
 
   always_ff @(posedge engine_clk) begin
     multiplier_real   <= operand_real;
@@ -559,19 +583,19 @@ module fft_engine (
     weight_cos        <= weight_cos_next;
     weight_difference <= 17'(weight_sin_next) - 17'(weight_cos_next);
     weight_total      <= 17'(weight_cos_next) + 17'(weight_sin_next);
-    a_real[4]         <= butterfly_pipe[3] ? a_shifted_real : 15'd0;
-    a_imag[4]         <= butterfly_pipe[3] ? a_shifted_imag : 15'd0;
+    a_real[5]         <= butterfly_pipe[4] ? a_shifted_real : 15'd0;
+    a_imag[5]         <= butterfly_pipe[4] ? a_shifted_imag : 15'd0;
 
     product_common <= 32'(weight_cos) * 32'(multiplier_sum);
     product_real   <= 32'(multiplier_real) * 32'(weight_difference);
     product_imag   <= 32'(multiplier_imag) * 32'(weight_total);
-    a_real[5]      <= a_real[4];
-    a_imag[5]      <= a_imag[4];
+    a_real[6]      <= a_real[5];
+    a_imag[6]      <= a_imag[5];
 
     twiddled_real <= 17'((product_common - product_imag + HALF_LSB) >>> 15);
     imag_sum      <= product_common + product_real + imag_rounding;
-    a_real[6]     <= a_real[5];
-    a_imag[6]     <= a_imag[5];
+    a_real[7]     <= a_real[6];
+    a_imag[7]     <= a_imag[6];
   end
 
   // Add, subtract and saturate
@@ -592,59 +616,89 @@ module fft_engine (
   logic [31:0]        write_data_odd;
 
   assign twiddled_imag   = imag_sum[31:15];
-  assign sum_real        = 18'(a_real[6]) + 18'(twiddled_real);
-  assign sum_imag        = 18'(a_imag[6]) + 18'(twiddled_imag);
-  assign difference_real = 18'(a_real[6]) - 18'(twiddled_real);
-  assign difference_imag = 18'(a_imag[6]) - 18'(twiddled_imag);
+  assign sum_real        = 18'(a_real[7]) + 18'(twiddled_real);
+  assign sum_imag        = 18'(a_imag[7]) + 18'(twiddled_imag);
+  assign difference_real = 18'(a_real[7]) - 18'(twiddled_real);
+  assign difference_imag = 18'(a_imag[7]) - 18'(twiddled_imag);
   assign result_a        = {saturate(sum_real), saturate(sum_imag)};
   assign result_b        = {saturate(difference_real), saturate(difference_imag)};
   assign result_overflow = overflows(sum_real[17:15]) || overflows(sum_imag[17:15])
                         || overflows(difference_real[17:15]) || overflows(difference_imag[17:15]);
 
   assign write_words = butterfly_words(write_count[7:0], stage);
-  assign write_a_odd = butterfly_pipe[6] && write_words[16];
+  assign write_a_odd = butterfly_pipe[7] && write_words[16];
   assign load_word   = bit_reverse(write_count[7:0]);
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_write_enable <= '0;
-      write_count       <= '0;
-      saturated         <= 1'b0;
+      write_select  <= '0;
+      write_copying <= 1'b0;
+      write_count   <= '0;
+      saturated     <= 1'b0;
     end else begin
-      if (butterfly_pipe[6]) begin
-        bank_write_enable <= stage[0] ? PAIR_P : PAIR_Q;
-      end else if (load_pipe[6]) begin
-        bank_write_enable <= ^write_count ? PAIR_P_ODD : PAIR_P_EVEN;
+      if (butterfly_pipe[7]) begin
+        write_select <= stage[0] ? PAIR_P : PAIR_Q;
+      end else if (load_pipe[7]) begin
+        write_select <= ^write_count ? PAIR_P_ODD : PAIR_P_EVEN;
       end else begin
-        bank_write_enable <= '0;
+        write_select <= '0;
       end
+      write_copying <= write_select != '0;
 
       if (start_stage || start_load_a || start_load_b) begin
         write_count <= '0;
-      end else if (butterfly_pipe[6] || load_pipe[6]) begin
+      end else if (butterfly_pipe[7] || load_pipe[7]) begin
         write_count <= write_count + 9'd1;
       end
 
-      saturated <= butterfly_pipe[6] && result_overflow;
+      saturated <= butterfly_pipe[7] && result_overflow;
     end
   end
 
   // A load writes result_a alone, to the bank of its parity
   always_ff @(posedge engine_clk) begin
-    write_address_even <= butterfly_pipe[6] ? write_words[15:8] : load_word;
-    write_address_odd  <= butterfly_pipe[6] ? write_words[7:0] : load_word;
+    write_address_even <= butterfly_pipe[7] ? write_words[15:8] : load_word;
+    write_address_odd  <= butterfly_pipe[7] ? write_words[7:0] : load_word;
     write_data_even    <= write_a_odd ? result_b : result_a;
-    write_data_odd     <= (butterfly_pipe[6] && !write_a_odd) ? result_b : result_a;
+    write_data_odd     <= (butterfly_pipe[7] && !write_a_odd) ? result_b : result_a;
   end
 
-  assign bank_write_address[0] = write_address_even;
-  assign bank_write_address[1] = write_address_even;
-  assign bank_write_address[2] = write_address_odd;
-  assign bank_write_address[3] = write_address_odd;
-  assign bank_wdata[0]         = write_data_even;
-  assign bank_wdata[1]         = write_data_even;
-  assign bank_wdata[2]         = write_data_odd;
-  assign bank_wdata[3]         = write_data_odd;
+  // Bank-side registers
+  // Each bank gets its own copy of the read and write fields one cycle
+  // later, so the copy can sit beside the macro and drive its pins without
+  // logic. The pairs stand about 700 um apart. Keep stops synthesis from
+  // merging the equal copies of the two pairs.
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    logic        read_enable;
+    logic [7:0]  read_address;
+    logic        write_enable;
+    logic [7:0]  write_address;
+    logic [31:0] write_data;
+
+    (* keep *)
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_enable  <= 1'b0;
+        write_enable <= 1'b0;
+      end else begin
+        read_enable  <= read_select[k];
+        write_enable <= write_select[k];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge engine_clk) begin
+      read_address  <= (k < 2) ? read_address_even : read_address_odd;
+      write_address <= (k < 2) ? write_address_even : write_address_odd;
+      write_data    <= (k < 2) ? write_data_even : write_data_odd;
+    end
+
+    assign bank_read_enable[k]   = read_enable;
+    assign bank_read_address[k]  = read_address;
+    assign bank_write_enable[k]  = write_enable;
+    assign bank_write_address[k] = write_address;
+    assign bank_wdata[k]         = write_data;
+  end
 
   // Range of the words written, for the next stage's shift
   logic [1:0] even_range;
@@ -654,8 +708,8 @@ module fft_engine (
   logic       even_written;
   logic       odd_written;
 
-  assign even_written  = (bank_write_enable & (PAIR_P_EVEN | PAIR_Q_EVEN)) != '0;
-  assign odd_written   = (bank_write_enable & (PAIR_P_ODD | PAIR_Q_ODD)) != '0;
+  assign even_written  = (write_select & (PAIR_P_EVEN | PAIR_Q_EVEN)) != '0;
+  assign odd_written   = (write_select & (PAIR_P_ODD | PAIR_Q_ODD)) != '0;
   assign even_range    = even_written ? word_range(write_data_even[31:29], write_data_even[15:13]) : 2'd0;
   assign odd_range     = odd_written ? word_range(write_data_odd[31:29], write_data_odd[15:13]) : 2'd0;
   assign written_range = (even_range > odd_range) ? even_range : odd_range;
@@ -675,7 +729,7 @@ module fft_engine (
     if (!rst_n) begin
       bin_valid <= 1'b0;
     end else begin
-      bin_valid <= readout_pipe[6];
+      bin_valid <= readout_pipe[7];
     end
   end
 
@@ -684,7 +738,7 @@ module fft_engine (
     if (start_readout) begin
       bin_index <= '1;
       bin_frame <= phase == STAGES_B;
-    end else if (readout_pipe[6]) begin
+    end else if (readout_pipe[7]) begin
       bin_index <= bin_index + 9'd1;
       bin_power <= log_power(imag_sum, block_exponent);
     end
@@ -692,40 +746,45 @@ module fft_engine (
 
   // Table port. Register accesses come only while the engine is stopped and
   // cannot wait, so they take the port first and their done pulse is never
-  // lost. Seeds take the cycles that neither uses.
-  logic seed_issue;
-  logic seed_pending;
-  logic access_pending;
+  // lost. Seeds take the cycles that neither uses. Read data reaches
+  // table_rdata four cycles after the request, through the copy register.
+  logic       seed_issue;
+  logic [2:0] seed_pending;
+  logic [2:0] access_pending;
 
-  assign seed_issue   = seed_request && !seed_pending && !seed_grant && !table_request && !table_read;
-  assign wtab_enable  = table_request || table_read || seed_issue;
-  assign wtab_write   = table_request && table_write;
-  assign wtab_wdata   = table_wdata;
-  assign table_rdata  = table_word;
-
-  always_comb begin
-    if (table_request) begin
-      wtab_address = table_address;
-    end else if (table_read) begin
-      wtab_address = table_read_address;
-    end else begin
-      wtab_address = seed_address;
-    end
-  end
+  assign seed_issue  = seed_request && seed_pending == '0 && !seed_grant && !table_request && !table_read;
+  assign table_rdata = table_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      wtab_enable    <= 1'b0;
+      wtab_write     <= 1'b0;
       table_capture  <= 1'b0;
-      access_pending <= 1'b0;
+      copy_capture   <= 1'b0;
+      access_pending <= '0;
       table_done     <= 1'b0;
-      seed_pending   <= 1'b0;
+      seed_pending   <= '0;
       seed_grant     <= 1'b0;
     end else begin
+      wtab_enable    <= table_request || table_read || seed_issue;
+      wtab_write     <= table_request && table_write;
       table_capture  <= wtab_enable && !wtab_write;
-      access_pending <= table_request;
-      table_done     <= access_pending;
-      seed_pending   <= seed_issue;
-      seed_grant     <= seed_pending;
+      copy_capture   <= table_capture;
+      access_pending <= {access_pending[1:0], table_request};
+      table_done     <= access_pending[2];
+      seed_pending   <= {seed_pending[1:0], seed_issue};
+      seed_grant     <= seed_pending[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wtab_wdata <= table_wdata;
+    if (table_request) begin
+      wtab_address <= table_address;
+    end else if (table_read) begin
+      wtab_address <= table_read_address;
+    end else begin
+      wtab_address <= seed_address;
     end
   end
 

@@ -57,45 +57,55 @@ module frame_capture (
     end
   end
 
-  // Write stage
+  // Write decision
   logic        write_a;
   logic        write_b;
-  logic [9:0]  write_position;
   logic [31:0] write_word;
+
+  assign write_a    = sample_valid && sample_processed && in_frame_a;
+  assign write_b    = sample_valid && sample_processed && in_frame_b;
+  assign write_word = {{2{sample_i[13]}}, sample_i, {2{sample_q[13]}}, sample_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_a     <= 1'b0;
-      write_b     <= 1'b0;
       frame_ready <= '0;
     end else begin
-      write_a        <= sample_valid && sample_processed && in_frame_a;
-      write_b        <= sample_valid && sample_processed && in_frame_b;
       frame_ready[0] <= sample_valid && sample_processed && sample_index == 12'd511;
       frame_ready[1] <= sample_valid && sample_processed && sample_index == 12'd767;
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_position <= sample_index[9:0];
-    write_word     <= {{2{sample_i[13]}}, sample_i, {2{sample_q[13]}}, sample_q};
+  // Buffer-side registers
+  // Each buffer's pins come straight from registers of its own, which sit
+  // beside the macro. A sample cannot wait, so its write wins over a load
+  // read. The engine starts a load only after the frame's last write. Keep
+  // stops synthesis from merging the two copies of the write word.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap0_enable <= 1'b0;
+      cap0_write  <= 1'b0;
+      cap1_enable <= 1'b0;
+      cap1_write  <= 1'b0;
+    end else begin
+      cap0_enable <= write_a || (load_enable && !load_buffer);
+      cap0_write  <= write_a;
+      cap1_enable <= write_b || (load_enable && load_buffer);
+      cap1_write  <= write_b;
+    end
   end
 
-  // A sample cannot wait, so its write wins over a load read in the same
-  // cycle. The engine starts a load only after the frame's last write.
-  assign cap0_enable  = write_a || (load_enable && !load_buffer);
-  assign cap0_write   = write_a;
-  assign cap0_address = write_a ? write_position[8:0] : load_address;
-  assign cap0_wdata   = write_word;
-
   // Frame B word is position - 256
-  assign cap1_enable  = write_b || (load_enable && load_buffer);
-  assign cap1_write   = write_b;
-  assign cap1_address = write_b ? {write_position[9], write_position[7:0]} : load_address;
-  assign cap1_wdata   = write_word;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cap0_address <= write_a ? sample_index[8:0] : load_address;
+    cap0_wdata   <= write_word;
+    cap1_address <= write_b ? {sample_index[9], sample_index[7:0]} : load_address;
+    cap1_wdata   <= write_word;
+  end
 
-  // Macro outputs go straight into registers, load_data is valid two cycles
-  // after load_enable
+  // Macro outputs go straight into registers, load_data is valid three
+  // cycles after load_enable
   logic [31:0] cap0_word;
   logic [31:0] cap1_word;
 
