@@ -121,6 +121,9 @@ register access on an idle bus takes 6 ``pclk`` cycles (setup and four wait
 states), and one more when a synchronizer resolves late. Back-to-back accesses
 take 7 or 8 cycles each, because the four-phase handshake must return to idle
 in between. An access while the core is in reset takes 3 cycles.
+A ``TABLE_TWIDDLE`` or ``BIN_DATA`` access that is carried out also waits for
+its memory in the core, and takes 8 or 9 cycles at the testbench's clocks
+(50 MHz ``pclk``, 120 MHz ``clk``).
 An access to an unmapped address, a write to a read-only register, and a table
 or bin access while the block is not stopped complete with ``apb_pslverr`` high
 and have no effect. Reads return zero in ``apb_prdata`` with ``apb_pslverr``.

@@ -305,6 +305,49 @@ lie in different banks, and every cycle reads both banks of one pair and
 writes both banks of the other. Pair P is ``fft0`` (parity 0) and ``fft2``
 (parity 1); pair Q is ``fft1`` and ``fft3``.
 
+*Memory registers.* Every memory that the frame path uses takes its pins from
+registers of its own, placed beside the macro, so that no logic and no long
+wire lies in front of a macro pin. The engine first forms the read and write
+fields of a pair in one set of registers, and each bank copies its own fields
+one cycle later. The two even banks (and the two odd banks) get equal copies,
+because ``fft0`` and ``fft1`` stand about 700 um apart on the north row and
+``fft2`` and ``fft3`` on the middle row. The copies carry a keep attribute,
+which stops synthesis from merging them. Capture sets the pins of ``cap0`` and
+``cap1`` from the sample and from ``load_*`` in one step, and the table port
+registers its pins in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Registers at its pins (``g_bank[k]`` for ``fft0`` to ``fft3``)
+     - Behind the register
+   * - ``fft0`` to ``fft3``
+     - ``read_enable``, ``read_address``, ``write_enable``, ``write_address``,
+       ``write_data``
+     - ``read_select``, ``read_address_even`` or ``_odd``, ``write_select``,
+       ``write_address_even`` or ``_odd``, ``write_data_even`` or ``_odd``
+   * - ``cap0``, ``cap1``
+     - ``capN_enable``, ``capN_write``, ``capN_address``, ``capN_wdata``
+     - the sample, ``load_enable``, ``load_buffer``, ``load_address``
+   * - ``wtab``
+     - ``wtab_enable``, ``wtab_write``, ``wtab_address``, ``wtab_wdata``
+     - register access, engine read, seed read
+
+The only gates left between these registers and the macros are in the
+wrappers: the gate that holds the memory enable off during scan shift, and
+the inverter that makes a single-port read enable from the write flag.
+
+A bank is therefore read two cycles after the engine issues a butterfly, and
+its word reaches the multiplier inputs in the fourth cycle. The table is read
+one cycle earlier, because its output register (``table_word``) feeds a copy
+(``table_copy``) and nothing else, so that it can stay beside ``wtab`` while
+the copy drives the multipliers, the allocator and the registers. A write
+reaches its bank two cycles after the result is formed. With these registers
+the frame path's addresses no longer fan out from one register to banks on
+both sides of a macro row, which was the worst path of run 008
+(``u_fft/stage`` to ``u_fft/read_address_even``).
+
 *Readout and log power.* Bins are read out of pair Q in order 0 to 511, at one
 bin every two cycles, and streamed to the tracker with their log power:
 
@@ -331,20 +374,24 @@ position 767 is captured. It runs while frame A is read out.
    * - Step
      - Cycles
    * - Load frame A with window
-     - 512
-   * - Nine stages with drain (about 10 cycles each)
+     - 522
+   * - Nine stages, 256 butterflies and a drain of 10 cycles each
      - 9 x 266 = 2,394
    * - Read out frame A while frame B loads
-     - 1,024
+     - 1,034
    * - Nine stages of frame B
      - 2,394
    * - Read out frame B
-     - 1,024
+     - 1,033
    * - Total
-     - 7,348 of the 8,192 cycles of an epoch
+     - 7,377 of the 8,192 cycles of an epoch
+
+These counts were taken from the testbench's ``workload`` run with a probe on
+the engine's phase changes. Before the memory registers the same run gave a
+stage of 264 cycles and a total of 7,336.
 
 At the full cadence frame A's load starts at cycle 1,024 of the epoch and frame
-B's readout ends at cycle 8,372, before the next epoch's frame A load at cycle
+B's readout ends at cycle 8,401, before the next epoch's frame A load at cycle
 9,216. Capture of the next epoch rewrites ``cap0`` from cycle 8,192 and
 ``cap1`` from cycle 8,704, after the loads have read them. A gap in the input
 only delays a load, since a load never starts before its last sample is
@@ -474,7 +521,8 @@ Memories
 
 At the slow corner the 256-word macros read in 5.0 to 5.6 ns and the 512-word
 macros in 6.1 to 6.7 ns of the 8.33 ns period. Every macro output goes straight
-into a flip-flop with no logic in between. Memories are not reset. BIST inputs
+into one flip-flop with no logic in between, and every address, data and write
+input comes straight from a flip-flop (see the FFT engine's memory registers). Memories are not reset. BIST inputs
 are tied off, A_DLY and B_DLY are tied high, byte masks are all ones, and the
 enables are forced off while ``scan_en`` is high. SRAM clock pins are on the
 ungated clock.
@@ -740,8 +788,8 @@ handshakes between units follow these rules.
        position 767 is written, in a processed epoch.
    * - ``load_*``
      - The FFT engine reads capture buffer ``load_buffer`` at ``load_address``
-       while ``load_enable`` is high. ``load_data`` follows two cycles later,
-       because each buffer's output is registered at its macro first.
+       while ``load_enable`` is high. ``load_data`` follows three cycles later,
+       because each buffer registers its pins and its output at the macro.
    * - ``bin_*``
      - ``bin_valid`` pulses once per bin, at least two cycles apart, with the
        bin's index, log power and frame (0 for A, 1 for B).
