@@ -50,16 +50,39 @@ final: floorplan
 	$(FLOW) finish
 
 # Hand-off views
+# They come from the final database of one flow variant: the revision's own,
+# or an ECO stage's output (VIEWS_VARIANT=a_eco). SPEF and the resolved SDC
+# are sign-off's for each corner and mode, so make views runs after signoff on
+# that same database, which the input checksum in its report.json confirms.
 # Each timing view is written in a session of its own, because with several
 # corners loaded the fast view takes the slow corner's clock-to-output.
+VIEWS_VARIANT ?= $(REVISION)
+VIEWS_FROM = build/flow/results/ihp-sg13g2/rfi_canceller/$(VIEWS_VARIANT)
+VIEWS_SIGNOFF ?= build/signoff/rfi_canceller_$(VIEWS_VARIANT)
 HANDOFF = build/handoff/rfi_canceller_$(REVISION)
 views:
-	@mkdir -p $(HANDOFF)
+	@grep -q "$$(sha256sum $(VIEWS_FROM)/6_final.odb | cut -d' ' -f1)" $(VIEWS_SIGNOFF)/report.json || \
+	  { echo "views: $(VIEWS_SIGNOFF) was not run on $(VIEWS_FROM)/6_final.odb"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
 	for corner in slow typ fast; do \
-	  $(FLOW) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(RESULTS)/rfi_canceller_$$corner.lib $(HANDOFF)/ || exit 1; \
+	  $(FLOW) do-generate_abstract FLOW_VARIANT=$(VIEWS_VARIANT) CORNERS=$$corner || exit 1; \
+	  cp $(VIEWS_FROM)/rfi_canceller_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
-	cp $(RESULTS)/rfi_canceller.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(VIEWS_FROM)/rfi_canceller.lef $(HANDOFF)/rfi_canceller.lef
+	cp $(VIEWS_FROM)/6_final.gds $(HANDOFF)/rfi_canceller.gds
+	cp $(VIEWS_FROM)/6_final.v $(HANDOFF)/rfi_canceller.v
+	ls $(VIEWS_SIGNOFF)/parasitics/*.spef > /dev/null
+	for path in $(VIEWS_SIGNOFF)/parasitics/*.spef; do \
+	  cp $$path $(HANDOFF)/rfi_canceller_$$(basename $$path) || exit 1; \
+	done
+	for mode in func shift; do \
+	  ls $(VIEWS_SIGNOFF)/timing/$$mode/*/effective.sdc > /dev/null || exit 1; \
+	  for path in $(VIEWS_SIGNOFF)/timing/$$mode/*/effective.sdc; do \
+	    corner=$$(basename $$(dirname $$path)); \
+	    cp $$path $(HANDOFF)/rfi_canceller_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
+	done
 	ls -l $(HANDOFF)
 
 # CI: the flow through global and detailed placement, then its own checks.
@@ -139,6 +162,7 @@ signoff:
 	$(RECORD) synth-a $(MAKE) --no-print-directory synth REVISION=a NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -j2 step-layout-a step-layout-b
 	$(MAKE) --no-print-directory -j2 step-signoff-a step-signoff-b
+	$(MAKE) --no-print-directory -j2 step-views-a step-views-b
 	$(MAKE) --no-print-directory -j3 $(OWN_STEPS)
 	tclsh scripts/record_step.tcl $(STEPS) --summary
 
@@ -148,16 +172,19 @@ step-layout-%:
 	$(RECORD) layout-$* $(MAKE) --no-print-directory final REVISION=$* NUM_CORES=$(SIGNOFF_CORES)
 	$(RECORD) power-sources-$* env ODB=$(FINAL)/$*/6_final.odb OUT=signoff/rfi_canceller_$*.power.toml \
 	  $(OPENROAD_ONE) scripts/power_sources.tcl
-	$(RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* NUM_CORES=$(SIGNOFF_CORES)
 
 step-signoff-%:
 	$(RECORD) signoff-$* signoff run signoff/rfi_canceller_$*.toml -j $(SIGNOFF_CORES)
+
+step-views-%:
+	$(RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* NUM_CORES=$(SIGNOFF_CORES)
 
 # Own scripts after layout
 FINAL = build/flow/results/ihp-sg13g2/rfi_canceller
 OPENROAD_ONE = openroad -exit -no_init -no_splash -threads 1
 OWN_STEPS = step-tm2-a step-tm2-b step-utilization step-pins step-layout-cases \
-  step-scan-a step-scan-b step-four-state step-latency step-netlist-cases
+  step-scan-a step-scan-b step-four-state step-latency step-netlist-cases \
+  step-abstract step-abstract-cases
 REPORTS_ALL = build/flow/reports/ihp-sg13g2/rfi_canceller
 NETSIM = build/netsim
 step-tm2-%:
@@ -174,6 +201,14 @@ step-layout-cases:
 	$(RECORD) cases-tm2 tclsh scripts/layout_cases.tcl tm2 "klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/a/6_final.gds -rd top=rfi_canceller"
 	$(RECORD) cases-utilization tclsh scripts/layout_cases.tcl util "$(OPENROAD_ONE) scripts/check_utilization.tcl"
 	$(RECORD) cases-pins tclsh scripts/layout_cases.tcl pins "$(OPENROAD_ONE) scripts/check_pins.tcl"
+
+# Revision B's abstract as the east neighbour accepts it, and its damaged cases
+ABSTRACTS = build/handoff/rfi_canceller_a/rfi_canceller.lef build/handoff/rfi_canceller_b/rfi_canceller.lef
+step-abstract:
+	$(RECORD) abstract tclsh scripts/check_abstract.tcl $(ABSTRACTS)
+
+step-abstract-cases:
+	$(RECORD) cases-abstract tclsh scripts/layout_cases.tcl abstract "tclsh scripts/check_abstract.tcl $(ABSTRACTS)"
 
 step-scan-%:
 	$(RECORD) scan-shift-$* tclsh scripts/scan_shift.tcl $(FINAL)/$*/6_final.v $(REPORTS_ALL)/$*/scan_chains.rpt $(NETSIM)/scan_shift_$*
