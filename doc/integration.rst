@@ -2,81 +2,395 @@ Integration notes
 =================
 
 The canceller is delivered as one hard macro, ``rfi_canceller``, in two
-outlines. Revision A uses the full outline. Revision B gives a strip along the
-east edge to the neighbouring event buffer and keeps every west and south pin
-where revision A has it. The digitizer places three instances, one per antenna
-arm, and each is independent.
+outlines built from the same netlist. Revision A uses the full outline.
+Revision B gives a strip along the east edge to the neighbouring event buffer
+and keeps every west and south pin where revision A has it. The digitizer
+places three instances, one per antenna arm. They share nothing: each has its
+own clocks, resets, APB port and sample streams.
 
-Placement and pins
-------------------
+Every figure below comes from run 008 (commit 5f2b080, ``make signoff`` from a
+clean clone), unless another run is named. The figures will be taken again
+from the next full run.
 
-Samples from the down-converter enter on the west edge, the residual leaves on
-the east edge at the same heights and in the same bit order, and the APB
-port, clocks, resets and scan ports sit in a window on the south edge between
-the two history memories. The north edge has no pins. West and east pins are
-on Metal3, south pins on Metal2. Signals use Metal1 to Metal5 only.
+Instances
+---------
 
-The block's supply pins are its TopMetal1 straps, which run north to south
-over the whole core. Nothing is drawn on TopMetal2, which is left to the chip.
-The chip's grid must cross the TopMetal1 straps with TopMetal2 stripes and
-drop vias at the crossings. The block's static IR drop is computed with the
-chip feeding it at those crossings only, for TopMetal2 stripes that run east
-to west every 200 um from 100 um above the core's south edge, each with a
-via on every TopMetal1 strap of its net (``scripts/power_sources.tcl`` writes
-the points). A denser chip grid only lowers the block's share. With the
-workload's power (65.9 mW in revision A, 65.7 mW in B), sign-off's static
-analysis at the typical corner gave the block 0.064% (A) and 0.076% (B) of
-drop from those points in run 007. The chip's own drop down to the crossings
-comes on top of the block's figure.
-
-Clocks and resets
------------------
+Power is sign-off's figure for the testbench's workload run, a sustained
+stream at the full cadence with carriers that come and go, at the typical
+corner, 1.2 V and 25 C.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Requirement
-   * - ``clk``
-     - 120 MHz, half the ADC rate, in phase with the down-converter's sample
-       strobe
-   * - ``pclk``
-     - 50 MHz, asynchronous to ``clk``
-   * - ``rst_n``, ``presetn``
-     - active low, asserted for at least 100 ns with both clocks running
-   * - ``scan_en``, ``test_mode``
-     - tied low in function, high in scan shift at 25 MHz
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Outline (um)
+     - 2,869.44 x 1,149.12
+     - 2,614.08 x 1,149.12
+   * - Area of one instance
+     - 3.297 mm²
+     - 3.004 mm²
+   * - Area of three instances
+     - 9.892 mm²
+     - 9.012 mm²
+   * - Power of one instance
+     - 65.9 mW
+     - 65.9 mW
+   * - of which clock tree and SRAMs
+     - 20.5 mW and 15.5 mW
+     - 20.6 mW and 15.5 mW
+   * - of which leakage
+     - 0.016 mW
+     - 0.016 mW
+   * - Power of three instances
+     - 197.8 mW
+     - 197.7 mW
 
-Port budgets are counted from the mean clock arrival at the block's
-registers: 3.3 ns of input delay on the samples and of output delay on the
-residual, 10 ns each way on APB.
+Pins
+----
 
-Software
---------
+Signal pins are 0.2 um wide and reach 0.8 um into the block from its edge.
+Revision B has the same pins at the same places, except that its east pins sit
+on its own east edge at x = 2,613.28 to 2,614.08 um.
 
-After both resets, software loads the window and twiddle table through
-``TABLE_ADDR``, ``TABLE_WINDOW`` and ``TABLE_TWIDDLE`` (256 entries at a scale
-of 32,767, as the specification gives them), sets the thresholds and step
-exponents if the defaults do not suit, and sets ``CTRL.ENGINE_ENABLE``. The
-first processed epoch starts with the next sample at epoch position 0. To read
-or rewrite the table or read bin data, software clears ``ENGINE_ENABLE`` and
-waits for ``STATUS.STOPPED``. Slots can be pinned or held off at any time;
-the change applies at the next epoch boundary after a pass.
+.. list-table::
+   :header-rows: 1
 
-Latency
--------
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um, revision A)
+   * - West
+     - ``in_valid``, ``in_i[0]`` to ``in_i[13]``, ``in_q[0]`` to ``in_q[13]``,
+       from south to north (29)
+     - Metal3
+     - y = 298.94 to 428.70, evenly spread
+   * - East
+     - ``out_valid``, ``out_i[0:13]``, ``out_q[0:13]`` in the same order and at
+       the same heights (29)
+     - Metal3
+     - x = 2,868.64 to 2,869.44
+   * - South
+     - from west to east: ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``test_mode``,
+       ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``, ``apb_pwrite``,
+       ``apb_penable``, ``apb_psel``, ``presetn``, ``pclk``, ``clk``,
+       ``rst_n``, ``apb_paddr``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``, ``scan_out[0]`` to ``scan_out[7]`` (110)
+     - Metal2
+     - x = 837.98 to 1,152.10, every 2.88, ``clk`` at 993.50
+   * - North
+     - none
+     -
+     -
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the block's TopMetal1 straps, ``VDD`` and ``VSS``, 3.2 um
+wide and running north to south over the whole core, one of each net every
+50.4 um (57 per net in revision A, 52 in B). Nothing is drawn on TopMetal2,
+which belongs to the chip. The chip's grid must cross the straps with
+TopMetal2 stripes and drop vias at the crossings.
+
+The requirements hold static IR drop to 3% per rail, and the drops of the
+chip's grid and of the block add. Sign-off computed the block's own share with
+the chip feeding it only at these points: TopMetal2 stripes running east to
+west every 200 um from y = 103.78 um (100 um above the core's south edge) to
+1,103.78 um, each with a via on every TopMetal1 strap of its net. That gives
+342 feed points per net in revision A and 312 in B (``scripts/power_sources.tcl``
+writes them from the layout). The block then drops 0.075% (0.89 mV) in
+revision A and 0.065% (0.78 mV) in revision B at 1.2 V, so the chip's grid may
+drop 2.92% (35 mV) down to the crossings. A denser or wider chip grid only
+lowers the block's share, while a sparser one must be analysed again with
+the new points.
+
+Clocks
+------
+
+Both clocks enter at the south pins, ``clk`` at 120 MHz and ``pclk`` at
+50 MHz, asynchronous to each other. In scan shift both run at 25 MHz. The
+table gives the insertion delay from each clock pin to the block's
+flip-flops, as sign-off timed it one corner per session (first, mean and last
+arrival), and the minimum and maximum clock tree path that the corner's
+Liberty view gives. The chip's tree should deliver the clock to the pins of
+each instance early by the mean, so that the block's registers switch with the
+chip's. Revision B's ``clk`` tree is 0.24 ns longer at the slow corner, so the
+two revisions need their own balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Revision A (ns)
+     - View A, min and max
+     - Revision B (ns)
+     - View B, min and max
+   * - slow, 1.08 V, 125 C
+     - ``clk``
+     - 2.099, 2.329, 2.588
+     - 2.021, 2.587
+     - 2.316, 2.569, 2.910
+     - 2.241, 2.919
+   * - slow
+     - ``pclk``
+     - 0.411, 0.417, 0.422
+     - 0.407, 0.420
+     - 0.418, 0.426, 0.436
+     - 0.414, 0.434
+   * - typical, 1.2 V, 25 C
+     - ``clk``
+     - 1.346, 1.499, 1.748
+     - 1.340, 1.748
+     - 1.509, 1.645, 1.846
+     - 1.509, 1.926
+   * - typical
+     - ``pclk``
+     - 0.261, 0.266, 0.271
+     - 0.261, 0.276
+     - 0.266, 0.273, 0.284
+     - 0.266, 0.288
+   * - fast, 1.32 V, -40 C
+     - ``clk``
+     - 0.923, 1.041, 1.255
+     - 0.945, 1.308
+     - 1.054, 1.136, 1.260
+     - 1.081, 1.349
+   * - fast
+     - ``pclk``
+     - 0.178, 0.182, 0.187
+     - 0.180, 0.192
+     - 0.181, 0.188, 0.200
+     - 0.182, 0.204
+
+Port budgets
+------------
+
+The block was closed against these budgets, counted from the mean clock
+arrival at its registers, with a ``sg13g2_buf_4`` driving every input.
+For the chip's timing, the Liberty views carry the same paths as setup, hold
+and clock-to-output arcs at the clock pins (see the comparison below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
+     - Load
+   * - ``in_*`` from the down-converter
+     - ``clk``
+     - 3.3, 0
+     -
+     -
+   * - ``out_*`` to the event buffer
+     - ``clk``
+     -
+     - 3.3, 0
+     - 10 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 10, 0
+     - 10, 0
+     - 25 fF
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` in function
+     - ``clk``
+     - 3.3, 0
+     - 3.3, 0
+     - 10 fF
+   * - ``scan_in[7]``, ``scan_out[7]`` in function
+     - ``pclk``
+     - 10, 0
+     - 10, 0
+     - 10 fF
+   * - ``scan_*`` in shift
+     - both at 25 MHz
+     - 10, 0
+     - 10, 0
+     - 10 fF
+
+``rst_n`` and ``presetn`` assert asynchronously and are released through
+synchronizers, so they have no budget beyond a maximum delay of 8 ns to the
+synchronizers.
+
+Liberty views against sign-off
+------------------------------
+
+``scripts/port_timing.tcl`` sets the slow-corner view's arcs beside
+sign-off's own timing of the same ports in the same run. Sign-off's figure is
+its slack turned into a requirement at the clock pin: for an input, how late
+(setup) or how early (hold) the data may change against the clock edge at the
+pin; for an output, the clock-to-output time. Sign-off's endpoint list keeps
+only the worst path into each register, so for the APB inputs it shows setup
+only from ``apb_psel``, which is also the worst in the view. The table gives
+the worst port of each group in run 008, revision A, and the range of the
+difference over the group's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and check
+     - View (ns)
+     - Sign-off (ns)
+     - Sign-off minus view, per port (ns)
+   * - ``in_*`` setup against ``clk``
+     - -1.089 (``in_valid``)
+     - -0.719 (``in_valid``)
+     - 0.352 to 0.370
+   * - ``in_*`` hold against ``clk``
+     - 1.324 (``in_i[10]``)
+     - 1.570 (``in_q[5]``)
+     - 0.240 to 0.246
+   * - ``out_*`` clock-to-output from ``clk``
+     - 2.824 (``out_i[12]``)
+     - 3.040 (``out_i[11]``)
+     - 0.195 to 0.222
+   * - ``apb_*`` setup against ``pclk``
+     - 2.022 (``apb_psel``)
+     - 2.828 (``apb_psel``)
+     - 0.806
+   * - ``apb_*`` hold against ``pclk``
+     - -0.067 (``apb_paddr[7]``)
+     - 0.019 (``apb_paddr[7]``)
+     - 0.077 to 0.086
+   * - ``apb_*`` clock-to-output from ``pclk``
+     - 1.063 (``apb_prdata[6]``)
+     - 1.148 (``apb_prdata[6]``)
+     - 0.061 to 0.102
+
+Revision B gives the same picture: -1.391 against -1.010 ns for ``in_*``
+setup, 3.182 against 3.419 ns for ``out_*`` clock-to-output and 1.685 against
+2.441 ns for ``apb_psel``. A negative setup means that the data may arrive
+after the clock edge at the pin, because the edge reaches the registers about
+2.3 ns later. For example, in revision A the down-converter's data must be
+stable at the west pins from 0.72 ns after a ``clk`` edge at the pin until
+1.57 ns after the next one, by sign-off's figures.
+
+Sign-off is more demanding than the views at every port. On setup, most of
+the difference is the clock uncertainty that sign-off adds (0.25 ns on
+``clk``, 0.6 ns on ``pclk``), and on hold 0.05 ns of it is the hold
+uncertainty. Beyond the
+uncertainty, sign-off's figures are up to 0.24 ns harder on the sample and APB
+ports in both revisions, and up to 0.37 ns on ``scan_out``, which is static in
+function. We have not split that rest further. The two sessions read
+different parasitics: the views come from the flow's own extraction
+(``6_final.spef``), and sign-off's slow corner has 1.12 times its
+capacitance. Until the views are written from sign-off's parasitics, the chip
+should time the block's ports with its own uncertainty plus 0.25 ns.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low
+and must stay low for at least 100 ns with both clocks running, which covers
+every synchronizer and handshake that they clear. They may be asserted and
+released in either order, alone or together. After ``rst_n`` rises, the core
+leaves reset on the second ``clk`` edge, and the tracker then clears its
+memories for 512 cycles, during which table and bin accesses complete with
+PSLVERR. At power-up the chip should start both clocks, hold both resets for
+at least 100 ns and release them.
+
+Scan
+----
+
+The block has eight full-scan chains, the same in both revisions. In shift
+mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz.
+``test_mode`` bypasses both reset synchronizers, so the tester must hold
+``rst_n`` and ``presetn`` high while it shifts. In function both pins are tied
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 and 3
+     - ``clk``
+     - 556 each
+   * - 1, 2, 4, 5 and 6
+     - ``clk``
+     - 557 each
+   * - 7
+     - ``pclk``
+     - 88
+
+Revision B's strip
+------------------
+
+Revision B has the same origin and height as revision A and ends at
+x = 2,614.08 um. The strip that it gives up is x = 2,614.08 to 2,869.44 um
+(255.36 um wide) over the full height, y = 0 to 1,149.12 um, in revision A's
+coordinates. Revision A has no west or south pin in it, and revision B has no
+shape in it. ``scripts/check_abstract.tcl`` checks both LEF abstracts as the
+neighbour's owner would accept them: the outline, the strip, the west, south
+and east pins, and what each abstract holds. In run 008's views it passes,
+and each of its damaged cases in ``tests/cases`` makes it fail.
+
+Latency and software
+--------------------
 
 A residual leaves the block ``3 + 2 * SLOTS`` cycles after its sample enters,
 9 cycles with the three slots of this build, whatever the slots do. The event
 buffer must delay the raw trace and timestamp by the same amount.
 
+After both resets, software loads the window and twiddle table and sets
+``CTRL.ENGINE_ENABLE``, as the RFI canceller interface describes.
+
 Views
 -----
 
-``make views REVISION=a`` (or ``b``) writes each revision's hand-off views to
-``build/handoff/``: the GDS, a LEF abstract, Liberty timing models at the
-slow, typical and fast corners, the final netlist, its SPEF and the SDC. Each
-Liberty model is written in a session with only its own corner loaded,
-because with several loaded the fast model takes the slow corner's
-clock-to-output and hides hold misses at the top. The views are rebuilt from
-the repository with the layout; none is committed.
+``make views REVISION=a`` (or ``b``) writes the hand-off views of a revision
+to ``build/handoff/rfi_canceller_a/``. It must run after ``signoff`` on the
+same final database, because the SPEF and SDC files are sign-off's, and it
+stops if the checksum of the database is not among the inputs in sign-off's
+report. ``make signoff`` runs it in that order for both revisions. The final
+database comes from one flow variant, ``VIEWS_VARIANT``, which is the
+revision itself (``a`` or ``b``) and will be the ECO stage's output
+(``VIEWS_VARIANT=a_eco``) once that stage exists. No view is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``rfi_canceller.gds``
+     - layout
+     - the flow
+   * - ``rfi_canceller.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``rfi_canceller_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models
+     - ``write_timing_model``, one corner loaded per session
+   * - ``rfi_canceller.v``
+     - final netlist
+     - the flow
+   * - ``rfi_canceller_CORNER.spef``
+     - parasitics at each of sign-off's corners (``slow_1p08V_125C``,
+       ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
+     - sign-off
+   * - ``rfi_canceller_MODE_CORNER.sdc``
+     - constraints of ``func`` and ``shift`` as sign-off read them at each
+       corner, with the port budgets resolved to a reference register
+     - sign-off
+
+Each Liberty view is written in a session with only its own corner loaded,
+because with several loaded the fast view takes the slow corner's
+clock-to-output and hides hold misses at the chip. Sign-off extracts the
+layout once and writes each corner's SPEF with the capacitance scaled to that
+corner (1.12 at slow, 0.88 at fast). The SDC files differ between corners only
+in the reference register of the port budgets.
+
+The abstract's obstructions come from ``-bloat_occupied_layers``: every layer
+that holds a shape of the block (Metal1 to Metal5 and TopMetal1) gets one
+rectangle over the bounding box of all its shapes. That is the full width and
+y = 0 to 1,145.97 um, so the top 3.15 um below the north edge is left open on
+every layer, with no shape of the block in it. The pins lie inside the
+obstructions at the edges, so the chip's router reaches them from outside the
+outline. The TopMetal1 obstruction also covers the gaps between the straps,
+so the chip routes nothing on TopMetal1 over the block and joins the straps
+from TopMetal2 only.

@@ -204,12 +204,22 @@ for the other slots up to 7 are unmapped. ``STEP`` fields above ``SLOTS`` read
 as zero.
 
 ``STOPPED`` is high while ``ENGINE_ENABLE`` is low and the capture, the FFT
-engine, the tracker and the allocator have nothing in progress or due. If the
-input stops inside the first 768 samples of a processed epoch, ``STOPPED``
-stays low until position 767 arrives or the core is reset. ``FRAME_PAIRS``
-counts the processed epochs whose tracking has finished, and wraps.
+engine, the tracker and the allocator have nothing in progress or due. After a
+core reset it rises once the tracker has cleared its memories, 512 cycles
+after the core leaves reset. A processed epoch keeps it low until the pass that
+follows it has read its seeds, and that pass starts only with the first sample
+of the next epoch. So if the input stops anywhere between position 0 of a
+processed epoch and position 0 of the next one, ``STOPPED`` stays low until
+the samples resume or the core is reset. ``FRAME_PAIRS`` counts the processed
+epochs whose tracking has finished, and wraps. ``BLOCK_EXP`` takes frame A's
+exponent when frame A's readout starts and frame B's when frame B's readout
+starts, so between those two points it pairs the new frame A with the previous
+frame B.
+
 ``SLOT_STATUS`` shows the state that the slot applies: ``ACTIVE`` from the
-slot itself, and ``BIN`` and ``PINNED`` of its last applied assignment.
+slot itself, and ``BIN`` and ``PINNED`` of its last applied assignment, which
+stay as they were when the slot is freed. ``PINNED`` says whether that
+assignment came from a pin, whatever ``MODE`` is now.
 
 Table access
 ~~~~~~~~~~~~
@@ -243,60 +253,146 @@ first sample of the next epoch.
 Where requests meet
 -------------------
 
+The core carries out one APB access at a time, so two register accesses never
+meet inside the block. The table port is shared by the FFT engine, the
+allocator's seed reads and APB, and the persistence memory by the tracker,
+the allocator and APB bin reads. APB reaches either memory only while
+``STOPPED`` is high, and the engine and the allocator never meet on the table
+in a way that is seen at the ports: the engine's reads come first and a seed
+read waits for a free cycle. The outcomes below hold for every order of
+arrival, unless the table says that the order is free. The bench run is named
+where the top-level testbench checks the case.
+
 .. list-table::
    :header-rows: 1
+   :widths: 32 52 16
 
    * - Case
      - Outcome
-   * - Table access while the engine runs, drains, or a seed read is pending
-     - ``STOPPED`` is low, so the access completes with PSLVERR and no effect.
-       The engine, allocator and APB never share the table port.
-   * - ``ENGINE_ENABLE`` written to 0 during a processed epoch
-     - The epoch finishes, with its tracking and the pass that follows.
-       ``STOPPED`` rises once the pass has read its seeds.
+     - Bench run
+   * - ``TABLE_TWIDDLE`` written or read, or ``BIN_DATA`` read, while a frame is
+       processed
+     - PSLVERR, no effect, ``apb_prdata`` zero. ``TABLE_ADDR``,
+       ``TABLE_WINDOW`` and ``BIN_ADDR`` keep their values.
+     - ``registers``
+   * - The same access after ``ENGINE_ENABLE`` is cleared, while the engine
+       drains or the next pass is due or reads its seeds
+     - PSLVERR and no effect until ``STOPPED`` reads 1. From then on every
+       such access is accepted.
+     - ``registers``
+   * - ``TABLE_ADDR``, ``TABLE_WINDOW`` or ``BIN_ADDR`` written while a frame is
+       processed
+     - Accepted. The value is used by the next table or bin access.
+     -
+   * - Table or bin access in the 512 cycles after the core leaves reset
+     - PSLVERR and no effect, because the tracker's clear sweep keeps
+       ``STOPPED`` low.
+     -
    * - ``ENGINE_ENABLE`` written near the start of an epoch
-     - The value seen when position 0 is accepted decides. Which epoch is the
-       first processed one is free to software.
-   * - ``SLOT_CTRL`` written during a pass
-     - The pass uses the modes taken at its start. Whether a write near that
-       moment is seen by this pass or the next is free.
-   * - Pin written while the engine is disabled
-     - Waits for the next pass. The slot stays as it is and no seed read is
-       pending, so table writes are still accepted.
-   * - Allocator and override on one slot
-     - The mode decides within a pass: HOLD_OFF and PIN win over the
-       allocator's choice. AUTO slots never take a bin within two of a pinned
-       slot's bin.
+     - The value in the cycle in which position 0 is accepted decides whether
+       the epoch is processed. Which epoch is the first processed one is free.
+     -
+   * - ``ENGINE_ENABLE`` cleared during a processed epoch
+     - The epoch finishes with its tracking, and the pass of the next epoch
+       runs. ``STOPPED`` rises once that pass has read its seeds. Its commands
+       still apply at the last sample of that epoch, so ``SLOT_STATUS`` can
+       change while ``STOPPED`` is high.
+     - ``registers``
+   * - ``SLOT_CTRL`` written while a pass runs
+     - The pass uses ``MODE`` and ``PIN_BIN`` as they are in its first cycle. A
+       later write is read back at once and used by the next pass. For a write
+       near the first cycle the order is free.
+     -
+   * - ``SLOT_CTRL`` written after the pass of an epoch
+     - Used by the pass of the next epoch that follows a processed epoch, and
+       applied from the first sample of the epoch after it.
+     - ``release``
+   * - PIN or HOLD_OFF written while the engine is disabled
+     - Waits for the next pass. The slot stays as it is, no seed read is
+       pending and ``STOPPED`` stays high.
+     - ``registers``
+   * - PIN to the bin that the slot already holds from AUTO
+     - The assignment stays, with no new seed, and ``PINNED`` stays 0.
+     -
+   * - PIN and the allocator on one slot
+     - PIN and HOLD_OFF decide the slot before the allocator runs. A slot that
+       is freed by HOLD_OFF can have its bin taken by an AUTO slot in the same
+       pass.
+     -
+   * - PIN within two bins of a bin that an AUTO slot holds
+     - The AUTO slot keeps its bin for as long as the bin stays persistent, so
+       both slots work on one carrier. New AUTO claims never take a bin
+       within two of any assigned bin.
+     -
+   * - Two slots pinned to one bin, or to bins within two of each other
+     - Both are assigned and seeded, each from its own ``PIN_BIN``.
+     -
    * - Seed load against samples
-     - A slot changes state between the last sample of an epoch and the first
-       of the next, never inside a sample's computation.
+     - A slot changes state between the last sample of an epoch (position
+       4095) and the first of the next, never inside a sample's computation.
+     - ``seeds``
+   * - ``SLOT_STATUS`` read across an epoch boundary
+     - ``BIN`` and ``PINNED`` change one cycle after position 4095 leaves the
+       input stage, ``ACTIVE`` of slot ``s`` ``2s + 1`` cycles after them. A
+       read in between can show the new bin with the old ``ACTIVE``.
+     -
    * - ``STEP`` written while a slot is active
-     - The new step is used from an update a few cycles after the write. The
-       sample at which it starts is free.
-   * - ``DETECT_THRESHOLD``, ``PERSIST_THRESHOLD`` written during processing
-     - Taken at the start of a frame's tracking. Which frame first uses a
-       write is free.
+     - The new step is used by every update that completes after the write
+       lands. The sample at which it starts is free.
+     - ``registers``
+   * - ``DETECT_THRESHOLD`` or ``PERSIST_THRESHOLD`` written during processing
+     - Taken when bin 0 of a frame reaches the tracker. Which frame first uses
+       a write is free.
+     -
+   * - A status read while a field changes
+     - Every field of one read is taken in the same core cycle. ``STOPPED``,
+       ``FRAME_PAIRS`` and ``BLOCK_EXP`` return either the old or the new value.
+     -
    * - Cadence error or FFT saturation in the cycle of a W1C write
      - The new event wins and the bit stays set.
-   * - ``FRAME_PAIRS`` read while it increments
-     - Either value may be returned.
+     - ``cadence``, ``registers``
    * - Access while the core is in reset
      - PSLVERR, no effect, ``apb_prdata`` zero.
+     - ``resets``
    * - Access in flight when ``rst_n`` falls
-     - A write takes effect or not (the core reset then clears the registers
-       anyway). A read returns its data or completes with PSLVERR.
+     - It completes. A write takes effect or not, and the core reset then
+       clears the registers anyway. A read returns its data or completes with
+       PSLVERR.
+     - ``resets``
    * - Access that begins in the first cycles after ``rst_n`` rises
      - Either PSLVERR with no effect, or normal completion. After three
        ``pclk`` cycles plus two ``clk`` cycles every access completes normally.
+     - ``resets``
    * - Access in flight when ``presetn`` falls
-     - Abandoned. A write takes effect completely or not at all, never in
-       part and never to another address.
+     - Abandoned, with no response while ``presetn`` is low. A write takes
+       effect completely or not at all, never in part and never to another
+       address.
+     - ``resets``
+   * - A new access after ``presetn`` while the core still carries out the
+       abandoned one
+     - The core finishes the abandoned access without an acknowledge, then
+       carries out the new one. The new access returns its own answer and
+       never the older one's.
+     - ``resets``
    * - Access in the first cycle after ``presetn`` rises
      - Completes normally, possibly with extra wait states.
+     - ``resets``
+   * - Both resets together, from a busy state
+     - Every register, slot and pending command is cleared. The first access
+       after both resets completes with PSLVERR or normally, as after
+       ``rst_n`` alone.
+     - ``resets``
+   * - ``rst_n`` shorter than 100 ns
+     - Not allowed. The APB side may not see the core reset, and an access in
+       flight then gets no answer, because the core side waits for a request
+       level that stays high.
+     -
 
 Resets
 ------
 
-Each reset must last at least 100 ns with both clocks running. ``rst_n``
-returns every register to its reset value, frees every slot and starts the
-tracker's clear sweep. ``presetn`` resets only the APB side of the bridge.
+Each reset must last at least 100 ns with both clocks running, as the RFI
+canceller specification derives it. ``rst_n`` returns every register to its
+reset value, frees every slot and starts the tracker's clear sweep.
+``presetn`` resets only the APB side of the bridge. The two resets may be
+asserted and released in either order, alone or together.
