@@ -1,17 +1,27 @@
-# Placed timing at the slow corner by clock and by path class
+# Timing at the slow corner by clock and by path class
 # Run through the ORFS 'run' target with CHECK_ODB naming a database in
 # RESULTS_DIR. Functional mode, constraints as sign-off reads them, wires
-# estimated from placement.
+# from the global route where the database has one and estimated from
+# placement otherwise, and the clock tree's own delays once it is built.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+if {[regexp {^[4-6]_} [file tail $::env(CHECK_ODB)]]} {
+    set ::clock_tree_built 1
+}
 read_sdc [file dirname $::env(BLOCK_SDC_FILE)]/func.sdc
-estimate_parasitics -placement
+if {[grt::have_routes]} {
+    set wires "global route"
+    estimate_parasitics -global_routing
+} else {
+    set wires "placement"
+    estimate_parasitics -placement
+}
 
 set corner slow
-puts "Setup at the $corner corner, [file tail $::env(CHECK_ODB)]"
+puts "Setup at the $corner corner, [file tail $::env(CHECK_ODB)], wires from $wires"
 puts ""
 
 # By clock

@@ -130,7 +130,10 @@ module carrier_tracker (
   logic [7:0]  arrive_power;
   logic [8:0]  update_index;
   logic [15:0] pers_read;
-  logic [7:0]  window [12];
+  // Packed, so that synthesis keeps one register per entry. As an unpacked
+  // array it became a memory that Yosys widens to two entries a word, and the
+  // RTL comparison in sign-off then paired its bits with the wrong entries.
+  logic [11:0][7:0] window;
   logic [7:0]  head [10];
   logic [7:0]  reference;
   logic [15:0] result;
