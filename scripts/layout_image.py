@@ -71,13 +71,16 @@ if by_unit:
         x = bounds.left + index * step
         key = pya.DBox(x, bounds.top + 20, x + 40, bounds.top + 60)
         top.shapes(units[name]).insert(key)
-        top.shapes(text_layer).insert(pya.DText(name, x + 50, bounds.top + 40))
+        label = pya.DText(name, x + 50, bounds.top + 40)
+        label.size = 26.0
+        top.shapes(text_layer).insert(label)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-font", "1")
+view.set_config("apply-text-trans", "true")
 for index, (color, dither, frame) in colors.items():
     properties = pya.LayerPropertiesNode()
     properties.source_layer_index = index
