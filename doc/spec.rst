@@ -455,6 +455,37 @@ the frame path's addresses no longer fan out from one register to banks on
 both sides of a macro row, which was the worst path of run 008
 (``u_fft/stage`` to ``u_fft/read_address_even``).
 
+*Multiplier pipeline.* Each of the three products takes two cycles. A
+16 x 17 multiply with its 32-bit result in one cycle misses setup at the slow
+corner after global route, and it fails by logic depth (Booth rows and the
+final adder), not by wire. We therefore register each product in
+carry-save form. In the first cycle the eight radix-4 Booth rows of the
+16-bit operand, and a row that corrects their signs, are reduced by a tree of
+full adders to two 32-bit words. The second cycle adds the two words. Their
+sum is the product modulo 2^32, the same 32 bits as before, so no result
+changes. The window, the twiddle and the power all pass through these
+products, and every step behind them is one cycle later than before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after issue
+     - Step
+   * - 4
+     - operand select and stage shift, bank word at the multiplier inputs
+   * - 5
+     - operands and weights registered (``multiplier_*``, ``weight_*``)
+   * - 6
+     - carry-save pairs registered (``*_carry_save``)
+   * - 7
+     - products registered (``product_*``)
+   * - 8
+     - ``twiddled_real`` and ``imag_sum`` registered, result formed
+   * - 9
+     - ``write_select`` and write fields registered, ``bin_valid`` pulses
+   * - 10
+     - bank pin registers, the bank writes at the end of the cycle
+
 *Readout and log power.* Bins are read out of pair Q in order 0 to 511, at one
 bin every two cycles, and streamed to the tracker with their log power:
 
@@ -481,24 +512,26 @@ position 767 is captured. It runs while frame A is read out.
    * - Step
      - Cycles
    * - Load frame A with window
-     - 522
-   * - Nine stages, 256 butterflies and a drain of 10 cycles each
-     - 9 x 266 = 2,394
+     - 523
+   * - Nine stages, 256 butterflies and a drain of 11 cycles each
+     - 9 x 267 = 2,403
    * - Read out frame A while frame B loads
-     - 1,034
+     - 1,035
    * - Nine stages of frame B
-     - 2,394
+     - 2,403
    * - Read out frame B
      - 1,033
    * - Total
-     - 7,377 of the 8,192 cycles of an epoch
+     - 7,397 of the 8,192 cycles of an epoch
 
 These counts were taken from the testbench's ``workload`` run with a probe on
-the engine's phase changes. Before the memory registers the same run gave a
-stage of 264 cycles and a total of 7,336.
+the engine's phase register, with the two-cycle products. The same probe gave
+522, 266 per stage, 1,034 and 1,032 (7,376 in all) with one-cycle products,
+so the split adds one cycle to the load, to each stage and to each readout,
+21 cycles in all.
 
 At the full cadence frame A's load starts at cycle 1,024 of the epoch and frame
-B's readout ends at cycle 8,401, before the next epoch's frame A load at cycle
+B's readout ends at cycle 8,421, before the next epoch's frame A load at cycle
 9,216. Capture of the next epoch rewrites ``cap0`` from cycle 8,192 and
 ``cap1`` from cycle 8,704, after the loads have read them. A gap in the input
 only delays a load, since a load never starts before its last sample is

@@ -184,6 +184,62 @@ module fft_engine (
     return {5'(octave - 7'd10), normalized[30:28]};
   endfunction
 
+  // Full adder on three words, sums low and carries high
+  function automatic logic [63:0] carry_save(input logic [31:0] a,
+                                             input logic [31:0] b,
+                                             input logic [31:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Radix-4 Booth rows of x * y, reduced to two words whose sum is the
+  // product modulo 2^32. Each row carries its sign as an inverted top bit,
+  // and the last row takes back the 2^17 that this adds to every row. The +1
+  // of a negated row rides in the free low bits of the next row.
+  function automatic logic [63:0] booth_product(input logic [15:0] x,
+                                                input logic [16:0] y);
+    logic [31:0] rows [9];
+    logic [2:0]  window;
+    logic [17:0] chosen;
+    logic [17:0] signed_row;
+    logic        negative;
+    logic        last_negative;
+    logic [31:0] correction;
+    logic [63:0] level_1 [3];
+    logic [63:0] level_2 [2];
+    logic [63:0] level_3;
+    logic [63:0] level_4;
+
+    correction    = '0;
+    last_negative = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      window = {x[2*j+1], x[2*j], (j == 0) ? 1'b0 : x[2*j-1]};
+      case (window)
+        3'b001, 3'b010, 3'b101, 3'b110: chosen = {y[16], y};
+        3'b011, 3'b100:                 chosen = {y, 1'b0};
+        default:                        chosen = '0;
+      endcase
+      negative   = window[2];
+      signed_row = chosen ^ {18{negative}};
+      rows[j]    = 32'({~signed_row[17], signed_row[16:0]}) << (2 * j);
+      if (j > 0) begin
+        rows[j][2*j-2] = last_negative;
+      end
+      correction    = correction - (32'd1 << (17 + 2 * j));
+      last_negative = negative;
+    end
+    rows[8]     = correction;
+    rows[8][14] = last_negative;
+
+    level_1[0] = carry_save(rows[0], rows[1], rows[2]);
+    level_1[1] = carry_save(rows[3], rows[4], rows[5]);
+    level_1[2] = carry_save(rows[6], rows[7], rows[8]);
+    level_2[0] = carry_save(level_1[0][31:0], level_1[0][63:32], level_1[1][31:0]);
+    level_2[1] = carry_save(level_1[1][63:32], level_1[2][31:0], level_1[2][63:32]);
+    level_3    = carry_save(level_2[0][31:0], level_2[0][63:32], level_2[1][31:0]);
+    level_4    = carry_save(level_3[31:0], level_3[63:32], level_2[1][63:32]);
+    return level_4;
+  endfunction
+
   // Control state
   phase_t      phase;
   logic        frame_a_due;
@@ -201,9 +257,9 @@ module fft_engine (
   logic [1:0]  shift;
   logic [1:0]  next_shift;
   logic [4:0]  block_exponent;
-  logic [7:1]  load_pipe;
-  logic [7:1]  butterfly_pipe;
-  logic [7:1]  readout_pipe;
+  logic [8:1]  load_pipe;
+  logic [8:1]  butterfly_pipe;
+  logic [8:1]  readout_pipe;
   logic [3:0]  write_select;
   logic        write_copying;
 
@@ -409,9 +465,9 @@ module fft_engine (
       end
       readout_wait <= readout_issue;
 
-      load_pipe      <= {load_pipe[6:1], load_issue};
-      butterfly_pipe <= {butterfly_pipe[6:1], butterfly_issue};
-      readout_pipe   <= {readout_pipe[6:1], readout_issue};
+      load_pipe      <= {load_pipe[7:1], load_issue};
+      butterfly_pipe <= {butterfly_pipe[7:1], butterfly_issue};
+      readout_pipe   <= {readout_pipe[7:1], readout_issue};
     end
   end
 
@@ -557,24 +613,30 @@ module fft_engine (
   // the table sits about 1 mm away. Products and sums wrap at 32 bits,
   // which is exact because every result used fits. The readout adds no
   // rounding constant to the imaginary sum, since that sum is the power.
+  // Each product takes two cycles, since a 16 x 17 multiply misses the clock
+  // after routing. The Booth rows are reduced to a carry-save pair in the
+  // first cycle and added in the second.
   logic signed [15:0] multiplier_real;
   logic signed [15:0] multiplier_imag;
   logic signed [16:0] multiplier_sum;
   logic signed [15:0] weight_cos;
   logic signed [16:0] weight_difference;
   logic signed [16:0] weight_total;
+  logic [63:0]        common_carry_save;
+  logic [63:0]        real_carry_save;
+  logic [63:0]        imag_carry_save;
   logic signed [31:0] product_common;
   logic signed [31:0] product_real;
   logic signed [31:0] product_imag;
   logic signed [16:0] twiddled_real;
   logic signed [31:0] imag_sum;
   logic signed [31:0] imag_rounding;
-  logic signed [14:0] a_real [5:7];
-  logic signed [14:0] a_imag [5:7];
+  logic signed [14:0] a_real [5:8];
+  logic signed [14:0] a_imag [5:8];
 
   localparam logic signed [31:0] HALF_LSB = 32'sd16384;
 
-  assign imag_rounding = readout_pipe[6] ? 32'sd0 : HALF_LSB;
+  assign imag_rounding = readout_pipe[7] ? 32'sd0 : HALF_LSB;
 
   always_ff @(posedge engine_clk) begin
     multiplier_real   <= operand_real;
@@ -586,16 +648,22 @@ module fft_engine (
     a_real[5]         <= butterfly_pipe[4] ? a_shifted_real : 15'd0;
     a_imag[5]         <= butterfly_pipe[4] ? a_shifted_imag : 15'd0;
 
-    product_common <= 32'(weight_cos) * 32'(multiplier_sum);
-    product_real   <= 32'(multiplier_real) * 32'(weight_difference);
-    product_imag   <= 32'(multiplier_imag) * 32'(weight_total);
-    a_real[6]      <= a_real[5];
-    a_imag[6]      <= a_imag[5];
+    common_carry_save <= booth_product(weight_cos, multiplier_sum);
+    real_carry_save   <= booth_product(multiplier_real, weight_difference);
+    imag_carry_save   <= booth_product(multiplier_imag, weight_total);
+    a_real[6]         <= a_real[5];
+    a_imag[6]         <= a_imag[5];
+
+    product_common <= signed'(common_carry_save[31:0] + common_carry_save[63:32]);
+    product_real   <= signed'(real_carry_save[31:0] + real_carry_save[63:32]);
+    product_imag   <= signed'(imag_carry_save[31:0] + imag_carry_save[63:32]);
+    a_real[7]      <= a_real[6];
+    a_imag[7]      <= a_imag[6];
 
     twiddled_real <= 17'((product_common - product_imag + HALF_LSB) >>> 15);
     imag_sum      <= product_common + product_real + imag_rounding;
-    a_real[7]     <= a_real[6];
-    a_imag[7]     <= a_imag[6];
+    a_real[8]     <= a_real[7];
+    a_imag[8]     <= a_imag[7];
   end
 
   // Add, subtract and saturate
@@ -616,17 +684,17 @@ module fft_engine (
   logic [31:0]        write_data_odd;
 
   assign twiddled_imag   = imag_sum[31:15];
-  assign sum_real        = 18'(a_real[7]) + 18'(twiddled_real);
-  assign sum_imag        = 18'(a_imag[7]) + 18'(twiddled_imag);
-  assign difference_real = 18'(a_real[7]) - 18'(twiddled_real);
-  assign difference_imag = 18'(a_imag[7]) - 18'(twiddled_imag);
+  assign sum_real        = 18'(a_real[8]) + 18'(twiddled_real);
+  assign sum_imag        = 18'(a_imag[8]) + 18'(twiddled_imag);
+  assign difference_real = 18'(a_real[8]) - 18'(twiddled_real);
+  assign difference_imag = 18'(a_imag[8]) - 18'(twiddled_imag);
   assign result_a        = {saturate(sum_real), saturate(sum_imag)};
   assign result_b        = {saturate(difference_real), saturate(difference_imag)};
   assign result_overflow = overflows(sum_real[17:15]) || overflows(sum_imag[17:15])
                         || overflows(difference_real[17:15]) || overflows(difference_imag[17:15]);
 
   assign write_words = butterfly_words(write_count[7:0], stage);
-  assign write_a_odd = butterfly_pipe[7] && write_words[16];
+  assign write_a_odd = butterfly_pipe[8] && write_words[16];
   assign load_word   = bit_reverse(write_count[7:0]);
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
@@ -636,9 +704,9 @@ module fft_engine (
       write_count   <= '0;
       saturated     <= 1'b0;
     end else begin
-      if (butterfly_pipe[7]) begin
+      if (butterfly_pipe[8]) begin
         write_select <= stage[0] ? PAIR_P : PAIR_Q;
-      end else if (load_pipe[7]) begin
+      end else if (load_pipe[8]) begin
         write_select <= ^write_count ? PAIR_P_ODD : PAIR_P_EVEN;
       end else begin
         write_select <= '0;
@@ -647,20 +715,20 @@ module fft_engine (
 
       if (start_stage || start_load_a || start_load_b) begin
         write_count <= '0;
-      end else if (butterfly_pipe[7] || load_pipe[7]) begin
+      end else if (butterfly_pipe[8] || load_pipe[8]) begin
         write_count <= write_count + 9'd1;
       end
 
-      saturated <= butterfly_pipe[7] && result_overflow;
+      saturated <= butterfly_pipe[8] && result_overflow;
     end
   end
 
   // A load writes result_a alone, to the bank of its parity
   always_ff @(posedge engine_clk) begin
-    write_address_even <= butterfly_pipe[7] ? write_words[15:8] : load_word;
-    write_address_odd  <= butterfly_pipe[7] ? write_words[7:0] : load_word;
+    write_address_even <= butterfly_pipe[8] ? write_words[15:8] : load_word;
+    write_address_odd  <= butterfly_pipe[8] ? write_words[7:0] : load_word;
     write_data_even    <= write_a_odd ? result_b : result_a;
-    write_data_odd     <= (butterfly_pipe[7] && !write_a_odd) ? result_b : result_a;
+    write_data_odd     <= (butterfly_pipe[8] && !write_a_odd) ? result_b : result_a;
   end
 
   // Bank-side registers
@@ -729,7 +797,7 @@ module fft_engine (
     if (!rst_n) begin
       bin_valid <= 1'b0;
     end else begin
-      bin_valid <= readout_pipe[7];
+      bin_valid <= readout_pipe[8];
     end
   end
 
@@ -738,7 +806,7 @@ module fft_engine (
     if (start_readout) begin
       bin_index <= '1;
       bin_frame <= phase == STAGES_B;
-    end else if (readout_pipe[7]) begin
+    end else if (readout_pipe[8]) begin
       bin_index <= bin_index + 9'd1;
       bin_power <= log_power(imag_sum, block_exponent);
     end
