@@ -43,9 +43,9 @@ export CORNERS = slow fast
 # keep their hierarchy so that their cell counts can be reported.
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
-# Radix-4 Booth for the FFT's multiplier, which writes plain products; the
-# slots are written as Booth carry-save trees already. Saves about 1,700 cells.
-export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Kogge-Stone carry lookahead for the adders. The RTL has no plain product
+# left: the slots and the butterfly write theirs as Booth carry-save trees.
+export SYNTH_OPERATIONS_ARGS = -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_units.tcl
 
 # Floorplan

@@ -119,5 +119,15 @@ foreach {wrapper row orientation x} $rows {
         [expr {double([$box xMin]) / $dbu - $core_west}] [expr {double([$box xMax]) / $dbu - $core_west}] \
         [expr {double([$box yMin]) / $dbu - $core_south}] [expr {double([$box yMax]) / $dbu - $core_south}]]
 }
+# West channel
+# Every wire between the frame band and the slot band runs through the
+# channel, and in a trial of revision B the first slot filled it and global
+# routing overflowed there by 14 tracks. Cells may take at most 25% of it.
+set channel_east [expr {$core_west + [lindex $rows [expr {[lsearch $rows wtab] + 3}]] - $side_halo}]
+set channel_south [expr {$south_top - [height_of hist0]}]
+create_blockage -region [list $core_west $channel_south $channel_east $middle_top] -max_density 25
+puts [format "west channel x %.2f to %.2f, y %.2f to %.2f, at most 25%% cells" \
+    0.0 [expr {$channel_east - $core_west}] [expr {$channel_south - $core_south}] [expr {$middle_top - $core_south}]]
+
 puts [format "frame band %.0f um between halos for %.0f um2 of capture and FFT cells (%d flip-flops)" \
     $frame_height $frame_area $flop_count]
