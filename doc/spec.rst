@@ -820,40 +820,92 @@ synthesis gave about 14,000 cells per slot, because each slot holds eight
 is therefore 3, the count that comes nearest the plan, and the planned size is
 corrected to the synthesized one. The regressor sections (design review S5)
 then added about 12,000 cells to the slots, most of them in slot 0, which has
-two sections, and the error sections (S9 and S10) another 10,300. Counts are
-from a synthesis of revision A (``make synth``) and leave out the buffers that
-synthesis inserts and the floorplan removes.
+two sections, and the error sections (S9 and S10) another 10,300.
+
+The RTL is frozen at commit cd9686f. Both revisions are built from the one
+netlist that its synthesis gives, and a later change of the RTL needs a
+reason from a report, a review or a failing test. Counts are from that
+synthesis of revision A (``make synth``) and leave out the buffers that
+synthesis inserts and the floorplan removes (15,124 of them).
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
+   * - Unit
      - Cells
-     - Estimate
-   * - Slots (3)
-     - 63,477
-     - 18,000 (4 slots)
-   * - FFT and window
-     - 8,387
-     - 6,500
+     - Flip-flops
+     - Area (um²)
+   * - Slot 0
+     - 28,070
+     - 874
+     - 381,033
+   * - Slot 1
+     - 20,959
+     - 653
+     - 284,389
+   * - Slot 2
+     - 14,448
+     - 463
+     - 166,515
+   * - FFT engine
+     - 8,139
+     - 1,263
+     - 132,342
    * - Tracker
-     - 2,779
-     - 3,500
-   * - Rest
-     - 3,309
-     - 4,000
+     - 2,831
+     - 609
+     - 52,192
+   * - Allocator
+     - 1,272
+     - 278
+     - 22,788
+   * - Registers and bridge
+     - 1,465
+     - 286
+     - 24,895
+   * - Capture, input and output stages, top level
+     - 614
+     - 255
+     - 16,523
    * - Total
-     - 77,952
-     - 32,000
+     - 77,798
+     - 4,681
+     - 1,080,677
 
-The starting utilization is the cell area (0.796 mm², plus
-0.021 mm² for the tie cells that the floorplan splits) and the macro
-area (0.847 mm²) over the core area, as OpenROAD computes it at the
-floorplan. At 51% and 2.5:1 that gives revision A a core of
-2,860 x 1,142 um. Revision B keeps the height and, at 56%, is 2,604 um wide,
-so it gives up a strip of 255 um along the east edge. That is above the floor
-of 2,340 um that its macros and halos need, so the height follows the 2.5:1
-rule. The floorplan script derives these figures from each synthesis.
+Areas include the synthesis buffers and leave out the macros. Against the plan, the slots take
+63,477 cells (estimate 18,000 for four), the FFT engine 8,139 (6,500), the
+tracker 2,831 (3,500) and the rest 3,351 (4,000).
+
+The starting utilization is the cell area (0.923 mm² after the buffers are
+removed, plus 0.025 mm² for the tie cells that the floorplan splits) and the
+macro area (0.847 mm²) over the core area, as OpenROAD computes it at the
+floorplan. At 51% and 2.5:1 that gives revision A its outline, and revision B
+keeps the height and, at 56%, gives up a strip along the east edge. Revision
+B is wider than the floor of 2,340 um that its macros and halos need, so the
+height follows the 2.5:1 rule. The floorplan script derives these figures from
+the synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core (um)
+     - Core area
+     - Die (um)
+     - Die area
+   * - A
+     - 2,965.44 x 1,186.92
+     - 3.520 mm²
+     - 2,975.04 x 1,194.48
+     - 3.554 mm²
+   * - B
+     - 2,700.48 x 1,186.92
+     - 3.205 mm²
+     - 2,710.08 x 1,194.48
+     - 3.237 mm²
+
+Revision B's strip is 264.96 um wide, from x = 2,710.08 um of revision A's
+die to its east edge.
 
 The macros stand in three rows in the north-west of the core, placed from
 the north edge, and the rest of the core is the slot band. The rows follow the
