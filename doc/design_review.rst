@@ -27,8 +27,17 @@ equal to ``x``). The latency of 3 + 2 x ``SLOTS`` is unchanged, because the
 error sections are off the sample path. Input gaps, the frame path and
 allocator (slots were loaded directly), other values of ``SLOTS``, the gate
 timing of the subtraction cycle and a ``STEP`` change on an active slot were
-not worked. S6, S11 and S12 are still open. The last column names the
-testbench run (``+test=NAME``) or flow run that covers it.
+not worked. The new floorplan was reviewed from the specification alone. The
+band areas of both revisions, the longest wire hops, the west channel and the
+memory pin edges were worked on the macro sizes of the kit, and S13 was found.
+The longest hop, the bin stream from the FFT engine round the rows to the
+tracker, is about 3.6 mm through the channel. With the kit's wire resistance
+and a repeated buffer at the slow corner, that is roughly 1.1 ns of the 8.08 ns
+that the period leaves. The channel has about 790 tracks on Metal2 and Metal4
+for about 200 nets that must cross it, and every memory has its pins towards
+the logic that reads it, so no fault was shown there. S6, S11, S12 and S13 are
+still open. The last column names the testbench run (``+test=NAME``) or flow
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -280,4 +289,21 @@ testbench run (``+test=NAME``) or flow run that covers it.
        terms (three and four samples in slot 0) against the bound, with the
        convergence argument that allows them, or the bound should be
        restated for the prediction alone.
+     - none yet
+   * - S13
+     - The specification's rule gives a frame band of 177 to 201 um on the
+       table's areas. At 186 um, revision B's slot band has 1.63 mm² free
+       outside the macros, the halos and the channel. The table's unit areas
+       put 0.96 mm² of cells in it, 59% at placement and 68 to 71% after 15
+       to 20% growth, against 49% and 57 to 59% in revision A. With the
+       synthesis buffers taken out in proportion, B is at 50.5% and 58 to 61%.
+       The frame band meanwhile stays at 33 to 47%, because its height is set
+       over the bank pairs alone and the 0.09 mm² under the capture buffers
+       is not counted.
+     - minor
+     - Open. Size the frame band over its whole free width, which at the
+       150 um floor gives the slot band 0.08 mm² more in both revisions (B at
+       58% after 20% growth with the buffers taken out). Give the unit areas
+       without the synthesis buffers, so that each band can be checked
+       against 60%.
      - none yet
