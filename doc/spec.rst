@@ -917,7 +917,7 @@ below with the twiddle table and the second bank of each pair, so that pair P
 across the band. The south row stands back to back under the middle row, 20 um
 lower, with its pins facing south, so that the tracker and the allocator sit
 at the top of the slot band beside the history and persistence memories. The
-middle and south rows start 200 um from the west edge, which leaves a channel
+middle and south rows start 250 um from the west edge, which leaves a channel
 for the sample stream into capture, the bin stream out of the FFT engine and
 the table and register fields, because no wire crosses a row north to south.
 Every macro lies west of x = 2,330 um, so revision B keeps them all. Halos are
@@ -936,18 +936,20 @@ south row.
      - R0
      - south
    * - Middle, pin edge under the frame band
-     - ``wtab`` (200), ``fft2`` (883), ``fft3`` (1,606)
+     - ``wtab`` (250), ``fft2`` (883), ``fft3`` (1,606)
      - MX
      - north
    * - South, 20 um under the middle row
-     - ``hist0`` (200), ``hist1`` (1,004), ``pers`` (1,808)
+     - ``hist0`` (250), ``hist1`` (1,054), ``pers`` (1,858)
      - R0
      - south
 
 The frame band's height between the halos is the cell area of capture and
 the FFT engine, with 15 um² more for each flip-flop that scan replaces,
-at the placement density of 60%, over the width of the two bank pairs, and
-at least 150 um. The macro script computes it from the netlist. The rows
+at the placement density of 60%, over the band's whole width from the west
+edge to the end of the banks (it is 54 um shallower under the capture
+buffers), and at least 150 um. For the frozen netlist that floor sets it.
+The macro script computes it from the netlist. The rows
 alone keep the units in their bands: no placement region is used, because
 the global placer counts every macro of the core against a region's area
 and the detailed placer cannot legalize a region that holds macros. The

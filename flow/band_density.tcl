@@ -18,8 +18,6 @@ proc overlap {a b} {
 # Halos only touch one another, so their overlaps can be summed.
 set blocked {}
 foreach blockage [$block getBlockages] {
-    # Partial blockages leave their area to the cells, at a lower density.
-    if {[$blockage getMaxDensity] > 0.0} continue
     set box [$blockage getBBox]
     lappend blocked [list [band_um [$box xMin]] [band_um [$box yMin]] [band_um [$box xMax]] [band_um [$box yMax]]]
 }

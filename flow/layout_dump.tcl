@@ -13,8 +13,6 @@ proc box_um {box} {
 puts $out "die [box_um [$block getDieArea]]"
 puts $out "core [box_um [$block getCoreArea]]"
 foreach blockage [$block getBlockages] {
-    # Partial blockages leave their area to the cells, at a lower density.
-    if {[$blockage getMaxDensity] > 0.0} continue
     puts $out "halo [box_um [$blockage getBBox]]"
 }
 

@@ -7,7 +7,7 @@
 # each pair. The south row stands back to back under the middle row with its
 # pins facing south, so that the tracker and the allocator sit at the top of
 # the slot band beside their memories. x counts from the core's west edge;
-# the middle and south rows leave a channel 190 um wide at the west edge for
+# the middle and south rows leave a channel 240 um wide at the west edge for
 # the sample stream into capture, the bin stream out of the FFT engine and
 # the table and register fields, since nothing crosses a row north to south.
 set rows {
@@ -15,12 +15,12 @@ set rows {
     cap1  north  R0 447
     fft0  north  R0 883
     fft1  north  R0 1606
-    wtab  middle MX 200
+    wtab  middle MX 250
     fft2  middle MX 883
     fft3  middle MX 1606
-    hist0 south  R0 200
-    hist1 south  R0 1004
-    pers  south  R0 1808
+    hist0 south  R0 250
+    hist1 south  R0 1054
+    pers  south  R0 1858
 }
 set pin_halo 30.0
 set side_halo 10.0
@@ -62,9 +62,10 @@ proc height_of {wrapper} {
 
 # Frame band height
 # Capture and the FFT engine are placed between the halos of the north and
-# middle rows, under the two bank pairs. The band takes their cell area with
-# the scan flip-flops' growth at the placement density, over the width of the
-# bank pairs, and at least 150 um.
+# middle rows. The band takes their cell area, with the scan flip-flops'
+# growth, at the placement density, over its whole width from the west edge
+# to the end of the banks, where it is shallower under the taller capture
+# buffers; and it is at least 150 um.
 set frame_area 0.0
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -77,8 +78,13 @@ foreach inst [$block getInsts] {
 }
 # A scan flip-flop is 15 um2 larger than the plain one.
 set scan_growth [expr {15.0 * $flop_count}]
-set pairs_width [expr {2 * [expr {double([[[macro_of fft0] getMaster] getWidth]) / $dbu}] + 2 * $side_halo}]
-set frame_height [expr {($frame_area + $scan_growth) / $::env(PLACE_DENSITY) / $pairs_width}]
+set bank_width [expr {double([[[macro_of fft0] getMaster] getWidth]) / $dbu}]
+set pairs_west [lindex $rows [expr {[lsearch $rows fft0] + 3}]]
+set pairs_width [expr {2 * $bank_width + 3 * $side_halo}]
+set capture_width [expr {$pairs_west - $side_halo}]
+set capture_step [expr {[height_of cap0] - [height_of fft0]}]
+set frame_height [expr {(($frame_area + $scan_growth) / $::env(PLACE_DENSITY) + $capture_width * $capture_step) \
+    / ($pairs_width + $capture_width)}]
 set frame_height [expr {max(150.0, ceil($frame_height))}]
 
 # Row tops
@@ -119,15 +125,5 @@ foreach {wrapper row orientation x} $rows {
         [expr {double([$box xMin]) / $dbu - $core_west}] [expr {double([$box xMax]) / $dbu - $core_west}] \
         [expr {double([$box yMin]) / $dbu - $core_south}] [expr {double([$box yMax]) / $dbu - $core_south}]]
 }
-# West channel
-# Every wire between the frame band and the slot band runs through the
-# channel, and in a trial of revision B the first slot filled it and global
-# routing overflowed there by 14 tracks. Cells may take at most 25% of it.
-set channel_east [expr {$core_west + [lindex $rows [expr {[lsearch $rows wtab] + 3}]] - $side_halo}]
-set channel_south [expr {$south_top - [height_of hist0]}]
-create_blockage -region [list $core_west $channel_south $channel_east $middle_top] -max_density 25
-puts [format "west channel x %.2f to %.2f, y %.2f to %.2f, at most 25%% cells" \
-    0.0 [expr {$channel_east - $core_west}] [expr {$channel_south - $core_south}] [expr {$middle_top - $core_south}]]
-
 puts [format "frame band %.0f um between halos for %.0f um2 of capture and FFT cells (%d flip-flops)" \
     $frame_height $frame_area $flop_count]

@@ -93,12 +93,12 @@ set rows {
     cap1  north  R0 447  RM_IHPSG13_1P_512x32_c2_bm_bist
     fft0  north  R0 883  RM_IHPSG13_2P_256x32_c2_bm_bist
     fft1  north  R0 1606 RM_IHPSG13_2P_256x32_c2_bm_bist
-    wtab  middle MX 200  RM_IHPSG13_1P_256x48_c2_bm_bist
+    wtab  middle MX 250  RM_IHPSG13_1P_256x48_c2_bm_bist
     fft2  middle MX 883  RM_IHPSG13_2P_256x32_c2_bm_bist
     fft3  middle MX 1606 RM_IHPSG13_2P_256x32_c2_bm_bist
-    hist0 south  R0 200  RM_IHPSG13_1P_256x64_c2_bm_bist
-    hist1 south  R0 1004 RM_IHPSG13_1P_256x64_c2_bm_bist
-    pers  south  R0 1808 RM_IHPSG13_1P_512x16_c2_bm_bist
+    hist0 south  R0 250  RM_IHPSG13_1P_256x64_c2_bm_bist
+    hist1 south  R0 1054 RM_IHPSG13_1P_256x64_c2_bm_bist
+    pers  south  R0 1858 RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 set tolerance 1.0
 set problems {}
