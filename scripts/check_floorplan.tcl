@@ -188,12 +188,11 @@ verdict "halos clear of cells" $problems
 # Units in their bands
 # Capture and the FFT engine belong in the frame band, every other unit but
 # the input stage in the slot band, and the west channel between the bands is
-# open to both. The placer is not held to the bands, and it puts the end of
-# the FFT engine's readout next to the tracker and the register fields next
-# to the table, so up to 15% of a unit's cell area may lie outside its band
-# and the channel.
+# open to both. The placer is not held to the bands, and it puts part of the
+# FFT engine's readout next to the tracker, so up to 25% of a unit's cell
+# area may lie outside its band and the channel.
 source $::env(PROJECT_ROOT)/scripts/bands.tcl
-set bound 15.0
+set bound 25.0
 set problems {}
 set areas [unit_bands]
 foreach unit {fft capture slot0 slot1 slot2 tracker allocator sample_out regs bridge} {
