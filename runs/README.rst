@@ -109,6 +109,24 @@ area over the core.
      - 0
      - 0
      - 2.97 mm² core, 63.4%
+   * - `009 <009-floorplan-trials.rst>`_, A
+     - global route with repair, frozen netlist, new floorplan
+     - not taken
+     - not taken
+     - not taken
+     - stopped in hold repair
+     - 0
+     - not routed
+     - 3.52 mm² core, 51% at the floorplan
+   * - `009 <009-floorplan-trials.rst>`_, B
+     - the same
+     - -0.000 (flow's repair, global-route wires)
+     - not taken
+     - not taken
+     - stopped in hold repair
+     - 0
+     - not routed
+     - 3.21 mm² core, 56% at the floorplan
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
