@@ -23,10 +23,11 @@ all: final
 A_NETLIST = build/flow/results/ihp-sg13g2/rfi_canceller/a/1_2_yosys.v
 ifeq ($(REVISION),b)
 # The flow writes no canonical netlist when it is given one, so the marker
-# takes the netlist's date and the flow then finds synthesis up to date.
+# and the clock period file take the netlist's date and the flow then finds
+# synthesis up to date.
 synth: $(A_NETLIST)
 	$(FLOW) synth
-	touch -r $(RESULTS)/1_2_yosys.v $(RESULTS)/1_1_yosys_canonicalize.rtlil
+	touch -r $(RESULTS)/1_2_yosys.v $(RESULTS)/1_1_yosys_canonicalize.rtlil $(RESULTS)/clock_period.txt
 
 $(A_NETLIST):
 	$(MAKE) --no-print-directory synth REVISION=a
