@@ -14,7 +14,7 @@ REPORTS = build/flow/reports/ihp-sg13g2/rfi_canceller/$(FLOW_VARIANT)
 OUT = build/rfi_canceller_$(REVISION)
 SIGNOFF_CONFIG = signoff/rfi_canceller_$(REVISION).toml
 
-.PHONY: all synth floorplan place final views ci ci-function ci-flow check-flow check-floorplan test-check-floorplan test-check-flow early reports clean-flow signoff
+.PHONY: all synth floorplan place final eco views ci ci-function ci-flow check-flow check-floorplan test-check-floorplan test-check-flow early reports clean-flow signoff
 all: final
 
 # Flow stages
@@ -49,6 +49,25 @@ place: floorplan
 # Clock tree, routing, fill, final report and GDS
 final: floorplan
 	$(FLOW) finish
+
+# Post-route ECO
+# Slew, capacitance, setup and hold are repaired once more on the extracted
+# wires of the routed layout. The result is a flow variant of its own
+# (a_eco, b_eco), whose final report and GDS the flow then writes, and which
+# the views and sign-off read.
+ECO_VARIANT = $(REVISION)_eco
+ECO_SOURCE = build/flow/results/ihp-sg13g2/rfi_canceller/$(REVISION)/6_final.odb
+ECO_RESULTS = build/flow/results/ihp-sg13g2/rfi_canceller/$(ECO_VARIANT)
+ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE) flow/eco.tcl constraints/func.sdc flow/common.mk flow/config_$(REVISION).mk
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # Hand-off views
 # Each timing view is written in a session of its own, because with several
@@ -144,12 +163,14 @@ signoff:
 	tclsh scripts/record_step.tcl $(STEPS) --summary
 
 # The feed points follow the final straps, so the committed list is written
-# again from the layout before signoff reads it.
+# again from the layout before signoff reads it. Everything after the ECO
+# reads its variant.
 step-layout-%:
 	$(RECORD) layout-$* $(MAKE) --no-print-directory final REVISION=$* NUM_CORES=$(SIGNOFF_CORES)
-	$(RECORD) power-sources-$* env ODB=$(FINAL)/$*/6_final.odb OUT=signoff/rfi_canceller_$*.power.toml \
+	$(RECORD) eco-$* $(MAKE) --no-print-directory eco REVISION=$* NUM_CORES=$(SIGNOFF_CORES)
+	$(RECORD) power-sources-$* env ODB=$(FINAL)/$*_eco/6_final.odb OUT=signoff/rfi_canceller_$*.power.toml \
 	  $(OPENROAD_ONE) scripts/power_sources.tcl
-	$(RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* NUM_CORES=$(SIGNOFF_CORES)
+	$(RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* FLOW_VARIANT=$*_eco NUM_CORES=$(SIGNOFF_CORES)
 
 step-signoff-%:
 	$(RECORD) signoff-$* signoff run signoff/rfi_canceller_$*.toml -j $(SIGNOFF_CORES)
@@ -162,7 +183,7 @@ OWN_STEPS = step-tm2-a step-tm2-b step-utilization step-pins step-layout-cases \
 REPORTS_ALL = build/flow/reports/ihp-sg13g2/rfi_canceller
 NETSIM = build/netsim
 step-tm2-%:
-	$(RECORD) tm2-spacing-$* klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/$*/6_final.gds -rd top=rfi_canceller
+	$(RECORD) tm2-spacing-$* klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/$*_eco/6_final.gds -rd top=rfi_canceller
 
 step-utilization:
 	$(RECORD) utilization $(OPENROAD_ONE) scripts/check_utilization.tcl
@@ -172,28 +193,28 @@ step-pins:
 
 # Each layout check is seen to fail on its damaged cases
 step-layout-cases:
-	$(RECORD) cases-tm2 tclsh scripts/layout_cases.tcl tm2 "klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/a/6_final.gds -rd top=rfi_canceller"
+	$(RECORD) cases-tm2 tclsh scripts/layout_cases.tcl tm2 "klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/a_eco/6_final.gds -rd top=rfi_canceller"
 	$(RECORD) cases-utilization tclsh scripts/layout_cases.tcl util "$(OPENROAD_ONE) scripts/check_utilization.tcl"
 	$(RECORD) cases-pins tclsh scripts/layout_cases.tcl pins "$(OPENROAD_ONE) scripts/check_pins.tcl"
 
 step-scan-%:
-	$(RECORD) scan-shift-$* tclsh scripts/scan_shift.tcl $(FINAL)/$*/6_final.v $(REPORTS_ALL)/$*/scan_chains.rpt $(NETSIM)/scan_shift_$*
+	$(RECORD) scan-shift-$* tclsh scripts/scan_shift.tcl $(FINAL)/$*_eco/6_final.v $(REPORTS_ALL)/$*/scan_chains.rpt $(NETSIM)/scan_shift_$*
 
 step-four-state:
 	$(RECORD) four-state-rtl tclsh scripts/four_state.tcl rtl $(NETSIM)/four_state_rtl
-	$(RECORD) four-state-a tclsh scripts/four_state.tcl $(FINAL)/a/6_final.v $(NETSIM)/four_state_a
-	$(RECORD) four-state-b tclsh scripts/four_state.tcl $(FINAL)/b/6_final.v $(NETSIM)/four_state_b
+	$(RECORD) four-state-a tclsh scripts/four_state.tcl $(FINAL)/a_eco/6_final.v $(NETSIM)/four_state_a
+	$(RECORD) four-state-b tclsh scripts/four_state.tcl $(FINAL)/b_eco/6_final.v $(NETSIM)/four_state_b
 
 step-latency:
-	$(RECORD) latency tclsh scripts/netlist_latency.tcl $(FINAL)/a/6_final.v $(FINAL)/b/6_final.v $(NETSIM)/latency
+	$(RECORD) latency tclsh scripts/netlist_latency.tcl $(FINAL)/a_eco/6_final.v $(FINAL)/b_eco/6_final.v $(NETSIM)/latency
 
 # Each simulation check is seen to fail on a damaged netlist
 step-netlist-cases:
-	$(RECORD) cases-scan-cut tclsh scripts/netsim_case.tcl tests/cases/scan_shift_cut_link.tcl $(FINAL)/a/6_final.v $(NETSIM)/cases/cut \
+	$(RECORD) cases-scan-cut tclsh scripts/netsim_case.tcl tests/cases/scan_shift_cut_link.tcl $(FINAL)/a_eco/6_final.v $(NETSIM)/cases/cut \
 	  tclsh scripts/scan_shift.tcl DAMAGED $(REPORTS_ALL)/a/scan_chains.rpt $(NETSIM)/cases/cut/run
-	$(RECORD) cases-scan-enable tclsh scripts/netsim_case.tcl tests/cases/scan_shift_enable_low.tcl $(FINAL)/a/6_final.v $(NETSIM)/cases/enable \
+	$(RECORD) cases-scan-enable tclsh scripts/netsim_case.tcl tests/cases/scan_shift_enable_low.tcl $(FINAL)/a_eco/6_final.v $(NETSIM)/cases/enable \
 	  tclsh scripts/scan_shift.tcl DAMAGED $(REPORTS_ALL)/a/scan_chains.rpt $(NETSIM)/cases/enable/run
-	$(RECORD) cases-four-state tclsh scripts/netsim_case.tcl tests/cases/four_state_reset_open.tcl $(FINAL)/a/6_final.v $(NETSIM)/cases/reset \
+	$(RECORD) cases-four-state tclsh scripts/netsim_case.tcl tests/cases/four_state_reset_open.tcl $(FINAL)/a_eco/6_final.v $(NETSIM)/cases/reset \
 	  tclsh scripts/four_state.tcl DAMAGED $(NETSIM)/cases/reset/run
-	$(RECORD) cases-latency tclsh scripts/netsim_case.tcl tests/cases/netlist_latency_output_stage.tcl $(FINAL)/b/6_final.v $(NETSIM)/cases/stage \
-	  tclsh scripts/netlist_latency.tcl $(FINAL)/a/6_final.v DAMAGED $(NETSIM)/cases/stage/run
+	$(RECORD) cases-latency tclsh scripts/netsim_case.tcl tests/cases/netlist_latency_output_stage.tcl $(FINAL)/b_eco/6_final.v $(NETSIM)/cases/stage \
+	  tclsh scripts/netlist_latency.tcl $(FINAL)/a_eco/6_final.v DAMAGED $(NETSIM)/cases/stage/run

@@ -2,9 +2,9 @@
 include = ["signoff/rfi_canceller_a.limits.toml", "signoff/rfi_canceller_a.power.toml"]
 design = "design.json"
 
-# The flow variant whose layout is judged
+# The flow variant whose layout is judged, written by the post-route ECO
 [vars]
-variant = "a"
+variant = "a_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rfi_canceller/a/1_2_yosys.v"

@@ -1,0 +1,186 @@
+# Timing and electrical ECO on the routed layout
+source $::env(SCRIPTS_DIR)/load.tcl
+
+foreach input [list $::env(ECO_SOURCE) $::env(BLOCK_SDC_FILE) $::env(RCX_RULES) $::env(FASTROUTE_TCL)] {
+    if {![file readable $input]} {
+        utl::error FLW 950 "ECO input $input is missing"
+    }
+}
+
+# Routed database, both corners
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+# Sign-off reads the extracted wires with 12% more capacitance at the slow
+# corner and 12% less at the fast one, by the SPEF's capacitance unit, so the
+# ECO does the same and its slack matches sign-off's. With adjust_rc instead,
+# the second extraction of a session read far more capacitance (setup
+# -1.37 ns where sign-off read -0.41 ns on the same layout).
+define_process_corner -ext_model_index 0 X
+
+proc extract_corners {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal $::env(OBJECTS_DIR)/eco.spef
+    write_spef $nominal
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            utl::error FLW 956 "no capacitance unit of 1 PF in $nominal"
+        }
+        set spef $::env(OBJECTS_DIR)/eco_$corner.spef
+        set file [open $spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $spef
+    }
+}
+
+proc count_violators {corner check} {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner $check -violators
+    return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
+
+proc report_figures {stage} {
+    set report [open $::env(REPORTS_DIR)/eco.rpt a]
+    foreach corner {slow fast} {
+        set line [format "%-6s %-4s  setup %7.3f ns  TNS %8.3f ns  hold %7.3f ns  TNS %7.3f ns  slew %3d  cap %3d  fanout %3d" \
+            $stage $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min] \
+            [count_violators $corner -max_slew] [count_violators $corner -max_capacitance] \
+            [count_violators $corner -max_fanout]]
+        puts $line
+        puts $report $line
+    }
+    close $report
+}
+
+# Pins of every signal net, with their cell, place and orientation
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+file delete -force $::env(REPORTS_DIR)/eco.rpt
+extract_corners
+report_figures before
+
+# Repair
+remove_fillers
+set cells [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+}
+set pins_before [net_pins $block]
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} continue
+    if {[dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+utl::info FLW 951 "[llength $locked] of [dict size $cells] placed cells locked for legalization"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved
+set pins_after [net_pins $block]
+set changed 0
+dict for {name terms} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+        incr changed
+    }
+}
+
+# The router reads back the wires of the flow's routed database wrongly. On
+# revision B it stopped with DRT-1010 (a non-orthogonal wire) on wires with an
+# extended end point, and with those nets cleared it found some 480,000 shorts
+# and min-area violations in wires that had been routed cleanly. Every signal
+# wire is therefore destroyed, not only those of the changed nets, and the
+# block is routed again from the global routes, which stay in place. Later
+# routing rounds in the same session, such as the antenna rounds, are fine.
+set destroyed 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
+}
+utl::info FLW 952 "$changed nets changed, $destroyed signal wires destroyed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+file delete -force $drc_report
+set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas, as the flow repairs them after detailed routing
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# The router writes its report only at the end, so a missing one means that it
+# never finished.
+if {![file exists $drc_report]} {
+    utl::error FLW 953 "detailed routing wrote no violation report"
+}
+set report [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+    utl::error FLW 954 "$violations routing violations left after the ECO, see $drc_report"
+}
+if {![design_is_routed]} {
+    utl::error FLW 955 "nets left unrouted after the ECO"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_corners
+report_figures after
+
+# The database is written under a temporary name and then renamed, so that a
+# crash never leaves a complete-looking result for make.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.tmp.odb
+file rename -force $::env(RESULTS_DIR)/6_1_fill.tmp.odb $::env(RESULTS_DIR)/6_1_fill.odb
