@@ -3,7 +3,7 @@
 # CHECK_CASE may name a script that damages either database first.
 set what "pins of revision B against revision A"
 set results build/flow/results/ihp-sg13g2/rfi_canceller
-set paths [dict create reference $results/a/6_final.odb revised $results/b/6_final.odb]
+set paths [dict create reference $results/a_eco/6_final.odb revised $results/b_eco/6_final.odb]
 foreach {side variable} {reference REFERENCE_ODB revised REVISED_ODB} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
         dict set paths $side $::env($variable)

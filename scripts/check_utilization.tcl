@@ -7,12 +7,12 @@ set results build/flow/results/ihp-sg13g2/rfi_canceller
 set targets {a 51.0 b 56.0}
 set paths {}
 foreach revision {a b} {
-    foreach {stage file} {start 2_1_floorplan.odb final 6_final.odb} {
+    foreach {stage file} [list start $revision/2_1_floorplan.odb final ${revision}_eco/6_final.odb] {
         set variable [string toupper ${stage}_odb_$revision]
         if {[info exists ::env($variable)] && $::env($variable) ne ""} {
             dict set paths $revision $stage $::env($variable)
         } else {
-            dict set paths $revision $stage $results/$revision/$file
+            dict set paths $revision $stage $results/$file
         }
     }
 }
