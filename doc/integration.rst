@@ -348,8 +348,8 @@ same final database, because the SPEF and SDC files are sign-off's, and it
 stops if the checksum of the database is not among the inputs in sign-off's
 report. ``make signoff`` runs it in that order for both revisions. The final
 database comes from one flow variant, ``VIEWS_VARIANT``, which is the
-revision itself (``a`` or ``b``) and will be the ECO stage's output
-(``VIEWS_VARIANT=a_eco``) once that stage exists. No view is committed.
+post-route ECO stage's output (``a_eco`` or ``b_eco``) by default, or the
+revision itself (``VIEWS_VARIANT=a``). No view is committed.
 
 .. list-table::
    :header-rows: 1
