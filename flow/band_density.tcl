@@ -55,7 +55,7 @@ foreach unit [lsort [dict keys $areas]] {
     set entry [dict get $areas $unit]
     set home [home_band $unit]
     set total [expr {[dict get $entry frame] + [dict get $entry slot] + [dict get $entry channel]}]
-    set outside [expr {$home eq "any" ? 0.0 : $total - [dict get $entry $home] - [dict get $entry channel]}]
+    set outside [expr {$home eq "any" ? 0.0 : max(0.0, $total - [dict get $entry $home] - [dict get $entry channel])}]
     puts [format "%-12s %6s %12.0f %12.0f %12.0f %7.1f%%" $unit $home [dict get $entry frame] \
         [dict get $entry channel] [dict get $entry slot] [expr {100.0 * $outside / $total}]]
 }

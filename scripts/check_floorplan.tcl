@@ -203,7 +203,7 @@ foreach unit {fft capture slot0 slot1 slot2 tracker allocator sample_out regs br
     set entry [dict get $areas $unit]
     set home [home_band $unit]
     set total [expr {[dict get $entry frame] + [dict get $entry slot] + [dict get $entry channel]}]
-    set outside [expr {100.0 * ($total - [dict get $entry $home] - [dict get $entry channel]) / $total}]
+    set outside [expr {max(0.0, 100.0 * ($total - [dict get $entry $home] - [dict get $entry channel]) / $total)}]
     puts [format "  %-10s %5.1f%% outside the %s band" $unit $outside $home]
     if {$outside > $bound} {
         lappend problems [format "%.1f%% of %s lies outside the %s band" $outside $unit $home]
