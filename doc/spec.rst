@@ -316,8 +316,14 @@ At the full cadence, with sample ``n`` presented at the slot's input in cycle
 Cycle 2 is cycle 0 of sample ``n+1``. Taps updated in cycle 2 of sample
 ``n`` feed the Booth rows in cycle 1 of sample ``n+1`` and the final add in
 its cycle 2. The subtraction and the error's sign of sample ``n+2`` follow in
-its cycle 1 and its update in cycle 2, four cycles in all. With a longer gap
-between samples,
+its cycle 1 and its update in cycle 2, four cycles in all. The error's
+older terms are differences of earlier samples: in slot 0, ``f[n]`` holds
+the difference of sample ``n-2``, which was predicted with the taps after
+the update of sample ``n-4``. The requirements' bound (five cycles, taps at
+most three samples stale) is met by the loop through the newest term, and not
+by that older term, whose loss was within 1.6 dB of an error formed with the
+current taps in the review's model (design review S12, open). With a longer
+gap between samples,
 the prediction, the held products and the update registers wait with their
 sample, so the results do not depend on the gaps.
 
