@@ -127,8 +127,26 @@ area over the core.
      - 0
      - not routed
      - 3.21 mm² core, 56% at the floorplan
+   * - `010 <010-frozen-netlist-signoff.rst>`_, A
+     - ``make signoff``, frozen netlist, no ECO
+     - -1.266
+     - -142.1
+     - passes
+     - -0.049
+     - 0
+     - 0
+     - 3.52 mm² core, 58.5%
+   * - `010 <010-frozen-netlist-signoff.rst>`_, B
+     - the same
+     - -1.890
+     - -48.51
+     - passes
+     - -0.156
+     - 0
+     - 0
+     - 3.21 mm² core, 63.8%
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 007 (revision A's exception count again on run 008), and sign-off's ``record`` check holds later
+here on the layouts of run 010, and sign-off's ``record`` check holds later
 runs to it.

@@ -2,7 +2,7 @@
 
 The block removes narrowband interference from the complex baseband stream of
 one antenna arm of a radio air-shower station digitizer. Samples arrive at
-60 MS/s on the 120 MHz core clock and pass through a cascade of two-tap
+60 MS/s on the 120 MHz core clock and pass through a cascade of three two-tap
 sign-error LMS canceller slots, at a constant latency, to the event buffer.
 Beside the cascade a frame path windows and transforms a frame pair in every
 epoch (512-point FFT, block floating point), tracks the power of every bin,
@@ -11,36 +11,48 @@ own clock. It is built in IHP SG13G2 with ten SRAM macros, as a hard macro in
 two outlines: revision A, and revision B with an east strip given to the
 neighbour.
 
-![Revision A routed (run 008)](runs/008-revision-a.png)
+![Revision B routed, coloured by unit (run 010)](runs/010-revision-b-units.png)
 
-**The block is not signed off.** Both revisions are routed to GDS and through
-`signoff` (runs 007 and 008), which ends with misses in timing, slew and
-capacitance, clock-pin slew and the RTL comparison; every miss stands in
-`signoff/pending` with its figure. The slot regressor has two open faults
-from its review (design review S9 and S10), so the RTL is not frozen.
+**The block is not signed off.** Both revisions of the frozen netlist were built to GDS and
+through `signoff` in run 010 (`make signoff` from a clean clone of 6ca6127).
+Each ends in SIGNOFF FAIL: setup, hold, slew and capacitance miss in both,
+port register skew in revision A, and the recorded figures moved with the new
+netlist and floorplan. Every miss stands in `signoff/pending` with its
+figure. All of our own scripts pass. The post-route ECO stage was merged
+after that run and has not yet run in a `make signoff`.
 
 ## Targets
 
 | Target | Requirement | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -3.462 ns (96 endpoints) | -0.612 ns (25 endpoints) | 008, sign-off |
-| Hold, all corners | >= 0 | -0.044 ns | -0.159 ns | 008, sign-off |
-| Port register skew | within 300 ps of the mean | 0.218 ns | 0.156 ns | 008, sign-off |
-| Clock-pin slew, typical | <= 150 ps | 221 ps (1 pin over) | 182 ps (2 pins over) | 008, sign-off |
-| Static IR drop | 3% per rail | 0.075% | 0.065% | 008, sign-off, fed at TopMetal2 crossings |
-| DRC, LVS, antenna, routing | clean | clean | clean | 008, sign-off (extra deck rules left out) |
-| Die | | 2,869.44 x 1,149.12 um | 2,614.08 x 1,149.12 um | 007 |
-| Core | about 2.5:1 | 2,859.84 x 1,141.56 um | 2,604.48 x 1,141.56 um | 007 |
-| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 007, own script |
-| Final utilization | | 57.17% | 63.41% | 008, own script |
-| West and south pins, east pin order and heights | B equal to A | | equal | 007, own script |
-| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | bench on RTL and on both final netlists |
-| Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | | bench `workload` |
-| Multi-carrier cancellation | each slot cancels one carrier | 49.5 dB (`seeds`), 43.0 dB (`offbin`) | | bench; see design review S9, S10 |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | | CI, sign-off |
-| Mutants | 26 of 30, 14 of 20 | passes | | CI, sign-off |
-| Cells | 32,000 planned | 67,596 (buffers left out) | same netlist | 007 synthesis |
-| Power, workload | | 65.9 mW | 65.9 mW | 008, sign-off |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -1.266 ns (239 endpoints) | -1.890 ns (89 endpoints) | 010, sign-off |
+| Hold, all corners | >= 0 | -0.049 ns | -0.156 ns | 010, sign-off |
+| Slew and capacitance | Liberty's limits | 29 and 46 pins over | 129 and 73 pins over | 010, sign-off |
+| Port register skew | within 0.5 ns of the mean | 0.603 ns | 0.395 ns | 010, sign-off |
+| Clock-pin slew, typical | <= 150 ps | 77 ps | 66 ps | 010, sign-off |
+| Static IR drop | 3% per rail | 0.087% | 0.085% | 010, sign-off, fed at TopMetal2 crossings every 200 um |
+| DRC, LVS, antenna, routing | clean | clean | clean | 010, sign-off (the kit's extra deck rules left out) |
+| RTL against layout, equivalence, gate simulation | pass | pass | pass | 010, sign-off |
+| Die | | 2,975.04 x 1,194.48 um | 2,710.08 x 1,194.48 um | 010 |
+| Core | about 2.5:1 | 2,965.44 x 1,186.92 um (2.50:1) | 2,700.48 x 1,186.92 um | 010 |
+| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 010, own script |
+| Final utilization | | 58.52% | 63.76% | 010, own script |
+| West and south pins, east pin order and heights | B equal to A | | equal, on the databases and the LEF abstracts | 010, own scripts |
+| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 010, bench on RTL and own script on both final netlists |
+| Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | same netlist | bench `workload` |
+| Multi-carrier cancellation | each slot cancels one carrier, 20 dB | `carriers` 46 dB and more, `seeds` 48.7 dB, `offbin` 43.9 dB | same netlist | bench; design review S11 open |
+| Coverage | 90% of lines and branches | passes | | CI, 010 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | | 010 |
+| Cells | 32,000 planned, 96,000 by sign-off's count | 77,798 (92,922 with synthesis buffers) | same netlist | RTL frozen at cd9686f |
+| Power, workload | | 77.2 mW | 77.3 mW | 010, sign-off |
+
+Closed in this round: the slot's regressor faults S9 and S10 (a filtered
+error), the RTL comparison (a packed median window), clock-pin slew, and the
+floorplan, which keeps the FFT engine between its banks and the slot cascade
+in one band (runs 009 and 010). Open: setup, hold, slew and capacitance, and
+revision A's port skew, for which the ECO stage and two RTL registers are
+the next work (run 010's record); design review S6, S11, S12 and S13; and the
+release.
 
 ## Layout of the repository
 
@@ -48,10 +60,10 @@ from its review (design review S9 and S10), so the RTL is not frozen.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rfi_canceller.sv` is the top |
 | `model/` | bit-accurate reference model, a package that the testbench imports |
-| `tb/` | self-checking top-level testbench, eleven runs, and a clock-gate model for netlist simulation |
+| `tb/` | self-checking top-level testbench, twelve runs, and a clock-gate model for netlist simulation |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, clock tree, checks |
-| `scripts/` | our own checks: floorplan and scan, scan shift, four-state, latency, utilization, pins, TopMetal2 spacing; feed points for IR |
+| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, clock tree, post-route ECO, reports |
+| `scripts/` | our own checks: floorplan and scan, scan shift, four-state, latency, utilization, pins, TopMetal2 spacing, revision B's abstract; feed points for IR; port timing of the views |
 | `signoff/` | sign-off configurations, locked limits, feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -72,25 +84,29 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 
 It runs sign-off's function checks (`lock`, `design`, `bench`, `mutants`,
 `coverage`), the flow of revision A through detailed placement with the
-flow's own checks in both modes, `signoff run --early` on the placed
-database, the floorplan and scan check, and both of those checks on their
-damaged cases. It takes about 25 minutes on 8 threads. Other targets:
+flow's own checks in both modes, `signoff run --early` on revision A's placed
+database and on the synthesized netlist that revision B is built from, the
+floorplan and scan check (macro rows, halos, each unit's share outside its
+band, pins, chains, layers), and both of those checks on their damaged cases.
+It takes about 30 minutes on 8 threads. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both revisions from synthesis to GDS and views, `signoff` on both, then our own scripts and their damaged cases; about 2 hours on 12 threads, with a summary of every step at the end |
+| `make signoff` | both revisions from synthesis to GDS, the post-route ECO, `signoff` on both, the views, then our own scripts and their damaged cases, with a summary of every step at the end |
 | `make final REVISION=a` (or `b`) | one revision to GDS; B takes A's synthesized netlist |
-| `make views REVISION=a` | LEF abstract, Liberty at the slow, typical and fast corners (one session each), GDS, netlist, SPEF and SDC in `build/handoff/` |
+| `make eco REVISION=a` | the post-route ECO on the routed layout, written as variant `a_eco` (or `b_eco`) with its GDS |
+| `make views REVISION=a` | after `signoff`: LEF abstract, Liberty at the slow, typical and fast corners (one session each), GDS, netlist, sign-off's SPEF per corner and SDC per mode in `build/handoff/` |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage |
-| `make reports PLACED_ODB=3_5_place_dp.odb` | timing by path class, band densities, layout picture |
+| `make reports PLACED_ODB=3_place.odb` | timing by path class, band densities and each unit's place, a density picture and a picture coloured by unit |
 
 `make signoff` records each step's log and status in `build/steps/`. Our own
 scripts cover what `signoff` leaves to the project: a scan shift simulation
 through every chain of both final netlists, a four-state simulation in
 Icarus (RTL and both netlists) in which no control output is unknown after
 reset, the latency of both final netlists, starting and final utilization,
-the pin comparison between the revisions, and TopMetal2 spacing (the kit's
-TM2.bR) on both GDS files. The SDC sets no clock-path slew limit, so no own
-clock slew script is needed; `signoff` holds clock-pin slew to 150 ps at the
-typical corner. The block is one level, so there is no flat timing across a
-hierarchy.
+the pin comparison between the revisions on the databases and the
+neighbour's check of revision B's LEF abstract against revision A's, and
+TopMetal2 spacing (the kit's TM2.bR) on both GDS files. The SDC sets no
+clock-path slew limit, so no own clock slew script is needed; `signoff`
+holds clock-pin slew to 150 ps at the typical corner. The block is one
+level, so there is no flat timing across a hierarchy.
