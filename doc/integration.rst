@@ -8,9 +8,47 @@ and keeps every west and south pin where revision A has it. The digitizer
 places three instances, one per antenna arm. They share nothing: each has its
 own clocks, resets, APB port and sample streams.
 
-Every figure below comes from run 008 (commit 5f2b080, ``make signoff`` from a
-clean clone), unless another run is named. The figures will be taken again
-from the next full run.
+The sections below give run 008's figures (commit 5f2b080, ``make signoff``
+from a clean clone), unless another run is named. Run 010 (commit 6ca6127)
+rebuilt both revisions from the frozen netlist on a new floorplan, and these
+of its figures replace run 008's where they differ. The rest will be taken
+again from the next full run that includes the post-route ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run 010
+     - Revision A
+     - Revision B
+   * - Die (um)
+     - 2,975.04 x 1,194.48
+     - 2,710.08 x 1,194.48
+   * - Area of one instance, of three
+     - 3.554 mm², 10.66 mm²
+     - 3.237 mm², 9.71 mm²
+   * - Power of one instance, workload, typical corner
+     - 77.2 mW
+     - 77.3 mW
+   * - Static IR drop from the assumed feed points
+     - 0.087%
+     - 0.085%
+   * - ``clk`` insertion at the flip-flops, slow corner: first, mean, last
+     - 2.824, 3.446, 4.652 ns
+     - 2.496, 3.032, 4.241 ns
+   * - ``clk`` insertion, typical and fast corner means
+     - 2.210, 1.526 ns
+     - 1.955, 1.358 ns
+   * - ``pclk`` insertion means, slow, typical, fast
+     - 0.574, 0.365, 0.250 ns
+     - 0.570, 0.362, 0.248 ns
+   * - Revision B's strip
+     - from x = 2,710.08 um of revision A's die, 264.96 um wide
+     -
+
+West and south pins keep their places, counted from the core's south-west
+corner, and the east pins move with the east edge. The pin tables below give
+run 008's die. The clock insertion figures come from ``scripts/port_timing.tcl``
+on run 010's views and sign-off reports.
 
 Instances
 ---------
