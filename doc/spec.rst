@@ -724,7 +724,10 @@ match. The rules are these:
   arrival, the bound that sign-off holds them to, because the port budgets
   count from that mean.
 * The slew at every clock pin must stay within 150 ps at the typical
-  corner.
+  corner. The builder leaves a few flip-flops on trunk nets hundreds of um
+  from their driver, at 200 to 300 ps at the slow corner, so after the tree
+  every flip-flop whose clock slew is over 100 ps at the slow corner is moved
+  behind a leaf buffer of its own, shared by at most 8 within 40 um.
 * The SRAMs are clocked from the ungated clock. The 512-word ones
   (``cap0``, ``cap1``, ``pers``) may be clocked earlier than the flip-flops
   that take their data, which buys read time, but they are not: their read
@@ -735,6 +738,25 @@ match. The rules are these:
 After the tree the constraints are read again, so that the port budgets count
 from the tree's mean arrival, and only then are slew, capacitance, setup and
 hold repaired.
+
+Post-route ECO
+~~~~~~~~~~~~~~
+
+After the flow has routed and filled a revision, the layout is repaired once
+more on its own wires. The ECO stage reads the routed database at both
+corners, the functional constraints with the test pins free, and the wires as
+OpenRCX extracts them, with 12% more capacitance at the slow corner and 12%
+less at the fast one, as sign-off reads them. With the fill removed and an
+incremental global route open, it repairs slew, capacitance and fanout with
+the flow's 20% margins, then setup, then hold with the flow's 0.1 ns margin,
+and legalizes new and resized cells while every other cell stays locked. The
+first round routes the whole block again from its global routes, because the
+router reads back the flow's routed wires wrongly; a second round repairs on
+the extracted wires of the first and reroutes only the nets that changed.
+Fill and supply connections follow. The result is the flow variant ``a_eco``
+or ``b_eco``, which the views, sign-off and our own scripts read, and
+``eco.rpt`` gives the slack and electrical misses before, between and after
+the rounds.
 
 Crossings
 ~~~~~~~~~
