@@ -145,6 +145,15 @@ area over the core.
      - 0
      - 0
      - 3.21 mm² core, 63.8%
+   * - `011 <011-eco-revision-b.rst>`_, B
+     - post-route ECO on run 010's layout, sign-off timing only
+     - -0.018
+     - -0.035
+     - not split out
+     - 0.098
+     - 0
+     - 0
+     - not taken
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
