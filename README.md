@@ -19,14 +19,16 @@ Each ends in SIGNOFF FAIL: setup, hold, slew and capacitance miss in both,
 port register skew in revision A, and the recorded figures moved with the new
 netlist and floorplan. Every miss stands in `signoff/pending` with its
 figure. All of our own scripts pass. The post-route ECO stage was merged
-after that run and has not yet run in a `make signoff`.
+after that run and has not yet run in a `make signoff`; on run 010's
+revision B it took setup to -0.018 ns and hold to +0.098 ns, with 13 slew and
+8 capacitance pins left (run 011, sign-off's timing checks only).
 
 ## Targets
 
 | Target | Requirement | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -1.266 ns (239 endpoints) | -1.890 ns (89 endpoints) | 010, sign-off |
-| Hold, all corners | >= 0 | -0.049 ns | -0.156 ns | 010, sign-off |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -1.266 ns (239 endpoints) | -1.890 ns (89 endpoints); -0.018 ns after the ECO | 010, sign-off; 011 |
+| Hold, all corners | >= 0 | -0.049 ns | -0.156 ns; +0.098 ns after the ECO | 010, sign-off; 011 |
 | Slew and capacitance | Liberty's limits | 29 and 46 pins over | 129 and 73 pins over | 010, sign-off |
 | Port register skew | within 0.5 ns of the mean | 0.603 ns | 0.395 ns | 010, sign-off |
 | Clock-pin slew, typical | <= 150 ps | 77 ps | 66 ps | 010, sign-off |
