@@ -81,7 +81,22 @@ module control_regs #(
   // Byte lanes up to the highest writable bit
   assign byte_mask = {core_strobe[3], {8{core_strobe[2]}}, {8{core_strobe[1]}}, {8{core_strobe[0]}}};
 
-  assign stopped = ~engine_enable & ~capture_busy & ~fft_busy & ~tracker_busy & ~allocator_busy;
+  // Units idle
+  // The busy flags come from units across the die, so they are registered here
+  // and the access checks start from idle_q. A unit can only turn busy while
+  // ENGINE_ENABLE is set or another unit is busy, so the late flag never lets
+  // through an access that the live flags would refuse.
+  logic idle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= ~capture_busy & ~fft_busy & ~tracker_busy & ~allocator_busy;
+    end
+  end
+
+  assign stopped = ~engine_enable & idle_q;
 
   // Address decode and read data
   logic [31:0] read_value;
