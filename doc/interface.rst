@@ -207,9 +207,10 @@ for the other slots up to 7 are unmapped. ``STEP`` fields above ``SLOTS`` read
 as zero.
 
 ``STOPPED`` is high while ``ENGINE_ENABLE`` is low and the capture, the FFT
-engine, the tracker and the allocator have nothing in progress or due. After a
-core reset it rises once the tracker has cleared its memories, 512 cycles
-after the core leaves reset. A processed epoch keeps it low until the pass that
+engine, the tracker and the allocator have nothing in progress or due, and it
+rises one core cycle after the last of them goes idle. After a core reset it
+rises once the tracker has cleared its memories, 513 cycles after the core
+leaves reset. A processed epoch keeps it low until the pass that
 follows it has read its seeds, and that pass starts only with the first sample
 of the next epoch. So if the input stops anywhere between position 0 of a
 processed epoch and position 0 of the next one, ``STOPPED`` stays low until
@@ -287,7 +288,7 @@ where the top-level testbench checks the case.
        processed
      - Accepted. The value is used by the next table or bin access.
      -
-   * - Table or bin access in the 512 cycles after the core leaves reset
+   * - Table or bin access in the 513 cycles after the core leaves reset
      - PSLVERR and no effect, because the tracker's clear sweep keeps
        ``STOPPED`` low.
      -

@@ -678,6 +678,47 @@ The table expects ``window[n] = round(32767 * sin^2(pi * n / 512))``,
 ``minus_sin[k] = -round(32767 * sin(2 * pi * k / 512))``. Software loads it
 before it enables the engine. The block does not check the contents.
 
+Register file
+-------------
+
+``control_regs`` answers every access that the bridge brings to the core
+clock. A register access is decoded, checked and written in the cycle of
+``core_request``, and ``core_done`` returns in that same cycle with the read
+data and the error flag, which the bridge holds for the APB side. A table or
+bin access that is accepted goes on to the FFT engine or the tracker and is
+answered when that unit pulses its done signal.
+
+Table and bin accesses need the block stopped. The four busy flags come from
+the frame band and the south row, up to about 1 mm from the register file
+over the south pin window, and in run 010 the path from the FFT engine's
+``frame_b_due`` through the busy flag, the access check and the bridge's
+answer hold missed setup by 1.266 ns at the slow corner. We therefore register
+the four flags in ``control_regs`` as one idle flag (``idle_q``, high when all
+four were low in the previous cycle), and ``STOPPED`` is ``ENGINE_ENABLE`` low
+with ``idle_q`` high. The access check, the read data of ``STATUS`` and every
+register write enable then start from registers beside the bridge.
+
+The late flag never accepts an access that the live flags would refuse. It
+differs from them only in the cycle after a flag changes. When the last unit
+goes idle, ``STOPPED`` rises one cycle later, which only refuses for one more
+cycle. The other case needs a unit that turns busy after a cycle in which all
+four were idle, and only capture can do that, at position 0 of an epoch with
+``ENGINE_ENABLE`` set in that cycle. Every other unit starts while the one
+before it is still busy: the engine on capture's ``frame_ready`` pulses (its
+``frame_b_due`` rises on the edge at which capture's busy falls), the tracker
+on the engine's bins and the allocator on ``tracker_done``. A table access, a
+bin read or a ``SLOT_CTRL`` write makes no unit busy. So if ``ENGINE_ENABLE``
+is still set, ``STOPPED`` is low anyway. If a write cleared it on that same
+edge, that write was the access of the cycle before, and no access can
+reach the registers in the following cycle. The bridge holds ``busy_q`` high
+through the cycle of an answer, so ``core_request`` never pulses in two
+cycles in a row, and a new request must first pass the four-phase handshake
+through both synchronizers, which takes tens of core cycles.
+
+After a core reset ``idle_q`` is low and the tracker's clear sweep keeps its
+busy flag high for 512 cycles, so ``STOPPED`` rises 513 cycles after the core
+leaves reset.
+
 Clocks, resets and modes
 ------------------------
 
@@ -1056,7 +1097,8 @@ handshakes between units follow these rules.
      - High while the unit has work in progress or due, including a pass that
        is due and not yet finished with the table. Capture is busy from the
        position-0 sample of a processed epoch until frame B is captured. The
-       block is stopped when the engine is disabled and all four are low.
+       block is stopped when the engine is disabled and all four were low in
+       the previous cycle (see "Register file").
    * - ``core_*``
      - ``core_request`` pulses once per APB access on the core side, with
        address, direction, write data and strobes held. ``control_regs``
