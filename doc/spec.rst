@@ -895,7 +895,10 @@ The RTL is frozen at commit cd9686f. Both revisions are built from the one
 netlist that its synthesis gives, and a later change of the RTL needs a
 reason from a report, a review or a failing test. Counts are from that
 synthesis of revision A (``make synth``) and leave out the buffers that
-synthesis inserts and the floorplan removes (15,124 of them).
+synthesis inserts and the floorplan removes (15,124 of them). Run 010's setup
+miss led to one such change, the registered idle flag of the register file
+(see "Register file"), which adds one flip-flop and is not in the table
+below.
 
 .. list-table::
    :header-rows: 1
