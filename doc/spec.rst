@@ -453,9 +453,14 @@ the inverter that makes a single-port read enable from the write flag.
 
 A bank is therefore read two cycles after the engine issues a butterfly, and
 its word reaches the multiplier inputs in the fourth cycle. The table is read
-one cycle earlier, because its output register (``table_word``) feeds a copy
-(``table_copy``) and nothing else, so that it can stay beside ``wtab`` while
-the copy drives the multipliers, the allocator and the registers. A write
+one cycle earlier, because its output register (``table_word``) feeds only
+two copies of itself, so that it can stay beside ``wtab``. The weight copy
+(``weight_copy``) drives only the weight select and is placed beside the
+multipliers. The port copy (``port_copy``) drives only ``table_rdata``, which
+goes to the registers and the allocator in the slot band. In run 010 a single
+copy drove both, so the placer put it between the bands and its 48 nets ran
+the length of the frame band, with loads of up to 512 fF. The two copies
+carry a keep attribute, which stops synthesis from merging them. A write
 reaches its bank two cycles after the result is formed. With these registers
 the frame path's addresses no longer fan out from one register to banks on
 both sides of a macro row, which was the worst path of run 008

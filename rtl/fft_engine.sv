@@ -533,7 +533,8 @@ module fft_engine (
   logic [31:0] pair_q_even_word;
   logic [31:0] pair_q_odd_word;
   logic [47:0] table_word;
-  logic [47:0] table_copy;
+  logic [47:0] weight_copy;
+  logic [47:0] port_copy;
 
   always_ff @(posedge pair_p_clk) begin
     pair_p_even_word <= bank_rdata[0];
@@ -545,14 +546,24 @@ module fft_engine (
     pair_q_odd_word  <= bank_rdata[3];
   end
 
-  // The table's output register has the copy as its only load, so it can sit
-  // beside the table while the copy goes to the multipliers.
+  // The table's output register feeds only the two copies, so it can sit
+  // beside the table. The weight copy goes to the multipliers in the frame
+  // band and the port copy to the registers and the allocator in the slot
+  // band. A single copy with both loads was placed between them, and its nets
+  // ran the length of the frame band. Keep stops synthesis from merging the
+  // equal copies.
   always_ff @(posedge table_clk) begin
     table_word <= wtab_rdata;
   end
 
+  (* keep *)
   always_ff @(posedge copy_clk) begin
-    table_copy <= table_word;
+    weight_copy <= table_word;
+  end
+
+  (* keep *)
+  always_ff @(posedge copy_clk) begin
+    port_copy <= table_word;
   end
 
   // Operand select and shift
@@ -596,10 +607,10 @@ module fft_engine (
   // (v_i, v_r), whose imaginary product is v_r^2 + v_i^2.
   always_comb begin
     if (butterfly_pipe[4]) begin
-      weight_cos_next = signed'(table_copy[31:16]);
-      weight_sin_next = signed'(table_copy[15:0]);
+      weight_cos_next = signed'(weight_copy[31:16]);
+      weight_sin_next = signed'(weight_copy[15:0]);
     end else if (load_pipe[4]) begin
-      weight_cos_next = signed'(table_copy[47:32]);
+      weight_cos_next = signed'(weight_copy[47:32]);
       weight_sin_next = '0;
     end else begin
       weight_cos_next = signed'(a_word[15:0]);
@@ -815,13 +826,13 @@ module fft_engine (
   // Table port. Register accesses come only while the engine is stopped and
   // cannot wait, so they take the port first and their done pulse is never
   // lost. Seeds take the cycles that neither uses. Read data reaches
-  // table_rdata four cycles after the request, through the copy register.
+  // table_rdata four cycles after the request, through the port copy.
   logic       seed_issue;
   logic [2:0] seed_pending;
   logic [2:0] access_pending;
 
   assign seed_issue  = seed_request && seed_pending == '0 && !seed_grant && !table_request && !table_read;
-  assign table_rdata = table_copy;
+  assign table_rdata = port_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
