@@ -466,16 +466,24 @@ the frame path's addresses no longer fan out from one register to banks on
 both sides of a macro row, which was the worst path of run 008
 (``u_fft/stage`` to ``u_fft/read_address_even``).
 
-*Multiplier pipeline.* Each of the three products takes two cycles. A
-16 x 17 multiply with its 32-bit result in one cycle misses setup at the slow
-corner after global route, and it fails by logic depth (Booth rows and the
-final adder), not by wire. We therefore register each product in
-carry-save form. In the first cycle the eight radix-4 Booth rows of the
-16-bit operand, and a row that corrects their signs, are reduced by a tree of
-full adders to two 32-bit words. The second cycle adds the two words. Their
-sum is the product modulo 2^32, the same 32 bits as before, so no result
-changes. The window, the twiddle and the power all pass through these
-products, and every step behind them is one cycle later than before.
+*Multiplier pipeline.* No carry-propagate add in the multiplier takes more
+than two operands. A 16 x 17 multiply with its 32-bit result in one cycle
+misses setup at the slow corner after global route, by logic depth (Booth
+rows and the final adder). The sum of two products and a rounding constant
+in one cycle missed by 1.890 ns in revision B of run 010
+(``u_fft/product_common`` to ``u_fft/imag_sum``). We therefore keep the
+products in carry-save form until the sums are added. In the first cycle the
+eight radix-4 Booth rows of the 16-bit operand, and a row that corrects their
+signs, are reduced by a tree of full adders to two 32-bit words. In the
+second cycle three rows of full adders compress the two pairs of each sum and
+its constant to one pair. The real sum takes the imaginary product's words
+inverted, so its constant is 2^14 + 2. The third cycle adds each pair. The
+sums are taken modulo 2^32, the same 32 bits as before, so no result changes.
+
+The butterfly's add, subtract and saturate step was the worst path of the
+post-route ECO on run 010's revision B (run 011, ``u_fft/a_real[8]`` to
+``u_fft/write_data_even``, -0.018 ns). The sums and differences are
+therefore registered before they are saturated and steered to the banks.
 
 .. list-table::
    :header-rows: 1
@@ -487,14 +495,17 @@ products, and every step behind them is one cycle later than before.
    * - 5
      - operands and weights registered (``multiplier_*``, ``weight_*``)
    * - 6
-     - carry-save pairs registered (``*_carry_save``)
+     - carry-save pairs of the products registered (``*_carry_save``)
    * - 7
-     - products registered (``product_*``)
+     - carry-save pairs of the sums registered (``real_pair``, ``imag_pair``)
    * - 8
-     - ``twiddled_real`` and ``imag_sum`` registered, result formed
+     - ``twiddled_real`` and ``imag_sum`` registered
    * - 9
-     - ``write_select`` and write fields registered, ``bin_valid`` pulses
+     - sums and differences registered (``sum_*``, ``difference_*``),
+       ``bin_valid`` pulses
    * - 10
+     - saturated results, ``write_select`` and write fields registered
+   * - 11
      - bank pin registers, the bank writes at the end of the cycle
 
 *Readout and log power.* Bins are read out of pair Q in order 0 to 511, at one
@@ -523,26 +534,28 @@ position 767 is captured. It runs while frame A is read out.
    * - Step
      - Cycles
    * - Load frame A with window
-     - 523
-   * - Nine stages, 256 butterflies and a drain of 11 cycles each
-     - 9 x 267 = 2,403
+     - 524
+   * - Nine stages, 256 butterflies and a drain of 12 cycles each
+     - 9 x 268 = 2,412
    * - Read out frame A while frame B loads
-     - 1,035
+     - 1,036
    * - Nine stages of frame B
-     - 2,403
+     - 2,412
    * - Read out frame B
      - 1,033
    * - Total
-     - 7,397 of the 8,192 cycles of an epoch
+     - 7,417 of the 8,192 cycles of an epoch
 
 These counts were taken from the testbench's ``workload`` run with a probe on
-the engine's phase register, with the two-cycle products. The same probe gave
-522, 266 per stage, 1,034 and 1,032 (7,376 in all) with one-cycle products,
-so the split adds one cycle to the load, to each stage and to each readout,
-21 cycles in all.
+the engine's phase register, and every epoch of the run gave the same. The
+same probe gave 523, 267 per stage, 1,035 and 1,033 (7,397 in all) while the
+sums of products and the saturation each took one cycle. The register before
+saturation adds one cycle to each load and to each stage, 20 cycles in all.
+The carry-save sums add none, because they take the cycle that the product
+adders took.
 
 At the full cadence frame A's load starts at cycle 1,024 of the epoch and frame
-B's readout ends at cycle 8,421, before the next epoch's frame A load at cycle
+B's readout ends at cycle 8,441, before the next epoch's frame A load at cycle
 9,216. Capture of the next epoch rewrites ``cap0`` from cycle 8,192 and
 ``cap1`` from cycle 8,704, after the loads have read them. A gap in the input
 only delays a load, since a load never starts before its last sample is

@@ -191,6 +191,20 @@ module fft_engine (
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
+  // Five words to a carry-save pair. The fifth goes in last, since it is a
+  // constant or a rounding term.
+  function automatic logic [63:0] compress(input logic [31:0] a,
+                                           input logic [31:0] b,
+                                           input logic [31:0] c,
+                                           input logic [31:0] d,
+                                           input logic [31:0] e);
+    logic [63:0] first;
+    logic [63:0] second;
+    first  = carry_save(a, b, c);
+    second = carry_save(first[31:0], first[63:32], d);
+    return carry_save(second[31:0], second[63:32], e);
+  endfunction
+
   // Radix-4 Booth rows of x * y, reduced to two words whose sum is the
   // product modulo 2^32. Each row carries its sign as an inverted top bit,
   // and the last row takes back the 2^17 that this adds to every row. The +1
@@ -257,8 +271,8 @@ module fft_engine (
   logic [1:0]  shift;
   logic [1:0]  next_shift;
   logic [4:0]  block_exponent;
-  logic [8:1]  load_pipe;
-  logic [8:1]  butterfly_pipe;
+  logic [9:1]  load_pipe;
+  logic [9:1]  butterfly_pipe;
   logic [8:1]  readout_pipe;
   logic [3:0]  write_select;
   logic        write_copying;
@@ -465,8 +479,8 @@ module fft_engine (
       end
       readout_wait <= readout_issue;
 
-      load_pipe      <= {load_pipe[7:1], load_issue};
-      butterfly_pipe <= {butterfly_pipe[7:1], butterfly_issue};
+      load_pipe      <= {load_pipe[8:1], load_issue};
+      butterfly_pipe <= {butterfly_pipe[8:1], butterfly_issue};
       readout_pipe   <= {readout_pipe[7:1], readout_issue};
     end
   end
@@ -624,9 +638,11 @@ module fft_engine (
   // the table sits about 1 mm away. Products and sums wrap at 32 bits,
   // which is exact because every result used fits. The readout adds no
   // rounding constant to the imaginary sum, since that sum is the power.
-  // Each product takes two cycles, since a 16 x 17 multiply misses the clock
-  // after routing. The Booth rows are reduced to a carry-save pair in the
-  // first cycle and added in the second.
+  // The products stay in carry-save form until they are summed. The Booth
+  // rows of each product are reduced to a pair, the pairs of the two products
+  // in each sum and its rounding are compressed to one pair, and one add per
+  // part follows, a step per cycle. A 16 x 17 multiply with its final add,
+  // and a three-operand add of products, each missed the clock after routing.
   logic signed [15:0] multiplier_real;
   logic signed [15:0] multiplier_imag;
   logic signed [16:0] multiplier_sum;
@@ -636,18 +652,23 @@ module fft_engine (
   logic [63:0]        common_carry_save;
   logic [63:0]        real_carry_save;
   logic [63:0]        imag_carry_save;
-  logic signed [31:0] product_common;
-  logic signed [31:0] product_real;
-  logic signed [31:0] product_imag;
+  logic [63:0]        real_pair;
+  logic [63:0]        imag_pair;
+  logic [31:0]        real_total;
   logic signed [16:0] twiddled_real;
   logic signed [31:0] imag_sum;
-  logic signed [31:0] imag_rounding;
+  logic [31:0]        imag_rounding;
   logic signed [14:0] a_real [5:8];
   logic signed [14:0] a_imag [5:8];
 
-  localparam logic signed [31:0] HALF_LSB = 32'sd16384;
+  localparam logic [31:0] HALF_LSB = 32'd16384;
 
-  assign imag_rounding = readout_pipe[7] ? 32'sd0 : HALF_LSB;
+  // The real sum subtracts the imaginary product as its two inverted words,
+  // so its constant carries the two ones that complete the negation.
+  localparam logic [31:0] REAL_ROUNDING = HALF_LSB + 32'd2;
+
+  assign imag_rounding = readout_pipe[6] ? 32'd0 : HALF_LSB;
+  assign real_total    = real_pair[31:0] + real_pair[63:32];
 
   always_ff @(posedge engine_clk) begin
     multiplier_real   <= operand_real;
@@ -665,24 +686,36 @@ module fft_engine (
     a_real[6]         <= a_real[5];
     a_imag[6]         <= a_imag[5];
 
-    product_common <= signed'(common_carry_save[31:0] + common_carry_save[63:32]);
-    product_real   <= signed'(real_carry_save[31:0] + real_carry_save[63:32]);
-    product_imag   <= signed'(imag_carry_save[31:0] + imag_carry_save[63:32]);
-    a_real[7]      <= a_real[6];
-    a_imag[7]      <= a_imag[6];
+    real_pair <= compress(common_carry_save[31:0], common_carry_save[63:32],
+                          ~imag_carry_save[31:0], ~imag_carry_save[63:32], REAL_ROUNDING);
+    imag_pair <= compress(common_carry_save[31:0], common_carry_save[63:32],
+                          real_carry_save[31:0], real_carry_save[63:32], imag_rounding);
+    a_real[7] <= a_real[6];
+    a_imag[7] <= a_imag[6];
 
-    twiddled_real <= 17'((product_common - product_imag + HALF_LSB) >>> 15);
-    imag_sum      <= product_common + product_real + imag_rounding;
+    twiddled_real <= signed'(real_total[31:15]);
+    imag_sum      <= signed'(imag_pair[31:0] + imag_pair[63:32]);
     a_real[8]     <= a_real[7];
     a_imag[8]     <= a_imag[7];
   end
 
-  // Add, subtract and saturate
+  // Add and subtract
   logic signed [16:0] twiddled_imag;
   logic signed [17:0] sum_real;
   logic signed [17:0] sum_imag;
   logic signed [17:0] difference_real;
   logic signed [17:0] difference_imag;
+
+  assign twiddled_imag = imag_sum[31:15];
+
+  always_ff @(posedge engine_clk) begin
+    sum_real        <= 18'(a_real[8]) + 18'(twiddled_real);
+    sum_imag        <= 18'(a_imag[8]) + 18'(twiddled_imag);
+    difference_real <= 18'(a_real[8]) - 18'(twiddled_real);
+    difference_imag <= 18'(a_imag[8]) - 18'(twiddled_imag);
+  end
+
+  // Saturate and write
   logic [31:0]        result_a;
   logic [31:0]        result_b;
   logic               result_overflow;
@@ -694,18 +727,13 @@ module fft_engine (
   logic [31:0]        write_data_even;
   logic [31:0]        write_data_odd;
 
-  assign twiddled_imag   = imag_sum[31:15];
-  assign sum_real        = 18'(a_real[8]) + 18'(twiddled_real);
-  assign sum_imag        = 18'(a_imag[8]) + 18'(twiddled_imag);
-  assign difference_real = 18'(a_real[8]) - 18'(twiddled_real);
-  assign difference_imag = 18'(a_imag[8]) - 18'(twiddled_imag);
   assign result_a        = {saturate(sum_real), saturate(sum_imag)};
   assign result_b        = {saturate(difference_real), saturate(difference_imag)};
   assign result_overflow = overflows(sum_real[17:15]) || overflows(sum_imag[17:15])
                         || overflows(difference_real[17:15]) || overflows(difference_imag[17:15]);
 
   assign write_words = butterfly_words(write_count[7:0], stage);
-  assign write_a_odd = butterfly_pipe[8] && write_words[16];
+  assign write_a_odd = butterfly_pipe[9] && write_words[16];
   assign load_word   = bit_reverse(write_count[7:0]);
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
@@ -715,9 +743,9 @@ module fft_engine (
       write_count   <= '0;
       saturated     <= 1'b0;
     end else begin
-      if (butterfly_pipe[8]) begin
+      if (butterfly_pipe[9]) begin
         write_select <= stage[0] ? PAIR_P : PAIR_Q;
-      end else if (load_pipe[8]) begin
+      end else if (load_pipe[9]) begin
         write_select <= ^write_count ? PAIR_P_ODD : PAIR_P_EVEN;
       end else begin
         write_select <= '0;
@@ -726,20 +754,20 @@ module fft_engine (
 
       if (start_stage || start_load_a || start_load_b) begin
         write_count <= '0;
-      end else if (butterfly_pipe[8] || load_pipe[8]) begin
+      end else if (butterfly_pipe[9] || load_pipe[9]) begin
         write_count <= write_count + 9'd1;
       end
 
-      saturated <= butterfly_pipe[8] && result_overflow;
+      saturated <= butterfly_pipe[9] && result_overflow;
     end
   end
 
   // A load writes result_a alone, to the bank of its parity
   always_ff @(posedge engine_clk) begin
-    write_address_even <= butterfly_pipe[8] ? write_words[15:8] : load_word;
-    write_address_odd  <= butterfly_pipe[8] ? write_words[7:0] : load_word;
+    write_address_even <= butterfly_pipe[9] ? write_words[15:8] : load_word;
+    write_address_odd  <= butterfly_pipe[9] ? write_words[7:0] : load_word;
     write_data_even    <= write_a_odd ? result_b : result_a;
-    write_data_odd     <= (butterfly_pipe[8] && !write_a_odd) ? result_b : result_a;
+    write_data_odd     <= (butterfly_pipe[9] && !write_a_odd) ? result_b : result_a;
   end
 
   // Bank-side registers
