@@ -57,6 +57,39 @@ foreach net [$block getNets] {
 }
 utl::info FLW 941 "$split clock nets split to a fanout of $fanout_limit or less"
 
+# Clock gates beside their trees
+# The gates are 1x cells, and the tree builder leaves each one where placement
+# put it. Run 010 had the FFT engine's gate 357 um from the root buffer of its
+# 966-flop tree, and that wire made the whole tree about 1 ns late once routed.
+# Every gate whose loads lie more than 20 um away is moved to their centre,
+# because its clock input is driven by a strong tree buffer and its enable has
+# most of a cycle to spare.
+set gate_distance [expr {round(20.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr count
+    }
+    if {!$count} continue
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    lassign [$output getAvgXY] found gate_x gate_y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance <= $gate_distance} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 944 "[$inst getName] moved [expr {round(double($distance) / $dbu)}] um to its loads"
+}
+estimate_parasitics -placement
+
 # Flip-flops with a slow clock edge
 # The tree builder leaves a few flip-flops on trunk nets, among the leaf
 # buffers and hundreds of um from the driver, where the slew reaches 200 to
