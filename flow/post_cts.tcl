@@ -176,6 +176,158 @@ for {set pass 0} {$pass < 3} {incr pass} {
 utl::info FLW 942 "$moved flip-flops with a clock slew over [expr {round(1000 * $slew_limit)}] ps moved behind leaf buffers of their own"
 estimate_parasitics -placement
 
+# Port registers at the mean arrival
+# Port budgets count from the mean clock arrival of all registers, and
+# sign-off allows registers on port paths 500 ps from it. The ungated tree
+# that clocks most of them comes out earlier than the gated trees, and in run
+# 010 the earliest was 603 ps before the mean. A port register more than
+# 50 ps before the mean at the slow corner is moved behind a buffer of its
+# own, one for each leaf net. One more than 100 ps after it is on a gated
+# tree, and its gate takes its clock from ahead of the buffer that drives it.
+# Both are repeated up to three times.
+set early_limit 0.050
+set late_limit 0.100
+set delayed 0
+set advanced 0
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set port_cells {}
+    foreach port [all_inputs -no_clocks] {
+        set ends [find_timing_paths -from $port -path_delay max]
+        if {![llength $ends]} continue
+        set start [get_property [lindex $ends 0] startpoint_clock]
+        if {$start eq "" || $start eq "NULL" || [get_name $start] ne $clock_name} continue
+        foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+            dict set port_cells [get_full_name $cell] 1
+        }
+    }
+    foreach port [all_outputs] {
+        set ends [find_timing_paths -to $port -path_delay max]
+        if {![llength $ends]} continue
+        set end_clock [get_property [lindex $ends 0] endpoint_clock]
+        if {$end_clock eq "" || $end_clock eq "NULL" || [get_name $end_clock] ne $clock_name} continue
+        foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+            dict set port_cells [get_full_name $cell] 1
+        }
+    }
+
+    set clock_pins {}
+    set port_pins {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend clock_pins $pin
+        if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend port_pins $pin
+        }
+    }
+    if {![llength $port_pins]} continue
+
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set total 0.0
+        foreach pin $clock_pins {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        }
+        set mean [expr {$total / [llength $clock_pins]}]
+        set early {}
+        set late {}
+        set first ""
+        set last ""
+        foreach pin $port_pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$first eq "" || $arrival < $first} { set first $arrival }
+            if {$last eq "" || $arrival > $last} { set last $arrival }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$arrival < $mean - $early_limit} {
+                dict lappend early [[$iterm getNet] getName] $iterm
+            } elseif {$arrival > $mean + $late_limit} {
+                set gate ""
+                set net [$iterm getNet]
+                while {$gate eq "" && $net ne "NULL"} {
+                    set driver ""
+                    foreach candidate [$net getITerms] {
+                        if {[$candidate isOutputSignal]} {
+                            set driver [$candidate getInst]
+                        }
+                    }
+                    if {$driver eq ""} break
+                    if {[$driver findITerm GCLK] ne "NULL"} {
+                        set gate $driver
+                    } elseif {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                        set net [[$driver findITerm A] getNet]
+                    } else {
+                        break
+                    }
+                }
+                if {$gate eq ""} {
+                    utl::warn FLW 946 "[get_full_name $pin] is [format %.3f [expr {$arrival - $mean}]] ns after the mean and on no clock gate"
+                } else {
+                    dict set late [$gate getName] $gate
+                }
+            }
+        }
+        utl::info FLW 945 [format "%s: %d port registers from %.3f to %.3f ns, mean of all registers %.3f ns, %d early and %d late" \
+            $clock_name [llength $port_pins] $first $last $mean [dict size $early] [dict size $late]]
+        if {![dict size $early] && ![dict size $late]} break
+
+        dict for {net_name iterms} $early {
+            set net [$block findNet $net_name]
+            set driver_master ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver_master [[$candidate getInst] getMaster]
+                }
+            }
+            set name "${net_name}_port$pass"
+            set buffer [odb::dbInst_create $block $driver_master "${name}_buffer"]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            odb::dbITerm_connect [$buffer findITerm A] $net
+            odb::dbITerm_connect [$buffer findITerm X] $output
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                odb::dbITerm_disconnect $iterm
+                odb::dbITerm_connect $iterm $output
+                incr delayed
+            }
+            $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+            $buffer setPlacementStatus PLACED
+        }
+
+        # A gate moves up one buffer only where the net there has room for it.
+        dict for {gate_name gate} $late {
+            set clock_input [$gate findITerm CLK]
+            set driver ""
+            foreach candidate [[$clock_input getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            set upstream ""
+            if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                set upstream [[$driver findITerm A] getNet]
+            }
+            if {$upstream eq "" || $upstream eq "NULL" || [llength [$upstream getITerms]] > $fanout_limit} {
+                utl::warn FLW 947 "$gate_name drives late port registers and has no earlier clock net with room"
+                continue
+            }
+            odb::dbITerm_disconnect $clock_input
+            odb::dbITerm_connect $clock_input $upstream
+            incr advanced
+        }
+        estimate_parasitics -placement
+    }
+}
+utl::info FLW 948 "$delayed port registers moved behind buffers, $advanced clock gates moved up their tree"
+
+# Port budgets against the balanced tree
+read_sdc $::env(BLOCK_SDC_FILE)
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout, then setup and hold
 repair_design_helper
 repair_timing_helper
