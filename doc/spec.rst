@@ -735,6 +735,24 @@ match. The rules are these:
   hold margin at their inputs, which was the tighter of the two in the first
   routed layout.
 
+Two steps after the tree correct its balance where the builder's wire
+estimate falls short. First, a clock gate more than 20 um from the root buffer
+of its own tree is moved next to it. The gates are 1x cells, and in run 010 the FFT engine's gate
+sat 357 um from its root buffer, so the routed wire made all 966 flip-flops of
+the engine about 1 ns later than the builder had planned. Those flip-flops set
+the upper end of the clock skew of 1.83 ns at the slow corner, and they drew
+the mean arrival 0.21 ns away from the rest.
+
+Second, the registers on port paths are brought to the mean arrival of all
+registers at the slow corner. They are found from the ports that have an input
+or output delay on the clock, so the scan chains' first and last flip-flops
+count too. A port register more than 50 ps before the mean is moved behind a
+buffer of its own, one for each leaf net, and a clock gate whose port
+registers are more than 100 ps after it takes its clock from one buffer
+earlier. Both are repeated up to three times. In run 010 the earliest port
+register (an error register of slot 1, on the ungated tree) was 603 ps before
+the mean, against the 500 ps that sign-off allows.
+
 After the tree the constraints are read again, so that the port budgets count
 from the tree's mean arrival, and only then are slew, capacitance, setup and
 hold repaired.
