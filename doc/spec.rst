@@ -779,9 +779,10 @@ match. The rules are these:
   flow splits every clock net with more than 8 loads behind copies of its
   driver.
 * The registers on port paths (input stage, output stage, APB side of the
-  bridge) must arrive within 2% of the period or 300 ps of the mean clock
-  arrival, the bound that sign-off holds them to, because the port budgets
-  count from that mean.
+  bridge, and the scan chains' first and last flip-flops) must arrive
+  within 500 ps of the mean clock arrival, the bound that sign-off holds a
+  block with macros to (3% of the period or 500 ps), because the port
+  budgets count from that mean.
 * The slew at every clock pin must stay within 150 ps at the typical
   corner. The builder leaves a few flip-flops on trunk nets hundreds of um
   from their driver, at 200 to 300 ps at the slow corner, so after the tree
@@ -927,14 +928,17 @@ corrected to the synthesized one. The regressor sections (design review S5)
 then added about 12,000 cells to the slots, most of them in slot 0, which has
 two sections, and the error sections (S9 and S10) another 10,300.
 
-The RTL is frozen at commit cd9686f. Both revisions are built from the one
-netlist that its synthesis gives, and a later change of the RTL needs a
-reason from a report, a review or a failing test. Counts are from that
-synthesis of revision A (``make synth``) and leave out the buffers that
-synthesis inserts and the floorplan removes (15,124 of them). Run 010's setup
-miss led to one such change, the registered idle flag of the register file
-(see "Register file"), which adds one flip-flop and is not in the table
-below.
+The RTL was first frozen at commit cd9686f. Run 010's sign-off of that
+netlist led to two changes, each with its report as the reason: the
+registered idle flag of the register file (see "Register file") for
+revision A's setup miss on the status read, and the FFT engine's carry-save
+sums and split table copies (see "FFT engine") for revision B's setup miss
+and the slew on the twiddle copy. The RTL is frozen again at commit 10aae42.
+Both revisions are built from the one netlist that its synthesis gives, and
+a later change of the RTL needs a reason from a report, a review or a
+failing test. Counts are from that synthesis of revision A (``make synth``)
+and leave out the buffers that synthesis inserts and the floorplan removes
+(15,111 of them).
 
 .. list-table::
    :header-rows: 1
@@ -956,36 +960,39 @@ below.
      - 463
      - 166,515
    * - FFT engine
-     - 8,139
-     - 1,263
-     - 132,342
+     - 8,299
+     - 1,408
+     - 137,655
    * - Tracker
-     - 2,831
+     - 2,756
      - 609
-     - 52,192
+     - 52,493
    * - Allocator
-     - 1,272
+     - 1,287
      - 278
-     - 22,788
+     - 23,002
    * - Registers and bridge
-     - 1,465
-     - 286
-     - 24,895
+     - 1,443
+     - 287
+     - 24,953
    * - Capture, input and output stages, top level
      - 614
      - 255
      - 16,523
    * - Total
-     - 77,798
-     - 4,681
-     - 1,080,677
+     - 77,876
+     - 4,827
+     - 1,086,563
 
 Areas include the synthesis buffers and leave out the macros. Against the plan, the slots take
-63,477 cells (estimate 18,000 for four), the FFT engine 8,139 (6,500), the
-tracker 2,831 (3,500) and the rest 3,351 (4,000).
+63,477 cells (estimate 18,000 for four), the FFT engine 8,299 (6,500), the
+tracker 2,756 (3,500) and the rest 3,344 (4,000). Synthesis of the same RTL
+can differ by a few dozen cells in the tracker and the allocator from one
+run to the next, so the frozen netlist is the one that ``make signoff``
+synthesizes and revision B takes as it stands.
 
-The starting utilization is the cell area (0.923 mm² after the buffers are
-removed, plus 0.025 mm² for the tie cells that the floorplan splits) and the
+The starting utilization is the cell area (0.929 mm² after the buffers are
+removed, plus 0.026 mm² for the tie cells that the floorplan splits) and the
 macro area (0.847 mm²) over the core area, as OpenROAD computes it at the
 floorplan. At 51% and 2.5:1 that gives revision A its outline, and revision B
 keeps the height and, at 56%, gives up a strip along the east edge. Revision
@@ -1002,17 +1009,17 @@ the synthesis.
      - Die (um)
      - Die area
    * - A
-     - 2,965.44 x 1,186.92
-     - 3.520 mm²
-     - 2,975.04 x 1,194.48
-     - 3.554 mm²
+     - 2,968.80 x 1,190.70
+     - 3.535 mm²
+     - 2,978.40 x 1,198.26
+     - 3.569 mm²
    * - B
-     - 2,700.48 x 1,186.92
-     - 3.205 mm²
-     - 2,710.08 x 1,194.48
-     - 3.237 mm²
+     - 2,703.36 x 1,190.70
+     - 3.219 mm²
+     - 2,712.96 x 1,198.26
+     - 3.251 mm²
 
-Revision B's strip is 264.96 um wide, from x = 2,710.08 um of revision A's
+Revision B's strip is 265.44 um wide, from x = 2,712.96 um of revision A's
 die to its east edge.
 
 The macros stand in three rows in the north-west of the core, placed from
@@ -1052,12 +1059,19 @@ south row.
      - R0
      - south
 
-The frame band's height between the halos is the cell area of capture and
-the FFT engine, with 15 um² more for each flip-flop that scan replaces,
-at the placement density of 60%, over the band's whole width from the west
-edge to the end of the banks (it is 54 um shallower under the capture
-buffers), and at least 150 um. For the frozen netlist that floor sets it.
-The macro script computes it from the netlist. The rows
+The FFT engine stays between its banks, so the frame band's height between
+the halos is the larger of two figures: the engine's cell area over the
+banks' width (1,436 um), and capture's over the width west of the banks,
+plus the 54 um by which the band is shallower under the capture buffers.
+Each area takes 15 um² more for every flip-flop that scan replaces and 10%
+for the buffers and sizing of placement, at the placement density of 60%.
+For the frozen netlist the engine sets it at 209 um ((142,222 + 15 x 1,413)
+x 1.1 / 0.6 / 1,436 um). The first rule spread both units over the band's
+whole width and gave 150 um, its floor. The engine then filled the band
+between the banks and 23% of its cells went under the south row, because
+the global placer counts wires straight through the macro rows while the
+router takes them round, up to 2 mm (run 010 and the placement trial of
+commit 10aae42). The macro script computes it from the netlist. The rows
 alone keep the units in their bands: no placement region is used, because
 the global placer counts every macro of the core against a region's area
 and the detailed placer cannot legalize a region that holds macros. The
