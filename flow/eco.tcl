@@ -80,6 +80,85 @@ proc net_pins {block} {
     return $pins
 }
 
+# Repeaters on routed nets that repair_design leaves over the limits
+# repair_design sizes its buffering from a Steiner estimate of each wire at
+# the platform's 0.17 fF/um, but the nets that it left over the limits in
+# run 011 read 0.4 to 1.4 fF/um once extracted, and it changed nothing on
+# them. They are 1x gates and hold delay cells with one or two loads 230 to
+# 840 um away (hold38446/X, placed by the flow's hold repair beside its
+# driver, drove 522 fF to a scan input). Each such driver gets a chain of
+# buffers spaced evenly toward its loads, enough for every stage to stay
+# within the limit less the repair margin. The nets keep their old
+# parasitics until the next extraction, so only the following round sees
+# the result.
+proc insert_repeaters {round} {
+    sta::redirect_string_begin
+    report_check_types -scenes slow -max_slew -max_capacitance -violators -digits 4
+    set text [sta::redirect_string_end]
+
+    set margins [dict create \
+        slew [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}] \
+        capacitance [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]]
+    set counts [dict create]
+    set check ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^max (slew|capacitance)$} $line -> check]} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name limit value]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::warn FLW 957 "round $round: no pin $name for its $check violation"
+            continue
+        }
+        set driver [lindex [sta::net_driver_pins [get_nets -of_objects $pin]] 0]
+        if {$driver eq "" || [$driver is_top_level_port] || [sta::is_clock $driver]} continue
+        set count [expr {max(1, int(ceil($value / ($limit * [dict get $margins $check]))) - 1)}]
+        if {![dict exists $counts $driver] || [dict get $counts $driver] < $count} {
+            dict set counts $driver $count
+        }
+    }
+
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set inserted 0
+    dict for {driver count} $counts {
+        set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+        set loads 0
+        set load_x 0.0
+        set load_y 0.0
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver_x $x
+                set driver_y $y
+            } else {
+                set load_x [expr {$load_x + $x}]
+                set load_y [expr {$load_y + $y}]
+                incr loads
+            }
+        }
+        if {$loads == 0} continue
+        set load_x [expr {$load_x / $loads}]
+        set load_y [expr {$load_y / $loads}]
+
+        # Farthest first, each after the driver, so that they chain
+        for {set stage $count} {$stage >= 1} {incr stage -1} {
+            set share [expr {double($stage) / ($count + 1)}]
+            set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $microns}]
+            set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $microns}]
+            insert_buffer -net [get_nets -of_objects $driver] -buffer_cell sg13g2_buf_4 \
+                -location [list $x $y] -buffer_name repeater
+            incr inserted
+        }
+        utl::info FLW 958 [format "round %d: %s, repeaters %d toward (%.1f, %.1f)" $round \
+            [get_full_name $driver] $count [expr {$load_x / $microns}] [expr {$load_y / $microns}]]
+    }
+    utl::info FLW 959 "round $round: $inserted repeaters on [dict size $counts] nets over the slew or capacitance limit"
+}
+
 file delete -force $::env(REPORTS_DIR)/eco.rpt
 extract_corners
 report_figures before
@@ -106,6 +185,7 @@ proc repair_round {round destroy_all} {
 
     global_route -start_incremental
     repair_design_helper
+    insert_repeaters $round
     repair_timing_helper -setup
     repair_timing_helper -hold
 
