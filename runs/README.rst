@@ -154,6 +154,15 @@ area over the core.
      - 0
      - 0
      - not taken
+   * - `012 <012-eco-revision-a.rst>`_, A
+     - post-route ECO on run 010's layout, sign-off timing only
+     - -0.601
+     - -3.137
+     - not split out
+     - 0.087
+     - 0
+     - 0
+     - not taken
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
