@@ -62,41 +62,29 @@ proc height_of {wrapper} {
 
 # Frame band height
 # Capture and the FFT engine are placed between the halos of the north and
-# middle rows. The engine stays between its banks, so the band holds the
-# engine's cell area over the banks' width, and capture's over the width west
-# of them, where the band is shallower under the taller capture buffers. Each
-# area takes the scan flip-flops' growth and 10% for the buffers and sizing of
-# placement, at the placement density. With the band sized for both units
-# over its whole width (150 um), the engine filled the part between the banks
-# and 23% of it went under the south row, where the placer counts its wires
-# straight through the rows but the router takes them round, about 2 mm.
-set engine_area 0.0
-set engine_flops 0
-set capture_area 0.0
-set capture_flops 0
+# middle rows. The band takes their cell area, with the scan flip-flops'
+# growth, at the placement density, over its whole width from the west edge
+# to the end of the banks, where it is shallower under the taller capture
+# buffers; and it is at least 150 um.
+set frame_area 0.0
+set flop_count 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(u_fft|u_capture)[./]} [$inst getName] -> unit]} continue
+    if {![regexp {^(u_fft|u_capture)[./]} [$inst getName]]} continue
     set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set sequential [$master isSequential]
-    if {$unit eq "u_fft"} {
-        set engine_area [expr {$engine_area + $area}]
-        incr engine_flops $sequential
-    } else {
-        set capture_area [expr {$capture_area + $area}]
-        incr capture_flops $sequential
+    set frame_area [expr {$frame_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isSequential]} {
+        incr flop_count
     }
 }
 # A scan flip-flop is 15 um2 larger than the plain one.
-set growth 1.10
-set engine_need [expr {($engine_area + 15.0 * $engine_flops) * $growth / $::env(PLACE_DENSITY)}]
-set capture_need [expr {($capture_area + 15.0 * $capture_flops) * $growth / $::env(PLACE_DENSITY)}]
+set scan_growth [expr {15.0 * $flop_count}]
 set bank_width [expr {double([[[macro_of fft0] getMaster] getWidth]) / $dbu}]
 set pairs_west [lindex $rows [expr {[lsearch $rows fft0] + 3}]]
 set pairs_width [expr {2 * $bank_width + 3 * $side_halo}]
 set capture_width [expr {$pairs_west - $side_halo}]
 set capture_step [expr {[height_of cap0] - [height_of fft0]}]
-set frame_height [expr {max($engine_need / $pairs_width, $capture_need / $capture_width + $capture_step)}]
+set frame_height [expr {(($frame_area + $scan_growth) / $::env(PLACE_DENSITY) + $capture_width * $capture_step) \
+    / ($pairs_width + $capture_width)}]
 set frame_height [expr {max(150.0, ceil($frame_height))}]
 
 # Row tops
@@ -137,5 +125,5 @@ foreach {wrapper row orientation x} $rows {
         [expr {double([$box xMin]) / $dbu - $core_west}] [expr {double([$box xMax]) / $dbu - $core_west}] \
         [expr {double([$box yMin]) / $dbu - $core_south}] [expr {double([$box yMax]) / $dbu - $core_south}]]
 }
-puts [format "frame band %.0f um between halos for %.0f um2 of FFT cells (%d flip-flops) and %.0f um2 of capture cells (%d)" \
-    $frame_height $engine_area $engine_flops $capture_area $capture_flops]
+puts [format "frame band %.0f um between halos for %.0f um2 of capture and FFT cells (%d flip-flops)" \
+    $frame_height $frame_area $flop_count]
