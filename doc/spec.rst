@@ -1059,19 +1059,19 @@ south row.
      - R0
      - south
 
-The FFT engine stays between its banks, so the frame band's height between
-the halos is the larger of two figures: the engine's cell area over the
-banks' width (1,436 um), and capture's over the width west of the banks,
-plus the 54 um by which the band is shallower under the capture buffers.
-Each area takes 15 um² more for every flip-flop that scan replaces and 10%
-for the buffers and sizing of placement, at the placement density of 60%.
-For the frozen netlist the engine sets it at 209 um ((142,222 + 15 x 1,413)
-x 1.1 / 0.6 / 1,436 um). The first rule spread both units over the band's
-whole width and gave 150 um, its floor. The engine then filled the band
-between the banks and 23% of its cells went under the south row, because
-the global placer counts wires straight through the macro rows while the
-router takes them round, up to 2 mm (run 010 and the placement trial of
-commit 10aae42). The macro script computes it from the netlist. The rows
+The frame band's height between the halos is the cell area of capture and
+the FFT engine, with 15 um² more for each flip-flop that scan replaces,
+at the placement density of 60%, over the band's whole width from the west
+edge to the end of the banks (it is 54 um shallower under the capture
+buffers), and at least 150 um. For the frozen netlist that floor sets it.
+About a fifth of the engine's cells are then placed under the south row,
+beside the tracker, because the global placer counts wires straight through
+the macro rows while the router takes them round. A band sized for the
+engine over the banks' width alone (209 um) kept the engine in it, but
+drew a tenth of slot 0 through the west channel into the band's free west
+part, and slot 0's error sections then missed by 1.8 ns at global route in
+revision B, against 0.4 ns for the whole block at 150 um (placement trials
+of commit 10aae42). The macro script computes it from the netlist. The rows
 alone keep the units in their bands: no placement region is used, because
 the global placer counts every macro of the core against a region's area
 and the detailed placer cannot legalize a region that holds macros. The
