@@ -163,6 +163,33 @@ area over the core.
      - 0
      - 0
      - not taken
+   * - `013 <013-refrozen-netlist-trials.rst>`_, A
+     - global route with repair, netlist of 10aae42, 150 um frame band
+     - -0.069 (flow's repair, global-route wires)
+     - -1.64
+     - 7.016
+     - repaired by the flow
+     - 0
+     - not routed
+     - 3.53 mm² core, 51% at the floorplan
+   * - `013 <013-refrozen-netlist-trials.rst>`_, B
+     - the same
+     - -0.398 (the same)
+     - -1.50
+     - 6.085
+     - repaired by the flow
+     - 0
+     - not routed
+     - 3.22 mm² core, 56% at the floorplan
+   * - `013 <013-refrozen-netlist-trials.rst>`_, B
+     - the same with a 209 um frame band, dropped
+     - -1.801 (the same)
+     - -114.0
+     - not taken
+     - repaired by the flow
+     - 0
+     - not routed
+     - 3.22 mm² core, 56% at the floorplan
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
