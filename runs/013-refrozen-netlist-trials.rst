@@ -12,9 +12,10 @@ ran on these layouts.
 What changed in the netlist
 ---------------------------
 
-Run 010's misses led to three changes, each tested by the function checks
-(all 12 bench runs, mutants 29 of 30 and 19 of 20, coverage) before it was
-merged:
+Run 010's misses led to three changes. Each passed the function checks on
+its own (all 12 bench runs, mutants 29 of 30 and 19 of 20, coverage) before
+it was merged; the merged RTL is first checked in the next ``make
+signoff``:
 
 * The register file registers the units' busy flags into one idle flag
   ahead of STOPPED and the access check. Run 010's worst path in revision A
