@@ -301,9 +301,9 @@ run that covers it.
        over the bank pairs alone and the 0.09 mm² under the capture buffers
        is not counted.
      - minor
-     - Open. Size the frame band over its whole free width, which at the
-       150 um floor gives the slot band 0.08 mm² more in both revisions (B at
-       58% after 20% growth with the buffers taken out). Give the unit areas
-       without the synthesis buffers, so that each band can be checked
-       against 60%.
-     - none yet
+     - Fixed. The band is sized over its whole free width and stands at
+       its 150 um floor, and the band check reports each band's density
+       without the synthesis buffers. At placement revision B's slot band
+       is at 52.4% and A's at 46.9%. A band sized over the banks alone
+       (209 um) drew slot 0 into the frame band and was dropped.
+     - Runs 010 and 013
