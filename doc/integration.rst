@@ -9,46 +9,42 @@ places three instances, one per antenna arm. They share nothing: each has its
 own clocks, resets, APB port and sample streams.
 
 The sections below give run 008's figures (commit 5f2b080, ``make signoff``
-from a clean clone), unless another run is named. Run 010 (commit 6ca6127)
-rebuilt both revisions from the frozen netlist on a new floorplan, and these
-of its figures replace run 008's where they differ. The rest will be taken
-again from the next full run that includes the post-route ECO.
+from a clean clone), unless another run is named. Run 014 (commit 42adf26)
+rebuilt both revisions from the netlist frozen at 10aae42, with the
+post-route ECO, and these of its figures replace the earlier ones where they
+differ. The block is not signed off (see the README).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run 010
+   * - Figure, run 014
      - Revision A
      - Revision B
    * - Die (um)
-     - 2,975.04 x 1,194.48
-     - 2,710.08 x 1,194.48
+     - 2,978.40 x 1,198.26
+     - 2,712.96 x 1,198.26
    * - Area of one instance, of three
-     - 3.554 mm², 10.66 mm²
-     - 3.237 mm², 9.71 mm²
+     - 3.569 mm², 10.71 mm²
+     - 3.251 mm², 9.75 mm²
    * - Power of one instance, workload, typical corner
-     - 77.2 mW
-     - 77.3 mW
+     - 79.2 mW
+     - 79.3 mW
    * - Static IR drop from the assumed feed points
-     - 0.087%
-     - 0.085%
-   * - ``clk`` insertion at the flip-flops, slow corner: first, mean, last
-     - 2.824, 3.446, 4.652 ns
-     - 2.496, 3.032, 4.241 ns
-   * - ``clk`` insertion, typical and fast corner means
-     - 2.210, 1.526 ns
-     - 1.955, 1.358 ns
-   * - ``pclk`` insertion means, slow, typical, fast
-     - 0.574, 0.365, 0.250 ns
-     - 0.570, 0.362, 0.248 ns
+     - 0.115%
+     - 0.100%
+   * - ``clk`` mean insertion at the flip-flops, slow, typical, fast
+     - 2.856, 1.834, 1.271 ns
+     - 3.319, 2.173, 1.534 ns
+   * - ``pclk`` mean insertion, slow, typical, fast
+     - 0.448, 0.285, 0.195 ns
+     - 0.670, 0.425, 0.292 ns
    * - Revision B's strip
-     - from x = 2,710.08 um of revision A's die, 264.96 um wide
+     - from x = 2,712.96 um of revision A's die, 265.44 um wide
      -
 
 West and south pins keep their places, counted from the core's south-west
 corner, and the east pins move with the east edge. The pin tables below give
-run 008's die. The clock insertion figures come from ``scripts/port_timing.tcl``
-on run 010's views and sign-off reports.
+run 008's die. The clock insertion means are sign-off's figures in run 014.
 
 Instances
 ---------

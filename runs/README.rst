@@ -190,6 +190,24 @@ area over the core.
      - 0
      - not routed
      - 3.22 mm² core, 56% at the floorplan
+   * - `014 <014-refrozen-signoff.rst>`_, A
+     - ``make signoff``, netlist of 10aae42, post-route ECO
+     - -0.437
+     - -3.120
+     - passes
+     - 0.083
+     - 0
+     - 4 (19,518 routing markers)
+     - 3.53 mm² core, 58.5%
+   * - `014 <014-refrozen-signoff.rst>`_, B
+     - the same
+     - -1.580
+     - -6.756
+     - passes
+     - 0.016
+     - 0
+     - 7 (19,441 routing markers)
+     - 3.22 mm² core, 64.0%
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,

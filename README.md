@@ -11,50 +11,53 @@ own clock. It is built in IHP SG13G2 with ten SRAM macros, as a hard macro in
 two outlines: revision A, and revision B with an east strip given to the
 neighbour.
 
-![Revision B routed, coloured by unit (run 010)](runs/010-revision-b-units.png)
+![Revision B routed, coloured by unit (run 014)](runs/014-revision-b-units.png)
 
-**The block is not signed off.** Both revisions of the frozen netlist were built to GDS and
-through `signoff` in run 010 (`make signoff` from a clean clone of 6ca6127).
-Each ends in SIGNOFF FAIL: setup, hold, slew and capacitance miss in both,
-port register skew in revision A, and the recorded figures moved with the new
-netlist and floorplan. Every miss stands in `signoff/pending` with its
-figure. All of our own scripts pass. The post-route ECO stage was merged
-after that run and has not yet run in a `make signoff`; on run 010's
-revision B it took setup to -0.018 ns and hold to +0.098 ns, with 13 slew and
-8 capacitance pins left (run 011, sign-off's timing checks only).
+**The block is not signed off.** Both revisions of the netlist frozen at
+10aae42 were built to GDS, repaired by the post-route ECO and run through
+`signoff` in run 014 (`make signoff` from a clean clone of 42adf26). Each
+ends in SIGNOFF FAIL: setup misses inside the FFT engine's butterfly in both,
+the ECO's reroute left minimum-area routing markers and a few Metal2 spacing
+errors in both, revision A has four slow clock pins and revision B one
+capacitance miss, and the recorded figures moved. Hold, revision A's port
+register skew and its slew and capacitance, which failed in run 010, now
+pass. Every miss stands in `signoff/pending` with its figure and cause. Our
+own scripts pass (see run 014's record).
 
 ## Targets
 
 | Target | Requirement | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -1.266 ns (239 endpoints) | -1.890 ns (89 endpoints); -0.018 ns after the ECO | 010, sign-off; 011 |
-| Hold, all corners | >= 0 | -0.049 ns | -0.156 ns; +0.098 ns after the ECO | 010, sign-off; 011 |
-| Slew and capacitance | Liberty's limits | 29 and 46 pins over | 129 and 73 pins over | 010, sign-off |
-| Port register skew | within 0.5 ns of the mean | 0.603 ns | 0.395 ns | 010, sign-off |
-| Clock-pin slew, typical | <= 150 ps | 77 ps | 66 ps | 010, sign-off |
-| Static IR drop | 3% per rail | 0.087% | 0.085% | 010, sign-off, fed at TopMetal2 crossings every 200 um |
-| DRC, LVS, antenna, routing | clean | clean | clean | 010, sign-off (the kit's extra deck rules left out) |
-| RTL against layout, equivalence, gate simulation | pass | pass | pass | 010, sign-off |
-| Die | | 2,975.04 x 1,194.48 um | 2,710.08 x 1,194.48 um | 010 |
-| Core | about 2.5:1 | 2,965.44 x 1,186.92 um (2.50:1) | 2,700.48 x 1,186.92 um | 010 |
-| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 010, own script |
-| Final utilization | | 58.52% | 63.76% | 010, own script |
-| West and south pins, east pin order and heights | B equal to A | | equal, on the databases and the LEF abstracts | 010, own scripts |
-| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 010, bench on RTL and own script on both final netlists |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -0.437 ns (21 endpoints) | -1.580 ns (20 endpoints) | 014, sign-off |
+| Hold, all corners | >= 0 | +0.083 ns | +0.016 ns | 014, sign-off |
+| Slew and capacitance | Liberty's limits | pass | 1 capacitance pin over (314 fF) | 014, sign-off |
+| Port register skew | within 0.5 ns of the mean | 0.122 ns | 0.217 ns | 014, sign-off |
+| Clock-pin slew, typical | <= 150 ps | 248 ps on 4 pins | 62 ps | 014, sign-off |
+| Static IR drop | 3% per rail | 0.115% | 0.100% | 014, sign-off, fed at TopMetal2 crossings every 200 um |
+| DRC, routing | clean | 4 Metal2 errors, 19,518 routing markers after the ECO | 7 and 19,441 after the ECO | 014, sign-off; clean before the ECO (010) |
+| LVS, antenna | clean | clean | clean | 014, sign-off |
+| RTL against layout, equivalence, gate simulation | pass | pass | pass | 014, sign-off |
+| Die | | 2,978.40 x 1,198.26 um | 2,712.96 x 1,198.26 um | 014 |
+| Core | about 2.5:1 | 2,968.80 x 1,190.70 um (2.49:1) | 2,703.36 x 1,190.70 um | 014 |
+| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 014, own script |
+| Final utilization | | 58.50% | 64.04% | 014, own script |
+| West and south pins, east pin order and heights | B equal to A | | equal, on the databases and the LEF abstracts | 014, own scripts |
+| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 014, bench on RTL and own script on both final netlists |
 | Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | same netlist | bench `workload` |
 | Multi-carrier cancellation | each slot cancels one carrier, 20 dB | `carriers` 46 dB and more, `seeds` 48.7 dB, `offbin` 43.9 dB | same netlist | bench; design review S11 open |
-| Coverage | 90% of lines and branches | passes | | CI, 010 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | | 010 |
-| Cells | 32,000 planned, 96,000 by sign-off's count | 77,798 (92,922 with synthesis buffers) | same netlist | RTL frozen at cd9686f |
-| Power, workload | | 77.2 mW | 77.3 mW | 010, sign-off |
+| Coverage | 90% of lines and branches | 99.7% and 98.1% | | 014 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | | 014 |
+| Cells | 32,000 planned, 96,000 by sign-off's count | 77,876 (92,987 with synthesis buffers) | same netlist | RTL frozen at 10aae42 |
+| Power, workload | | 79.2 mW | 79.3 mW | 014, sign-off |
 
-Closed in this round: the slot's regressor faults S9 and S10 (a filtered
-error), the RTL comparison (a packed median window), clock-pin slew, and the
-floorplan, which keeps the FFT engine between its banks and the slot cascade
-in one band (runs 009 and 010). Open: setup, hold, slew and capacitance, and
-revision A's port skew, for which the ECO stage and two RTL registers are
-the next work (run 010's record); design review S6, S11, S12 and S13; and the
-release.
+Closed in this round: revision A's status read and revision B's
+three-operand sum (registered in the RTL), hold in both revisions, revision
+A's port register skew (clock gates beside their trees and port registers
+at the mean arrival) and most slew and capacitance misses (the post-route
+ECO with repeaters on long routed nets). Open: setup in the FFT engine,
+whose cells partly sit under the south row, the ECO's second-round reroute,
+which breaks routing and DRC, revision A's port copy clock pins, design
+review S6, S11 and S12, and the release.
 
 ## Layout of the repository
 
