@@ -113,11 +113,12 @@ width errors at the places of the spacing markers::
     fail rules/Min_Area/Metal2: 16711 in build/signoff/rfi_canceller_a/routing/violations.txt
     fail rule/M2.b: 4 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
 
-The ECO's router reported no violation at the end of either round, so the
-markers come from wires that the router holds but does not write back, or
-writes back differently, after it has read the database's wires again in the
-second round. Runs 011 and 012 checked only timing on the ECO's databases,
-so this was not seen before.
+The ECO's router reported no violation at the end of either round. Run 015
+left the second round out and still read about 10,000 markers a tile, so
+the cause lies in the first round: the whole block routed again inside the
+ECO's session, or the antenna loop's routing that reads those wires back.
+Runs 011 and 012 checked only timing on the ECO's databases, so this was not
+seen before.
 
 Clocks
 ------
@@ -142,9 +143,9 @@ of 88 flip-flops), and the others listed in the step summary below.
 Next
 ----
 
-* The ECO without its second round, or with a second round that rereads its
-  wires from a written database, checked by ``routing`` and ``drc`` (run
-  015).
+* The ECO's routing: run 015 shows the markers without the second round, so
+  the first round's in-session reroute or its antenna loop is next, each
+  checked by ``routing`` and ``drc``.
 * The FFT engine's part under the south row: a frame band that holds the
   engine without drawing slot 0 in (run 013), for example a taller band
   between the banks only.

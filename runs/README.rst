@@ -208,6 +208,15 @@ area over the core.
      - 0
      - 7 (19,441 routing markers)
      - 3.22 mm² core, 64.0%
+   * - `015 <015-eco-one-round.rst>`_, B
+     - post-route ECO with one round on run 014's layout, sign-off's routing and timing
+     - -0.695
+     - -8.067
+     - not split out
+     - 0.003
+     - 0
+     - about 10,000 routing markers a tile, DRC not finished
+     - not taken
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,

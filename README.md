@@ -55,8 +55,8 @@ three-operand sum (registered in the RTL), hold in both revisions, revision
 A's port register skew (clock gates beside their trees and port registers
 at the mean arrival) and most slew and capacitance misses (the post-route
 ECO with repeaters on long routed nets). Open: setup in the FFT engine,
-whose cells partly sit under the south row, the ECO's second-round reroute,
-which breaks routing and DRC, revision A's port copy clock pins, design
+whose cells partly sit under the south row, the ECO's reroute, which breaks
+routing and DRC, revision A's port copy clock pins, design
 review S6, S11 and S12, and the release.
 
 ## Layout of the repository
