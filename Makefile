@@ -62,7 +62,7 @@ ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE) flow/eco.tcl constraints/func.sdc flow/common.mk flow/config_$(REVISION).mk
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE) flow/eco.tcl flow/extract.tcl flow/wire_rc.tcl constraints/func.sdc flow/common.mk flow/config_$(REVISION).mk
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -76,6 +76,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
+# Wire parasitics of the estimates, fitted to our own extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # Repair margins
 # Repair works on estimated wires, and the first routed layout still had
 # slew and capacitance misses on long FFT and SRAM nets and hold misses of up

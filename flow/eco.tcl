@@ -12,22 +12,35 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
+# Extraction runs on a copy of the database in a process of its own, because
+# extract_parasitics rewrites the wires of the database in its session. On
+# run 014's revision A it left 180 of the router's 155,422 minimum-area
+# patches, so an ECO that extracted in its own session wrote a layout with
+# thousands of min-area markers, and its router read the flow's wires back
+# wrongly (DRT-1010 and some 480,000 shorts on revision B).
 # Sign-off reads the extracted wires with 12% more capacitance at the slow
 # corner and 12% less at the fast one, by the SPEF's capacitance unit, so the
-# ECO does the same and its slack matches sign-off's. With adjust_rc instead,
-# the second extraction of a session read far more capacitance (setup
-# -1.37 ns where sign-off read -0.41 ns on the same layout).
-define_process_corner -ext_model_index 0 X
+# ECO does the same and its slack matches sign-off's.
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
 
-proc extract_corners {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc extract_corners {stage} {
+    set copy $::env(OBJECTS_DIR)/eco_extract.odb
     set nominal $::env(OBJECTS_DIR)/eco.spef
-    write_spef $nominal
+    file delete -force $nominal
+    write_db $copy
+    set ::env(EXTRACT_ODB) $copy
+    set ::env(EXTRACT_SPEF) $nominal
+    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+            $::extract_script >& $::env(LOG_DIR)/eco_extract_$stage.log} message]} {
+        utl::error FLW 960 "extraction for $stage failed: $message"
+    }
+    file delete -force $copy
+
     set file [open $nominal]
     set text [read $file]
     close $file
@@ -41,6 +54,13 @@ proc extract_corners {} {
         close $file
         read_spef -corner $corner $spef
     }
+
+    # The resizer builds a buffered net only where it estimates parasitics.
+    # Without a source (EST-0027) every rebuffering move failed on run 014's
+    # worst drivers (RSZ-0075 on u_fft/real_pair[42]). With the source set to
+    # placement, the extracted parasitics stand for every net that the repair
+    # leaves alone, and only new or changed nets are estimated.
+    est::set_parasitics_src placement
 }
 
 proc count_violators {corner check} {
@@ -160,20 +180,13 @@ proc insert_repeaters {round} {
 }
 
 file delete -force $::env(REPORTS_DIR)/eco.rpt
-extract_corners
+extract_corners before
 report_figures before
 
 # One round of repair and routing
-# New and resized cells are legalized while every other cell stays locked.
-# The router reads back the wires of the flow's routed database wrongly. On
-# revision B it stopped with DRT-1010 (a non-orthogonal wire) on wires with an
-# extended end point, and with those nets cleared it found some 480,000 shorts
-# and min-area violations in wires that had been routed cleanly. The first
-# round therefore destroys every signal wire and routes the block again from
-# its global routes, which stay in place. A later round in the same session
-# reads its own wires correctly and reroutes only the nets whose pins changed
-# or moved.
-proc repair_round {round destroy_all} {
+# New and resized cells are legalized while every other cell stays locked,
+# and only the nets whose pins changed or moved are routed again.
+proc repair_round {round} {
     set block [ord::get_db_block]
     set cells [dict create]
     foreach inst [$block getInsts] {
@@ -215,7 +228,7 @@ proc repair_round {round destroy_all} {
     foreach net [$block getNets] {
         set wire [$net getWire]
         if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {!$destroy_all && [$net getName] ni $changed} continue
+        if {[$net getName] ni $changed} continue
         odb::dbWire_destroy $wire
         incr destroyed
     }
@@ -233,17 +246,21 @@ proc repair_round {round destroy_all} {
     }
 }
 
-# Two rounds: the second repairs what the first round's routing moved, on
-# its extracted wires.
+# Up to three rounds, each on the extracted wires of the one before
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 file delete -force $drc_report
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 remove_fillers
 source $::env(FASTROUTE_TCL)
-repair_round 1 1
-extract_corners
-report_figures round1
-repair_round 2 0
+foreach round {1 2 3} {
+    repair_round $round
+    extract_corners round$round
+    report_figures round$round
+    if {[sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -min] >= 0
+        && [count_violators slow -max_slew] == 0 && [count_violators slow -max_capacitance] == 0} {
+        break
+    }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # The router writes its report only at the end, so a missing one means that it
@@ -266,7 +283,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_corners
+extract_corners after
 report_figures after
 
 # The database is written under a temporary name and then renamed, so that a

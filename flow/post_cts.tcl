@@ -98,27 +98,39 @@ estimate_parasitics -placement
 # of its own: groups of at most 8 within 40 um of one another share one, a
 # copy of the driver's cell at the group's centre. Moving some changes the
 # load on the trunk, so this is repeated up to three times.
+# A flip-flop more than 300 um from the buffer that clocks it is moved too,
+# whatever its estimated slew. In run 014 the tree builder clocked four of
+# revision A's u_fft/table_rdata flops from a leaf buffer 440 um away across
+# the middle macro row, and their routed clock slew was 248 ps at the typical
+# corner, while the placement estimate had kept them under the limit.
 set slew_limit 0.100
+set far_distance [expr {round(300.0 * $dbu)}]
 set spread [expr {round(40.0 * $dbu)}]
 set moved 0
 for {set pass 0} {$pass < 3} {incr pass} {
     set far {}
     foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] <= $slew_limit} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
         set net [$iterm getNet]
+        if {$net eq "NULL"} continue
         set driver ""
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
                 set driver $candidate
             }
         }
+        lassign [$iterm getAvgXY] found x y
+        set distance 0
+        if {$driver ne ""} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        }
+        if {[get_property $pin slew_max] <= $slew_limit && $distance <= $far_distance} continue
         if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            utl::warn FLW 943 "[get_full_name $pin] has a slow clock edge and no buffer driving it"
+            utl::warn FLW 943 "[get_full_name $pin] has a slow or distant clock edge and no buffer driving it"
             continue
         }
-        lassign [$iterm getAvgXY] found x y
         dict lappend far [$net getName] [list $iterm $x $y]
     }
     if {![dict size $far]} break
@@ -173,7 +185,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     estimate_parasitics -placement
 }
-utl::info FLW 942 "$moved flip-flops with a clock slew over [expr {round(1000 * $slew_limit)}] ps moved behind leaf buffers of their own"
+utl::info FLW 942 "$moved flip-flops with a clock slew over [expr {round(1000 * $slew_limit)}] ps or 300 um from their clock buffer moved behind leaf buffers of their own"
 estimate_parasitics -placement
 
 # Port registers at the mean arrival

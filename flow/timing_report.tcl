@@ -6,7 +6,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 if {[regexp {^[4-6]_} [file tail $::env(CHECK_ODB)]]} {
     set ::clock_tree_built 1
