@@ -14,7 +14,7 @@ REPORTS = build/flow/reports/ihp-sg13g2/rfi_canceller/$(FLOW_VARIANT)
 OUT = build/rfi_canceller_$(REVISION)
 SIGNOFF_CONFIG = signoff/rfi_canceller_$(REVISION).toml
 
-.PHONY: all synth floorplan place final eco views ci ci-function ci-flow check-flow check-floorplan test-check-floorplan test-check-flow early reports clean-flow signoff
+.PHONY: all synth floorplan place final eco views wire-rc ci ci-function ci-flow check-flow check-floorplan test-check-floorplan test-check-flow early reports clean-flow signoff
 all: final
 
 # Flow stages
@@ -171,6 +171,13 @@ reports:
 	klayout -zz -r scripts/layout_image.py -rd dump=$(REPORT_STEM).layout.txt -rd png=$(REPORT_STEM).units.png -rd mode=unit
 	cat $(REPORT_STEM).density.rpt
 	sed -n '1,/^$$/p;/^class/,/^$$/p' $(REPORT_STEM).timing.rpt
+
+# Layer capacitance fitted to the extraction of a routed revision, for
+# flow/wire_rc.tcl
+wire-rc:
+	@mkdir -p $(OUT)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wire_caps.tcl RUN_LOG_NAME_STEM=wire_caps WIRE_CAPS=$(CURDIR)/$(OUT)/wire_caps.txt
+	$(PYTHON_EXE) scripts/fit_wire_rc.py $(FINAL)/$(REVISION)/6_final.def $(OUT)/wire_caps.txt | tee $(OUT)/wire_rc.rpt
 
 clean-flow:
 	rm -rf build/flow/*/ihp-sg13g2/rfi_canceller/$(FLOW_VARIANT) $(OUT)

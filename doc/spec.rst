@@ -786,8 +786,12 @@ match. The rules are these:
 * The slew at every clock pin must stay within 150 ps at the typical
   corner. The builder leaves a few flip-flops on trunk nets hundreds of um
   from their driver, at 200 to 300 ps at the slow corner, so after the tree
-  every flip-flop whose clock slew is over 100 ps at the slow corner is moved
-  behind a leaf buffer of its own, shared by at most 8 within 40 um.
+  every flip-flop whose clock slew is over 100 ps at the slow corner, or
+  that lies more than 300 um from the buffer that clocks it, is moved
+  behind a leaf buffer of its own, shared by at most 8 within 40 um. The
+  distance rule catches leaf wires that the estimate passes but routing
+  stretches round a macro row (run 014: four flip-flops of the FFT's port
+  copy 440 um from their leaf buffer, 248 ps once routed).
 * The SRAMs are clocked from the ungated clock. The 512-word ones
   (``cap0``, ``cap1``, ``pers``) may be clocked earlier than the flip-flops
   that take their data, which buys read time, but they are not: their read
@@ -826,15 +830,41 @@ corners, the functional constraints with the test pins free, and the wires as
 OpenRCX extracts them, with 12% more capacitance at the slow corner and 12%
 less at the fast one, as sign-off reads them. With the fill removed and an
 incremental global route open, it repairs slew, capacitance and fanout with
-the flow's 20% margins, then setup, then hold with the flow's 0.1 ns margin,
-and legalizes new and resized cells while every other cell stays locked. The
-first round routes the whole block again from its global routes, because the
-router reads back the flow's routed wires wrongly; a second round repairs on
-the extracted wires of the first and reroutes only the nets that changed.
-Fill and supply connections follow. The result is the flow variant ``a_eco``
-or ``b_eco``, which the views, sign-off and our own scripts read, and
-``eco.rpt`` gives the slack and electrical misses before, between and after
-the rounds.
+the flow's 20% margins, puts repeaters on routed nets that are still over
+the slew or capacitance limit, repairs setup and then hold with the flow's
+0.1 ns margin, and legalizes new and resized cells while every other cell
+stays locked. Only the nets whose pins changed or moved are routed again.
+Up to three such rounds run, each on the extracted wires of the one before,
+and the stage stops early once nothing is left to repair. Antennas are
+repaired after the last round, at most three times, because each repair
+costs a detailed route of about ten minutes however few nets it touches.
+Fill and supply connections follow. The result is the flow variant ``a_eco`` or ``b_eco``,
+which the views, sign-off and our own scripts read, and ``eco.rpt`` gives
+the slack and electrical misses before and after each round.
+
+Extraction runs on a copy of the database in a separate OpenROAD process.
+In the ECO's own session, ``extract_parasitics`` rewrote the wires of the
+database and dropped the router's minimum-area patches (180 of 155,422 left
+on run 014's revision A), which left the ECO's layouts with thousands of
+routing markers. The repair also needs a parasitics source to build buffered
+nets, so the extracted wires stand for the nets that it leaves alone and the
+placement estimate for the nets that it changes.
+
+Wire estimates
+~~~~~~~~~~~~~~
+
+The repairs before routing work on estimated wires. The layer capacitances
+in ``flow/wire_rc.tcl`` are fitted to our own extraction: each signal net's
+extracted wire capacitance against its routed length on each layer, over the
+93,250 nets of run 014's revision B before the ECO. The fit reads Metal2 to
+Metal5 at 0.147, 0.167, 0.167 and 0.190 fF/um, and it is within 4% of the
+extracted value at the median in every size class. The platform's file
+gives Metal5 0.086 fF/um, so the repair after global routing saw the long
+nets, which run on Metal5, at about 0.7 of their capacitance: run 014 ended
+that repair at +0.00 ns (A) and -0.32 ns (B) and read -0.99 and -2.72 ns
+once routed and extracted. The fitted values are scaled by 1.12 at the slow
+corner and 0.88 at the fast one, as sign-off scales extraction. Resistances
+and the placement estimate are the platform's.
 
 Crossings
 ~~~~~~~~~

@@ -236,14 +236,6 @@ proc repair_round {round} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
 
     detailed_route {*}$::route_args
-
-    # Antennas, as the flow repairs them after detailed routing
-    set rounds 0
-    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        detailed_route {*}$::route_args
-        incr rounds
-    }
 }
 
 # Up to three rounds, each on the extracted wires of the one before
@@ -260,6 +252,18 @@ foreach round {1 2 3} {
         && [count_violators slow -max_slew] == 0 && [count_violators slow -max_capacitance] == 0} {
         break
     }
+}
+
+# Antennas, as the flow repairs them after detailed routing
+# Each repair costs a detailed route of about ten minutes, most of it pin
+# access, however few nets it touches, so antennas are repaired after the
+# last round only, and at most three times. In run 016 the repairs after
+# the first round went from 43 nets to 2, 1 and 1.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$::route_args
+    incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
