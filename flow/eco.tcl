@@ -179,6 +179,77 @@ proc insert_repeaters {round} {
     utl::info FLW 959 "round $round: $inserted repeaters on [dict size $counts] nets over the slew or capacitance limit"
 }
 
+# Repeaters on long wires of failing setup paths
+# The resizer estimates every net that it touches from placement, which reads
+# a routed wire that detours round a macro row at a fraction of its extracted
+# capacitance. It therefore took a resized driver for a fix where the wire
+# needed a buffer (run 016, revision A: +0.008 ns in its own view after the
+# first round, -0.854 ns once extracted, on u_fft/real_pair[42] with 341 fF
+# of wire). Every driver on a failing path whose extracted wire is over
+# 100 fF gets an 8x buffer a tenth of the way toward its loads, and one more
+# for each further 250 fF, spread toward the loads.
+proc insert_path_repeaters {round} {
+    set scene [sta::find_scene slow]
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max 0 -scenes slow] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
+            if {[sta::is_clock $pin]} continue
+            set net [get_nets -of_objects $pin]
+            set capacitance [$net wire_capacitance $scene max]
+            if {$capacitance > 100e-15} {
+                dict set drivers [get_full_name $pin] $capacitance
+            }
+        }
+    }
+
+    set inserted 0
+    dict for {driver capacitance} $drivers {
+        set pin [get_pins $driver]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set loads 0
+        set load_x 0.0
+        set load_y 0.0
+        set driver_x ""
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver_x $x
+                set driver_y $y
+            } else {
+                set load_x [expr {$load_x + $x}]
+                set load_y [expr {$load_y + $y}]
+                incr loads
+            }
+        }
+        if {$loads == 0 || $driver_x eq ""} continue
+        set load_x [expr {$load_x / $loads}]
+        set load_y [expr {$load_y / $loads}]
+        set count [expr {1 + int($capacitance / 250e-15)}]
+
+        # Farthest first, each after the driver, so that they chain
+        for {set stage $count} {$stage >= 1} {incr stage -1} {
+            set share [expr {0.1 + 0.8 * ($stage - 1) / $count}]
+            set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $microns}]
+            set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $microns}]
+            insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
+                -location [list $x $y] -buffer_name path_repeater
+            incr inserted
+        }
+        utl::info FLW 961 [format "round %d: %s, %.0f fF of wire, repeaters %d" $round $driver \
+            [expr {$capacitance * 1e15}] $count]
+    }
+    utl::info FLW 962 "round $round: $inserted repeaters on [dict size $drivers] long wires of failing setup paths"
+}
+
 file delete -force $::env(REPORTS_DIR)/eco.rpt
 extract_corners before
 report_figures before
@@ -199,6 +270,7 @@ proc repair_round {round} {
     global_route -start_incremental
     repair_design_helper
     insert_repeaters $round
+    insert_path_repeaters $round
     repair_timing_helper -setup
     repair_timing_helper -hold
 
