@@ -267,12 +267,21 @@ proc repair_round {round} {
     }
     set pins_before [net_pins $block]
 
+    # In run 016 the third round's setup repair took its estimates from the
+    # incremental global routes, which had lost pins of changed nets, and it
+    # stopped the stage with RSZ-0074. The source is set again before each
+    # repair, and a repair that still stops ends only its own step.
     global_route -start_incremental
+    est::set_parasitics_src placement
     repair_design_helper
     insert_repeaters $round
     insert_path_repeaters $round
-    repair_timing_helper -setup
-    repair_timing_helper -hold
+    foreach check {-setup -hold} {
+        est::set_parasitics_src placement
+        if {[catch {repair_timing_helper $check} message]} {
+            utl::warn FLW 963 "round $round: repair_timing $check stopped: $message"
+        }
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
