@@ -831,8 +831,9 @@ OpenRCX extracts them, with 12% more capacitance at the slow corner and 12%
 less at the fast one, as sign-off reads them. With the fill removed and an
 incremental global route open, it repairs slew, capacitance and fanout with
 the flow's 20% margins, puts repeaters on routed nets that are still over
-the slew or capacitance limit and on wires of more than 100 fF on failing
-setup paths, repairs setup and then hold with the flow's
+the slew or capacitance limit and on wires of more than 100 fF (50 fF
+behind a 1x cell) on failing setup paths, repairs setup and then hold with
+the flow's
 0.1 ns margin, and legalizes new and resized cells while every other cell
 stays locked. Only the nets whose pins changed or moved are routed again.
 Up to three such rounds run, each on the extracted wires of the one before,

@@ -186,8 +186,11 @@ proc insert_repeaters {round} {
 # needed a buffer (run 016, revision A: +0.008 ns in its own view after the
 # first round, -0.854 ns once extracted, on u_fft/real_pair[42] with 341 fF
 # of wire). Every driver on a failing path whose extracted wire is over
-# 100 fF gets an 8x buffer a tenth of the way toward its loads, and one more
-# for each further 250 fF, spread toward the loads.
+# 100 fF, or over 50 fF behind a 1x cell, gets an 8x buffer a tenth of the
+# way toward its loads, and one more for each further 250 fF, spread toward
+# the loads. The 1x bound is for cells that have no larger size: in run 017
+# revision B's worst path had an a22oi_1 on 80 fF (0.90 ns) and an xnor2_1
+# on 90 fF (0.95 ns) inside slot 0's product tree.
 proc insert_path_repeaters {round} {
     set scene [sta::find_scene slow]
     set microns [[ord::get_db_block] getDbUnitsPerMicron]
@@ -200,7 +203,11 @@ proc insert_path_repeaters {round} {
             if {[sta::is_clock $pin]} continue
             set net [get_nets -of_objects $pin]
             set capacitance [$net wire_capacitance $scene max]
-            if {$capacitance > 100e-15} {
+            set bound 100e-15
+            if {[string match *_1 [get_property [get_cells -of_objects $pin] ref_name]]} {
+                set bound 50e-15
+            }
+            if {$capacitance > $bound} {
                 dict set drivers [get_full_name $pin] $capacitance
             }
         }
