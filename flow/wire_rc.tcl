@@ -18,6 +18,8 @@ foreach {layer resistance capacitance} {
     Metal5 6.84051E-04 1.897E-04
 } {
     foreach {corner scale} {slow 1.12 fast 0.88} {
+        # A session with one corner loaded, such as a timing view's, skips the other
+        if {[sta::find_scene $corner] eq "NULL"} continue
         set_layer_rc -corner $corner -layer $layer -resistance $resistance \
             -capacitance [expr {$capacitance * $scale}]
     }
