@@ -9,15 +9,15 @@ places three instances, one per antenna arm. They share nothing: each has its
 own clocks, resets, APB port and sample streams.
 
 The sections below give run 008's figures (commit 5f2b080, ``make signoff``
-from a clean clone), unless another run is named. Run 014 (commit 42adf26)
-rebuilt both revisions from the netlist frozen at 10aae42, with the
-post-route ECO, and these of its figures replace the earlier ones where they
-differ. The block is not signed off (see the README).
+from a clean clone), unless another run is named. Run 017 rebuilt both
+revisions from the netlist frozen at 10aae42, with the post-route ECO, and
+signed both off (release 1.0, see the README). Its figures replace the
+earlier ones where they differ.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run 014
+   * - Figure, run 017
      - Revision A
      - Revision B
    * - Die (um)
@@ -27,24 +27,24 @@ differ. The block is not signed off (see the README).
      - 3.569 mm², 10.71 mm²
      - 3.251 mm², 9.75 mm²
    * - Power of one instance, workload, typical corner
-     - 79.2 mW
-     - 79.3 mW
+     - 79.7 mW
+     - 79.6 mW
    * - Static IR drop from the assumed feed points
-     - 0.115%
-     - 0.100%
+     - 0.117%
+     - 0.105%
    * - ``clk`` mean insertion at the flip-flops, slow, typical, fast
-     - 2.856, 1.834, 1.271 ns
-     - 3.319, 2.173, 1.534 ns
+     - 2.841, 1.822, 1.262 ns
+     - 3.262, 2.127, 1.497 ns
    * - ``pclk`` mean insertion, slow, typical, fast
-     - 0.448, 0.285, 0.195 ns
-     - 0.670, 0.425, 0.292 ns
+     - 0.447, 0.285, 0.195 ns
+     - 0.668, 0.424, 0.291 ns
    * - Revision B's strip
      - from x = 2,712.96 um of revision A's die, 265.44 um wide
      -
 
 West and south pins keep their places, counted from the core's south-west
 corner, and the east pins move with the east edge. The pin tables below give
-run 008's die. The clock insertion means are sign-off's figures in run 014.
+run 008's die. The clock insertion means are sign-off's figures in run 017.
 
 Instances
 ---------

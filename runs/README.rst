@@ -217,8 +217,35 @@ area over the core.
      - 0
      - about 10,000 routing markers a tile, DRC not finished
      - not taken
+   * - `016 <016-eco-extraction-and-wire-fit.rst>`_, A
+     - post-route ECO rounds on run 014's layout, extraction in a separate process; wire capacitance fit
+     - -0.789
+     - -3.231
+     - not split out
+     - 0.100
+     - 0
+     - not checked
+     - not taken
+   * - `017 <017-fitted-wires-signoff.rst>`_, A
+     - ``make signoff`` with fitted wire capacitance and the incremental ECO; release 1.0
+     - +0.109
+     - 0.00
+     - passes
+     - 0.073
+     - 0
+     - clean
+     - 3.53 mm² core, 58.7%
+   * - `017 <017-fitted-wires-signoff.rst>`_, B
+     - the same, revision B
+     - +0.039
+     - 0.00
+     - passes
+     - 0.057
+     - 0
+     - clean
+     - 3.22 mm² core, 64.2%
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 010, and sign-off's ``record`` check holds later
+here on the layouts of run 017, and sign-off's ``record`` check holds later
 runs to it.

@@ -11,53 +11,51 @@ own clock. It is built in IHP SG13G2 with ten SRAM macros, as a hard macro in
 two outlines: revision A, and revision B with an east strip given to the
 neighbour.
 
-![Revision B routed, coloured by unit (run 014)](runs/014-revision-b-units.png)
+![Revision B routed, coloured by unit (run 017)](runs/017-revision-b-units.png)
 
-**The block is not signed off.** Both revisions of the netlist frozen at
-10aae42 were built to GDS, repaired by the post-route ECO and run through
-`signoff` in run 014 (`make signoff` from a clean clone of 42adf26). Each
-ends in SIGNOFF FAIL: setup misses inside the FFT engine's butterfly in both,
-the ECO's reroute left minimum-area routing markers and a few Metal2 spacing
-errors in both, revision A has four slow clock pins and revision B one
-capacitance miss, and the recorded figures moved. Hold, revision A's port
-register skew and its slew and capacitance, which failed in run 010, now
-pass. Every miss stands in `signoff/pending` with its figure and cause. Our
-own scripts pass (see run 014's record).
+**Release 1.0: both revisions are signed off.** `make signoff` on the
+netlist frozen at 10aae42 (run 017, layouts from commit b6ac1a1, post-route
+ECO from d3f52ef) built both revisions to GDS, and `signoff run --release`
+gave SIGNOFF PASS on `rfi_canceller_a` and `rfi_canceller_b` at commit
+6f485f0, on the same layouts. Every one of our own scripts passes, and
+`signoff/pending` is empty. The design review leaves S11 (serious: a carrier
+without an active slot pulls the assigned slots off their own carriers) and
+S12 (the error's older terms use taps four samples old, against the bound of
+three) open, with their reasons in the design review.
 
 ## Targets
 
 | Target | Requirement | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | -0.437 ns (21 endpoints) | -1.580 ns (20 endpoints) | 014, sign-off |
-| Hold, all corners | >= 0 | +0.083 ns | +0.016 ns | 014, sign-off |
-| Slew and capacitance | Liberty's limits | pass | 1 capacitance pin over (314 fF) | 014, sign-off |
-| Port register skew | within 0.5 ns of the mean | 0.122 ns | 0.217 ns | 014, sign-off |
-| Clock-pin slew, typical | <= 150 ps | 248 ps on 4 pins | 62 ps | 014, sign-off |
-| Static IR drop | 3% per rail | 0.115% | 0.100% | 014, sign-off, fed at TopMetal2 crossings every 200 um |
-| DRC, routing | clean | 4 Metal2 errors, 19,518 routing markers after the ECO | 7 and 19,441 after the ECO | 014, sign-off; clean before the ECO (010) |
-| LVS, antenna | clean | clean | clean | 014, sign-off |
-| RTL against layout, equivalence, gate simulation | pass | pass | pass | 014, sign-off |
-| Die | | 2,978.40 x 1,198.26 um | 2,712.96 x 1,198.26 um | 014 |
-| Core | about 2.5:1 | 2,968.80 x 1,190.70 um (2.49:1) | 2,703.36 x 1,190.70 um | 014 |
-| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 014, own script |
-| Final utilization | | 58.50% | 64.04% | 014, own script |
-| West and south pins, east pin order and heights | B equal to A | | equal, on the databases and the LEF abstracts | 014, own scripts |
-| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 014, bench on RTL and own script on both final netlists |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | +0.109 ns | +0.039 ns | 017, sign-off |
+| Hold, all corners | >= 0 | +0.073 ns | +0.057 ns | 017, sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | pass | 017, sign-off |
+| Port register skew | within 0.5 ns of the mean | 0.132 ns | 0.166 ns | 017, sign-off |
+| Clock-pin slew, typical | <= 150 ps | 76 ps | 66 ps | 017, sign-off |
+| Static IR drop | 3% per rail | 0.117% | 0.105% | 017, sign-off, fed at TopMetal2 crossings every 200 um |
+| DRC, routing | clean | clean | clean | 017, sign-off |
+| LVS, antenna | clean | clean | clean | 017, sign-off |
+| RTL against layout, equivalence, gate simulation | pass | pass | pass | 017, sign-off |
+| Die | | 2,978.40 x 1,198.26 um | 2,712.96 x 1,198.26 um | 017 |
+| Core | about 2.5:1 | 2,968.80 x 1,190.70 um (2.49:1) | 2,703.36 x 1,190.70 um | 017 |
+| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 017, own script |
+| Final utilization | | 58.70% | 64.23% | 017, own script |
+| West and south pins, east pin order and heights | B equal to A | | equal, on the databases and the LEF abstracts | 017, own scripts |
+| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 017, bench on RTL and own script on both final netlists |
 | Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | same netlist | bench `workload` |
 | Multi-carrier cancellation | each slot cancels one carrier, 20 dB | `carriers` 46 dB and more, `seeds` 48.7 dB, `offbin` 43.9 dB | same netlist | bench; design review S11 open |
-| Coverage | 90% of lines and branches | 99.7% and 98.1% | | 014 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | | 014 |
+| Coverage | 90% of lines and branches | 99.7% and 98.1% | | 017 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | | 017 |
 | Cells | 32,000 planned, 96,000 by sign-off's count | 77,876 (92,987 with synthesis buffers) | same netlist | RTL frozen at 10aae42 |
-| Power, workload | | 79.2 mW | 79.3 mW | 014, sign-off |
+| Power, workload | | 79.7 mW | 79.6 mW | 017, sign-off |
 
-Closed in this round: revision A's status read and revision B's
-three-operand sum (registered in the RTL), hold in both revisions, revision
-A's port register skew (clock gates beside their trees and port registers
-at the mean arrival) and most slew and capacitance misses (the post-route
-ECO with repeaters on long routed nets). Open: setup in the FFT engine,
-whose cells partly sit under the south row, the ECO's reroute, which breaks
-routing and DRC, revision A's port copy clock pins, design
-review S6, S11 and S12, and the release.
+Closed in this round: setup in both revisions, revision B's capacitance pin
+and the routing and DRC damage of the ECO (runs 016 and 017). The flow's
+estimates now use layer capacitances fitted to our own extraction, the
+post-route ECO extracts in a separate process and reroutes only the nets
+that it changed, and flip-flops far from their clock buffer get one of their
+own. Open: design review S6 (the slots' size against the plan, accepted),
+S11 and S12.
 
 ## Layout of the repository
 
