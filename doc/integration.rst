@@ -259,8 +259,8 @@ its slack turned into a requirement at the clock pin: for an input, how late
 pin; for an output, the clock-to-output time. Sign-off's endpoint list keeps
 only the worst path into each register, so for the APB inputs it shows setup
 only from ``apb_psel``, which is also the worst in the view. The table gives
-the worst port of each group in run 008, revision A, and the range of the
-difference over the group's ports.
+the worst port of each group in run 017 (release 1.0), revision A, and the
+range of the difference over the group's ports.
 
 .. list-table::
    :header-rows: 1
@@ -270,44 +270,45 @@ difference over the group's ports.
      - Sign-off (ns)
      - Sign-off minus view, per port (ns)
    * - ``in_*`` setup against ``clk``
-     - -1.089 (``in_valid``)
-     - -0.719 (``in_valid``)
-     - 0.352 to 0.370
+     - -1.649 (``in_q[4]``)
+     - -1.266 (``in_q[4]``)
+     - 0.368 to 0.385
    * - ``in_*`` hold against ``clk``
-     - 1.324 (``in_i[10]``)
-     - 1.570 (``in_q[5]``)
-     - 0.240 to 0.246
+     - 1.916 (``in_i[13]``)
+     - 2.203 (``in_i[13]``)
+     - 0.273 to 0.288
    * - ``out_*`` clock-to-output from ``clk``
-     - 2.824 (``out_i[12]``)
-     - 3.040 (``out_i[11]``)
-     - 0.195 to 0.222
+     - 3.366 (``out_valid``)
+     - 3.684 (``out_valid``)
+     - 0.227 to 0.318
    * - ``apb_*`` setup against ``pclk``
-     - 2.022 (``apb_psel``)
-     - 2.828 (``apb_psel``)
-     - 0.806
+     - 1.602 (``apb_psel``)
+     - 2.370 (``apb_psel``)
+     - 0.768
    * - ``apb_*`` hold against ``pclk``
-     - -0.067 (``apb_paddr[7]``)
-     - 0.019 (``apb_paddr[7]``)
-     - 0.077 to 0.086
+     - -0.073 (``apb_pwdata[14]``)
+     - 0.013 (``apb_pwdata[14]``)
+     - 0.072 to 0.086
    * - ``apb_*`` clock-to-output from ``pclk``
-     - 1.063 (``apb_prdata[6]``)
-     - 1.148 (``apb_prdata[6]``)
-     - 0.061 to 0.102
+     - 1.230 (``apb_pready``)
+     - 1.331 (``apb_pready``)
+     - 0.080 to 0.156
 
-Revision B gives the same picture: -1.391 against -1.010 ns for ``in_*``
-setup, 3.182 against 3.419 ns for ``out_*`` clock-to-output and 1.685 against
-2.441 ns for ``apb_psel``. A negative setup means that the data may arrive
+Revision B gives the same picture: -1.433 against -1.000 ns for ``in_*``
+setup, 3.910 against 4.195 ns for ``out_*`` clock-to-output and 2.257 against
+3.157 ns for ``apb_psel``. A negative setup means that the data may arrive
 after the clock edge at the pin, because the edge reaches the registers about
-2.3 ns later. For example, in revision A the down-converter's data must be
-stable at the west pins from 0.72 ns after a ``clk`` edge at the pin until
-1.57 ns after the next one, by sign-off's figures.
+2.8 ns later in revision A (3.3 ns in B). For example, in revision A the
+down-converter's data must be stable at the west pins from 1.27 ns after a
+``clk`` edge at the pin until 2.20 ns after the next one, by sign-off's
+figures.
 
 Sign-off is more demanding than the views at every port. On setup, most of
 the difference is the clock uncertainty that sign-off adds (0.25 ns on
 ``clk``, 0.6 ns on ``pclk``), and on hold 0.05 ns of it is the hold
 uncertainty. Beyond the
-uncertainty, sign-off's figures are up to 0.24 ns harder on the sample and APB
-ports in both revisions, and up to 0.37 ns on ``scan_out``, which is static in
+uncertainty, sign-off's figures are up to 0.32 ns harder on the sample and APB
+ports in both revisions, and up to 0.43 ns on ``scan_out``, which is static in
 function. We have not split that rest further. The two sessions read
 different parasitics: the views come from the flow's own extraction
 (``6_final.spef``), and sign-off's slow corner has 1.12 times its

@@ -177,6 +177,7 @@ limits beside it; ``signoff lock`` in the project's own checkout gives LOCK
 PASS. ``record`` passed 21 of 21 figures against the recording of the same
 layouts. This is release 1.0 of both revisions.
 
-Not checked in this run: the port timing comparison between the views'
-Liberty and sign-off (``scripts/port_timing.tcl``), whose figures in the
-integration notes are still run 008's.
+``scripts/port_timing.tcl`` then set the views' slow-corner port arcs beside
+the release run's timing of the same ports; the integration notes give the
+figures. Sign-off is harder than the views at every port, by the clock
+uncertainty and up to 0.32 ns more (0.43 ns on ``scan_out``).
