@@ -65,7 +65,7 @@ S11 and S12.
 | `model/` | bit-accurate reference model, a package that the testbench imports |
 | `tb/` | self-checking top-level testbench, twelve runs, and a clock-gate model for netlist simulation |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, clock tree, post-route ECO, reports |
+| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, clock tree, wire estimates, post-route ECO, reports |
 | `scripts/` | our own checks: floorplan and scan, scan shift, four-state, latency, utilization, pins, TopMetal2 spacing, revision B's abstract; feed points for IR; port timing of the views |
 | `signoff/` | sign-off configurations, locked limits, feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
@@ -100,6 +100,7 @@ It takes about 30 minutes on 8 threads. Other targets:
 | `make eco REVISION=a` | the post-route ECO on the routed layout, written as variant `a_eco` (or `b_eco`) with its GDS |
 | `make views REVISION=a` | after `signoff`: LEF abstract, Liberty at the slow, typical and fast corners (one session each), GDS, netlist, sign-off's SPEF per corner and SDC per mode in `build/handoff/` |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage |
+| `make wire-rc REVISION=b` | on a routed revision: the layer capacitance fit against its extraction, which `flow/wire_rc.tcl` holds |
 | `make reports PLACED_ODB=3_place.odb` | timing by path class, band densities and each unit's place, a density picture and a picture coloured by unit |
 
 `make signoff` records each step's log and status in `build/steps/`. Our own
