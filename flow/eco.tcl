@@ -100,6 +100,46 @@ proc net_pins {block} {
     return $pins
 }
 
+# Buffers on a routed net at shares of the way from its driver to the centre
+# of its loads, farthest first and each after the driver, so that they chain
+proc insert_chain {pin shares cell name} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set loads 0
+    set load_x 0.0
+    set load_y 0.0
+    set driver_x ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver_x $x
+            set driver_y $y
+        } else {
+            set load_x [expr {$load_x + $x}]
+            set load_y [expr {$load_y + $y}]
+            incr loads
+        }
+    }
+    if {$loads == 0 || $driver_x eq ""} {
+        return 0
+    }
+    set load_x [expr {$load_x / $loads}]
+    set load_y [expr {$load_y / $loads}]
+
+    foreach share [lsort -real -decreasing $shares] {
+        set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $microns}]
+        set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $microns}]
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
+            -location [list $x $y] -buffer_name $name
+    }
+    return [llength $shares]
+}
+
 # Repeaters on routed nets that repair_design leaves over the limits
 # repair_design sizes its buffering from a Steiner estimate of each wire at
 # the platform's 0.17 fF/um, but the nets that it left over the limits in
@@ -137,44 +177,16 @@ proc insert_repeaters {round} {
         }
     }
 
-    set microns [[ord::get_db_block] getDbUnitsPerMicron]
     set inserted 0
     dict for {driver count} $counts {
-        set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
-        set loads 0
-        set load_x 0.0
-        set load_y 0.0
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                set box [[$iterm getInst] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
-            if {[$iterm isOutputSignal]} {
-                set driver_x $x
-                set driver_y $y
-            } else {
-                set load_x [expr {$load_x + $x}]
-                set load_y [expr {$load_y + $y}]
-                incr loads
-            }
+        set shares {}
+        for {set stage 1} {$stage <= $count} {incr stage} {
+            lappend shares [expr {double($stage) / ($count + 1)}]
         }
-        if {$loads == 0} continue
-        set load_x [expr {$load_x / $loads}]
-        set load_y [expr {$load_y / $loads}]
-
-        # Farthest first, each after the driver, so that they chain
-        for {set stage $count} {$stage >= 1} {incr stage -1} {
-            set share [expr {double($stage) / ($count + 1)}]
-            set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $microns}]
-            set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $microns}]
-            insert_buffer -net [get_nets -of_objects $driver] -buffer_cell sg13g2_buf_4 \
-                -location [list $x $y] -buffer_name repeater
-            incr inserted
-        }
-        utl::info FLW 958 [format "round %d: %s, repeaters %d toward (%.1f, %.1f)" $round \
-            [get_full_name $driver] $count [expr {$load_x / $microns}] [expr {$load_y / $microns}]]
+        set added [insert_chain $driver $shares sg13g2_buf_4 repeater]
+        if {!$added} continue
+        incr inserted $added
+        utl::info FLW 958 "round $round: [get_full_name $driver], repeaters $added"
     }
     utl::info FLW 959 "round $round: $inserted repeaters on [dict size $counts] nets over the slew or capacitance limit"
 }
@@ -193,7 +205,6 @@ proc insert_repeaters {round} {
 # on 90 fF (0.95 ns) inside slot 0's product tree.
 proc insert_path_repeaters {round} {
     set scene [sta::find_scene slow]
-    set microns [[ord::get_db_block] getDbUnitsPerMicron]
     set drivers [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
             -slack_max 0 -scenes slow] {
@@ -215,44 +226,16 @@ proc insert_path_repeaters {round} {
 
     set inserted 0
     dict for {driver capacitance} $drivers {
-        set pin [get_pins $driver]
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        set loads 0
-        set load_x 0.0
-        set load_y 0.0
-        set driver_x ""
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                set box [[$iterm getInst] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
-            if {[$iterm isOutputSignal]} {
-                set driver_x $x
-                set driver_y $y
-            } else {
-                set load_x [expr {$load_x + $x}]
-                set load_y [expr {$load_y + $y}]
-                incr loads
-            }
-        }
-        if {$loads == 0 || $driver_x eq ""} continue
-        set load_x [expr {$load_x / $loads}]
-        set load_y [expr {$load_y / $loads}]
         set count [expr {1 + int($capacitance / 250e-15)}]
-
-        # Farthest first, each after the driver, so that they chain
-        for {set stage $count} {$stage >= 1} {incr stage -1} {
-            set share [expr {0.1 + 0.8 * ($stage - 1) / $count}]
-            set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $microns}]
-            set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $microns}]
-            insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
-                -location [list $x $y] -buffer_name path_repeater
-            incr inserted
+        set shares {}
+        for {set stage 1} {$stage <= $count} {incr stage} {
+            lappend shares [expr {0.1 + 0.8 * ($stage - 1) / $count}]
         }
+        set added [insert_chain [get_pins $driver] $shares sg13g2_buf_8 path_repeater]
+        if {!$added} continue
+        incr inserted $added
         utl::info FLW 961 [format "round %d: %s, %.0f fF of wire, repeaters %d" $round $driver \
-            [expr {$capacitance * 1e15}] $count]
+            [expr {$capacitance * 1e15}] $added]
     }
     utl::info FLW 962 "round $round: $inserted repeaters on [dict size $drivers] long wires of failing setup paths"
 }
