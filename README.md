@@ -17,7 +17,10 @@ neighbour.
 netlist frozen at 10aae42 (run 017, layouts from commit b6ac1a1, post-route
 ECO from d3f52ef) built both revisions to GDS, and `signoff run --release`
 gave SIGNOFF PASS on `rfi_canceller_a` and `rfi_canceller_b` at commit
-6f485f0, on the same layouts. Every one of our own scripts passes, and
+6f485f0, on the same layouts. `make signoff` was started three times in
+that clone while the ECO was fixed, with the layouts kept, and the views ran
+again after a fix, as run 017's record describes; no uninterrupted run of the
+final commit has been made yet. Every one of our own scripts passes, and
 `signoff/pending` is empty. The design review leaves S11 (serious: a carrier
 without an active slot pulls the assigned slots off their own carriers) and
 S12 (the error's older terms use taps four samples old, against the bound of
