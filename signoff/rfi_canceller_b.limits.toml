@@ -83,3 +83,12 @@ min = 0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3250832
+
+[[goal]]
+figure = "die_height_um"
+min = 1198.25
+max = 1198.27
