@@ -124,17 +124,20 @@ on its regressor ``r`` and its error ``f`` (both defined below):
    sr = -1 if f_r[n] < 0 else +1
    si = -1 if f_i[n] < 0 else +1
    for k in 0, 1 with y = r[n-1-k]:
-     A_k_r = sat_34(A_k_r + ((sr * y_r + si * y_i) << (15 - mu)))
-     A_k_i = sat_34(A_k_i + ((si * y_r - sr * y_i) << (15 - mu)))
+     A_k_r = window_k_r(sat_34(A_k_r + ((sr * y_r + si * y_i) << (15 - mu))))
+     A_k_i = window_k_i(sat_34(A_k_i + ((si * y_r - sr * y_i) << (15 - mu))))
 
 which is ``w_k += 2^(-16-mu) * csgn(f[n]) * conj(r[n-1-k])`` with the step
 exponent ``mu`` of the slot (``STEP`` register, 0 to 15). The smallest step,
 one count at ``mu = 15``, equals the tap LSB, so no update is truncated.
+``window`` holds each tap part near its seed, as "Seeds and the tap window"
+below defines.
 
-The tap loop (multiply, multiply, subtract with the error's sign, accumulate)
-closes in four cycles, against the bound of five. A prediction uses taps
-updated up to two samples earlier, against the bound of three. The cycles are
-listed under "Slot timing" below.
+The tap loop (multiply, multiply, subtract with the error's sign, accumulate
+and window) closes in four cycles, against the bound of five. Every term that
+steers an update was formed with taps at most three samples old, against the
+bound of three. The cycles and the age of each term are listed under "Slot
+timing" below.
 
 Activation and release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -142,11 +145,14 @@ Activation and release
 A slot changes state only at the boundary between two epochs, with a command
 that travels with the last sample of the epoch (position 4095, called ``N0-1``
 below) along the cascade. The command for slot ``s`` holds a load bit, an active
-bit and a 16-bit complex seed ``(seed_r, seed_i)`` at the table's scale
-(32,767 for 1.0). When the load bit is set:
+bit and two 16-bit complex seeds at the table's scale (32,767 for 1.0):
+``(seed_r, seed_i)``, the phasor of the slot's bin ``c``, and
+``(seed2_r, seed2_i)``, the phasor of bin ``2c mod 512``. When the load bit is
+set:
 
-* the taps become ``A0 = (seed_r << 16, seed_i << 16)`` and ``A1 = 0`` if the
-  active bit is set, and zero otherwise;
+* the taps become ``A0 = (seed_r << 15, seed_i << 15)`` and
+  ``A1 = (seed2_r << 15, seed2_i << 15)`` if the active bit is set, and zero
+  otherwise;
 * the update of sample ``N0-1`` is discarded, and sample ``N0-1`` itself is
   still handled in the old state;
 * from sample ``N0`` on, the slot is in the new state. With the definitions
@@ -155,6 +161,65 @@ bit and a 16-bit complex seed ``(seed_r, seed_i)`` at the table's scale
 An inactive slot has zero taps and makes no update. Its multipliers keep
 running on zero taps, and the subtractor takes zero, so it passes its input
 exactly. Only the tap and update registers are clock gated.
+
+Seeds and the tap window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``w = 2*pi*c/512`` for the slot's bin ``c``, the seeds are
+``w0 = e^(jw) / 2`` and ``w1 = e^(j2w) / 2``. The seeded slot's response
+``1 - w0 z^-1 - w1 z^-2`` is then ``(1 - e^(jw) z^-1) (1 + e^(jw) z^-1 / 2)``:
+a zero on its own carrier and a second zero at half radius opposite it. A
+carrier at a distance ``D`` (in radians per sample) from the slot's bin leaves
+the seeded slot with the gain
+
+.. code-block:: text
+
+   G(D) = |1 - e^(jD)| * |1 + e^(jD) / 2|
+
+which is at most 1.59 (4.03 dB, at ``D`` near 138 degrees) and 1.0 opposite
+the bin. A slot does not own these carriers, but it cannot avoid raising some
+of them, since the requirements make it a two-tap predictor whose prediction
+is subtracted. A seed of ``w0 = e^(jw)`` and ``w1 = 0`` has the gain
+``|1 - e^(jD)|``, up to 2.0 (6.0 dB). Three such slots on bins 100, 150 and
+200 raise a carrier at bin 400 by 17 dB, and two carriers of 1,500 at bins
+300 and 400 then clip at the output and take the assigned carriers with them.
+
+While a slot is active, each part of each tap stays within a window around its
+seed. For a part of ``A0`` with seed part ``t`` (``seed_r`` or ``seed_i``),
+and likewise for ``A1`` with ``seed2``:
+
+.. code-block:: text
+
+   centre = t >>> 1                            (units of M, 2^-15)
+   window(a) = ((centre + 511) << 16) + 65535  if (a >>> 16) > centre + 511
+             = (centre - 512) << 16            if (a >>> 16) < centre - 512
+             = a                               otherwise
+
+so ``M`` never leaves ``centre - 512`` to ``centre + 511``, a distance of
+2^-6 from the seed. Without the window, a carrier that has no active slot
+stays in every slot's error and regressor, the slots drift towards a joint
+predictor of all carriers and the assigned carriers end only a few dB down
+(design review S11). With it, the update can still turn and shorten the taps
+enough to follow a carrier up to one bin off its slot's bin (a distance of
+about 0.012 per tap is needed there, against 0.0156), but no carrier can
+pull the slot away from its own.
+
+Each part of ``M`` differs from the exact seed by at most ``2^-6 + 2^-14``
+(the window, the table's rounding at a scale of 32,767 and the halving), so
+each tap lies within ``sqrt(2) * (2^-6 + 2^-14)`` of ``e^(jw) / 2`` or
+``e^(j2w) / 2``, and the response of an active slot at any frequency differs
+from the seeded one by at most ``E = 2 * sqrt(2) * (2^-6 + 2^-14) = 0.0444``.
+Two bounds follow, whatever else is on the input.
+
+* The slot's own carrier leaves it at most ``G(D) + E`` times its amplitude,
+  27.1 dB down on the bin, 25.4 dB half a bin off and 24.0 dB one bin off.
+  Slots downstream then apply their own gains to it.
+* A carrier at frequency ``v`` leaves slot ``s`` with at most
+  ``G(w_s - v) + E`` times its amplitude. A carrier that no active slot owns
+  is therefore raised by the cascade by at most
+  ``R(v) = sum over the active slots s of 20 * log10(G(w_s - v) + E)`` dB.
+  With one slot that is at most 4.27 dB, with three 12.8 dB. This is the
+  bound that the testbench holds every carrier without a slot to.
 
 Regressor
 ~~~~~~~~~
@@ -218,8 +283,18 @@ their intermodulation products. The sign of the update is therefore taken from
 the difference passed through the same sections. The own carrier is then
 turned by the same angle in the error and in the regressor, so the
 correlation that steers the taps goes with ``|1 - V_j * e^(-j*w_s)|^2`` and
-keeps its direction, and the downstream carriers leave the sign. With the taps
-held still, ``f`` is the prediction error of ``r``.
+keeps its direction, and the downstream carriers leave the sign.
+
+Only the first section, that of the next slot downstream, is applied to the
+error. A second section would bring in the difference of sample ``n-2``, which
+was predicted with taps four samples older than the update that it steers,
+against the requirements' bound of three (design review S12). The own carrier
+is then turned in the regressor by the angles of all ``D`` sections and in the
+error by the first alone. At ``SLOTS = 3`` that leaves slot 0 with one
+section's angle between the two, and one section turns by less than 90
+degrees, because ``|V_j| < 1``. The carrier of the slot two places downstream
+stays in slot 0's error, and the tap window keeps it from pulling the
+taps.
 
 With ``d[n]`` the difference before saturation (``x[n] - p[n]`` while the
 slot is active and ``x[n]`` while it is inactive, so that ``e[n] =
@@ -227,25 +302,22 @@ sat_(W+1)(d[n])``):
 
 .. code-block:: text
 
-   v_0[n]   = d[n]
-   N_j[n]   = 2 * (sat_(W+2j-1)(v_(j-1)[n]) >>> 4) + 1
-   QE_j[n]  = (V_j * N_j[n-1]) >>> 8          (exact complex product)
-   v_j[n]   = v_(j-1)[n] - QE_j[n]             j = 1 to D
-   f[n]     = v_D[n]
+   N_1[n]   = 2 * (sat_(W+1)(d[n]) >>> 4) + 1
+   QE_1[n]  = (V_1 * N_1[n-1]) >>> 8          (exact complex product)
+   f[n]     = d[n] - QE_1[n]
 
-where every ``v_j[-1]`` is zero. ``V_j`` is the regressor's coefficient, and
-``QE_j[n]`` uses it as it stands after the commands carried by samples up to
-``n-1``, as ``Q_j[n]`` does. The last slot has no section, and its ``f`` is
-``d``, whose sign is that of ``e``. The sections run on every accepted
-sample, whether the slot is active or not.
+where ``d[-1]`` is zero. ``V_1`` is the regressor's coefficient of the next
+slot, and ``QE_1[n]`` uses it as it stands after the commands carried by
+samples up to ``n-1``, as ``Q_1[n]`` does. The last slot has no section, and
+its ``f`` is ``d``, whose sign is that of ``e``. The section runs on every
+accepted sample, whether the slot is active or not.
 
-The operand ``N_j`` is the section's input saturated to the width of the
-regressor's ``u_(j-1)`` plus one (``W + 1`` for the first section, which makes
-it the residual itself), cut to its bits from bit 4 up, with a one appended
-below them. ``8 * N_j`` is then within 8 of the saturated input and carries no
-mean offset. A plain cut would put a constant of about 7.5 counts times
-``V_j`` into ``f``, which a slot on bin 0 would follow. The cut changes
-``QE_j`` by at most 16 counts per part, which the sign sees as a small added
+The operand ``N_1`` is the residual itself (``d`` saturated to ``W + 1``
+bits), cut to its bits from bit 4 up, with a one appended below them.
+``8 * N_1`` is then within 8 of the residual and carries no mean offset. A
+plain cut would put a constant of about 7.5 counts times ``V_1`` into ``f``,
+which a slot on bin 0 would follow. The cut changes ``QE_1`` by at most 16
+counts per part, which the sign sees as a small added
 noise.
 
 .. list-table::
@@ -254,38 +326,31 @@ noise.
    * - Value
      - Bits
      - Slot 0 at ``SLOTS = 3``
-   * - ``N_j``
-     - ``W + 2j - 4``
-     - 12 and 14
-   * - ``QE_j``
-     - ``W + 2j``
-     - 16 and 18
-   * - ``v_j`` and ``f``
-     - ``max(W + 6, W + 2D + 1)``
-     - 20
-   * - stored ``v_j`` (``j < D``), bits from 4 up
-     - ``max(W + 2, W + 2D - 3)``
+   * - ``N_1``
+     - ``W - 2``
+     - 12
+   * - ``QE_1``
+     - ``W + 2``
      - 16
+   * - ``f``
+     - ``W + 6``
+     - 20
 
-``|d|`` is at most ``2^(W+3) + 2^(W-1)`` and ``|QE_j|`` at most
-``2^(W+2j-1) + 17``, so ``v_j`` and ``f`` fit the width in the table and
-nothing wraps.
+``|d|`` is at most ``2^(W+3) + 2^(W-1)`` and ``|QE_1|`` at most
+``2^(W+1) + 17``, so ``f`` fits the width in the table and nothing wraps.
 
-In hardware, ``QE_j[n+1]`` is formed in the cycle after the subtraction of
-sample ``n``, from the residual register (``N_1``), the registered top bits of
-``v_(j-1)[n]`` and ``V_j``. Its Booth rows are reduced to two carry-save rows,
-added and held until the next residual. In the subtraction cycle of sample
-``n+1``, ``f`` and every ``v_j`` with ``j < D`` are each formed from the
-sample, the prediction and the held products as one sum. The sum runs beside
-the residual's own subtraction and saturation and starts from the same
-registers. ``f``'s sign is registered for the update in the next cycle and
-``v_j``'s top bits for the next product.
+In hardware, ``QE_1[n+1]`` is formed in the cycle after the subtraction of
+sample ``n``, from the residual register (``N_1``) and ``V_1``. Its Booth rows
+are reduced to two carry-save rows, added and held until the next residual.
+In the subtraction cycle of sample ``n+1``, ``f`` is formed from the sample,
+the prediction and the held product as one sum. The sum runs beside the
+residual's own subtraction and saturation and starts from the same
+registers, and ``f``'s sign is registered for the update in the next cycle.
 
 The error ``f[n]`` holds the difference of sample ``n`` and, through the
-products, those of samples ``n-1`` to ``n-D`` (two at ``SLOTS = 3``). Each of
-them was formed with the taps that predicted its own sample, so the newest
-term is as fresh as the residual and the oldest is ``D`` samples older. The
-taps themselves keep the staleness given above.
+product, that of sample ``n-1``. Each was formed with the taps that predicted
+its own sample, so the newest term is as fresh as the residual and the older
+one is a sample older.
 
 Slot timing
 ~~~~~~~~~~~
@@ -303,29 +368,47 @@ At the full cadence, with sample ``n`` presented at the slot's input in cycle
    * - 0
      - sample ``n`` presented, update of sample ``n-1``
      - rows of ``Q_j[n]``
-     - ``QE_j[n]`` from ``e[n-1]`` and ``v[n-1]``
+     - ``QE_1[n]`` from ``e[n-1]``
    * - 1
      - subtraction ``e[n]``, Booth rows of ``p[n+1]``
      - sums ``u_j[n]``
-     - sums ``v_j[n]``, sign of ``f[n]``
+     - sum ``f[n]`` and its sign
    * - 2
      - ``e[n]`` leaves, final add of ``p[n+1]``, update of sample ``n``
      - ``r[n]`` into the update registers
-     - ``QE_j[n+1]`` from ``e[n]`` and ``v[n]``
+     - ``QE_1[n+1]`` from ``e[n]``
 
 Cycle 2 is cycle 0 of sample ``n+1``. Taps updated in cycle 2 of sample
 ``n`` feed the Booth rows in cycle 1 of sample ``n+1`` and the final add in
 its cycle 2. The subtraction and the error's sign of sample ``n+2`` follow in
-its cycle 1 and its update in cycle 2, four cycles in all. The error's
-older terms are differences of earlier samples: in slot 0, ``f[n]`` holds
-the difference of sample ``n-2``, which was predicted with the taps after
-the update of sample ``n-4``. The requirements' bound (five cycles, taps at
-most three samples stale) is met by the loop through the newest term, and not
-by that older term, whose loss was within 1.6 dB of an error formed with the
-current taps in the review's model (design review S12, open). With a longer
-gap between samples,
-the prediction, the held products and the update registers wait with their
-sample, so the results do not depend on the gaps.
+its cycle 1 and its update, with the window, in cycle 2, four cycles in all.
+The slot keeps the window's centres, taken from the command when it is
+loaded, so the window compares the new tap with registered values only.
+
+The update of sample ``n`` is steered by these terms. The age is counted from
+the update that last changed the taps that formed the term to the update that
+the term steers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Formed with the taps after the update of sample
+     - Age in samples
+   * - prediction of the difference ``d[n]``
+     - ``n-2``
+     - 2
+   * - ``d[n-1]``, through ``QE_1[n]`` (every slot but the last)
+     - ``n-3``
+     - 3
+   * - regressor ``r[n-1]``, ``r[n-2]``
+     - none (formed from the input alone)
+     - 
+
+The oldest term is three samples old, as the requirements allow, and the loop
+closes in four cycles against the bound of five. With a longer gap between
+samples, the prediction, the held product and the update registers wait with
+their sample, so the results do not depend on the gaps.
 
 Output stage and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,14 +701,15 @@ The peak rule takes exactly one of two equal bins, so a carrier midway between
 two bins becomes a candidate. Bins within two of an assigned bin count as
 assigned, so one carrier takes only one slot.
 
-A slot that became assigned to a new bin gets a new seed, ``e^(j*2*pi*c/512)``
-read from the table while the FFT engine is not reading it. With entry
-``t = table[c mod 256]``:
+A slot that became assigned to a new bin ``c`` gets two new seeds, the
+phasors of bins ``c`` and ``2c mod 512``, read from the table while the FFT
+engine is not reading it. The phasor of bin ``b`` is ``e^(j*2*pi*b/512)``.
+With entry ``t = table[b mod 256]``:
 
 .. code-block:: text
 
-   c <  256:  seed = (t.cos, sat_16(-t.minus_sin))
-   c >= 256:  seed = (sat_16(-t.cos), t.minus_sin)
+   b <  256:  phasor = (t.cos, sat_16(-t.minus_sin))
+   b >= 256:  phasor = (sat_16(-t.cos), t.minus_sin)
 
 At a scale of 32,767, +1.0 and -1.0 are both representable, and the
 saturating negation keeps a table value of -32,768 from wrapping.
@@ -645,8 +729,8 @@ Pass timing
 
 At the full cadence the previous epoch's tracking ends about 200 cycles into
 the epoch. The pass reads the persistence memory in at most ``SLOTS + 1``
-sweeps of 512 words, about 2,600 cycles with four slots. Its table reads
-wait while the engine reads the table itself, at most about 520 cycles during
+sweeps of 512 words, about 2,600 cycles with four slots. Its table reads,
+two for each new seed, wait while the engine reads the table itself, at most about 520 cycles during
 a frame load. The tracker starts on the
 epoch's own frame A no earlier than cycle 3,930, after the pass has finished
 with the persistence memory, and the commands are ready thousands of cycles
