@@ -221,6 +221,11 @@ Two bounds follow, whatever else is on the input.
   With one slot that is at most 4.27 dB, with three 12.8 dB. This is the
   bound that the testbench holds every carrier without a slot to.
 
+Release 1.0 seeds ``w0 = e^(jw)`` and ``w1 = 0``, has no window and applies
+every section to the error. Release 1.1 brings the seeds, the window and the
+single error section into the 1.0 layouts as a functional ECO, and release
+1.0 still builds from the unchanged RTL.
+
 Regressor
 ~~~~~~~~~
 
