@@ -176,8 +176,8 @@ the seeded slot with the gain
 
    G(D) = |1 - e^(jD)| * |1 + e^(jD) / 2|
 
-which is at most 1.59 (4.03 dB, at ``D`` near 138 degrees) and 1.0 opposite
-the bin. A slot does not own these carriers, but it cannot avoid raising some
+which is at most 1.59 (4.03 dB, at ``D`` near 97 degrees, 138 bins away)
+and 1.0 opposite the bin. A slot does not own these carriers, but it cannot avoid raising some
 of them, since the requirements make it a two-tap predictor whose prediction
 is subtracted. A seed of ``w0 = e^(jw)`` and ``w1 = 0`` has the gain
 ``|1 - e^(jD)|``, up to 2.0 (6.0 dB). Three such slots on bins 100, 150 and
@@ -191,35 +191,56 @@ and likewise for ``A1`` with ``seed2``:
 .. code-block:: text
 
    centre = t >>> 1                            (units of M, 2^-15)
-   window(a) = ((centre + 511) << 16) + 65535  if (a >>> 16) > centre + 511
-             = (centre - 512) << 16            if (a >>> 16) < centre - 512
+   window(a) = ((centre + 127) << 16) + 65535  if (a >>> 16) > centre + 127
+             = (centre - 128) << 16            if (a >>> 16) < centre - 128
              = a                               otherwise
 
-so ``M`` never leaves ``centre - 512`` to ``centre + 511``, a distance of
-2^-6 from the seed. Without the window, a carrier that has no active slot
+so ``M`` never leaves ``centre - 128`` to ``centre + 127``, a distance of
+2^-8 from the seed. Without the window, a carrier that has no active slot
 stays in every slot's error and regressor, the slots drift towards a joint
 predictor of all carriers and the assigned carriers end only a few dB down
-(design review S11). With it, the update can still turn and shorten the taps
-enough to follow a carrier up to one bin off its slot's bin (a distance of
-about 0.012 per tap is needed there, against 0.0156), but no carrier can
-pull the slot away from its own.
+(design review S11). With it, no carrier can pull the slot away from its own.
+The seeded response alone leaves a carrier one bin off the slot's bin 34.7
+dB down (``G`` is 0.0184 there), and the update deepens that within the
+window. A window of 2^-6 let a carrier without a slot hold a slot's taps at
+a corner, and the upstream slots' gains then left an assigned carrier 16.6 dB
+down at the output (design review S14).
 
-Each part of ``M`` differs from the exact seed by at most ``2^-6 + 2^-14``
+Each part of ``M`` differs from the exact seed by at most ``2^-8 + 2^-14``
 (the window, the table's rounding at a scale of 32,767 and the halving), so
-each tap lies within ``sqrt(2) * (2^-6 + 2^-14)`` of ``e^(jw) / 2`` or
+each tap lies within ``sqrt(2) * (2^-8 + 2^-14)`` of ``e^(jw) / 2`` or
 ``e^(j2w) / 2``, and the response of an active slot at any frequency differs
-from the seeded one by at most ``E = 2 * sqrt(2) * (2^-6 + 2^-14) = 0.0444``.
-Two bounds follow, whatever else is on the input.
+from the seeded one by at most ``E = 2 * sqrt(2) * (2^-8 + 2^-14) = 0.0112``.
+A carrier at frequency ``v`` therefore leaves slot ``s`` with at most
+``G(w_s - v) + E`` times its amplitude, whatever else is on the input, and
+three bounds follow for the whole cascade.
 
-* The slot's own carrier leaves it at most ``G(D) + E`` times its amplitude,
-  27.1 dB down on the bin, 25.4 dB half a bin off and 24.0 dB one bin off.
-  Slots downstream then apply their own gains to it.
-* A carrier at frequency ``v`` leaves slot ``s`` with at most
-  ``G(w_s - v) + E`` times its amplitude. A carrier that no active slot owns
-  is therefore raised by the cascade by at most
-  ``R(v) = sum over the active slots s of 20 * log10(G(w_s - v) + E)`` dB.
-  With one slot that is at most 4.27 dB, with three 12.8 dB. This is the
-  bound that the testbench holds every carrier without a slot to.
+* A carrier that no active slot owns is raised by at most
+  ``R(v) = sum over the active slots s of 20 * log10(G(w_s - v) + E)`` dB,
+  at most 4.09 dB for each active slot and 12.3 dB with three.
+* A carrier owned by slot ``o``, at a distance ``D`` from its bin, ends at
+  most ``A(v) = 20 * log10(G(D) + E) + sum over the other active slots s of
+  20 * log10(G(w_s - v) + E)`` dB against its input level. The first term is
+  -39.0 dB on the bin, -33.8 dB half a bin off and -30.6 dB one bin off, so
+  with three slots an owned carrier within one bin of its slot's bin ends at
+  least 22.4 dB down whatever else is on the input.
+* The output saturates at 8,191, so a carrier without a slot clips the output
+  once its input amplitude reaches ``8191 / 10^(R(v)/20)``, 1,991 counts
+  (-12.3 dBFS) where three slots lie near their gain peak. The clipping's
+  products then land on other carriers, owned ones among them, and those are
+  no longer held to ``A(v)``. A carrier that strong normally becomes
+  persistent and takes a slot, and the integration notes give the limit.
+
+The testbench holds every carrier without a slot to ``R(v)`` and every owned
+carrier to ``A(v)`` and to 20 dB.
+
+The update moves a tap part by about ``|r| * 2^(-1-mu)`` units of ``M`` per
+sample, against the window's 256. With carriers of a few thousand counts and
+``STEP`` below 8, the taps cross the window in a few updates and spread
+every carrier over the band, which raises the broadband floor (by 6.7 dB at
+``mu`` 8 and 20 dB at ``mu`` 4 in a review model with a window of 2^-6). The
+carrier bounds above hold at every ``STEP``, and the reset value 8 is the
+lowest that we recommend.
 
 Release 1.0 seeds ``w0 = e^(jw)`` and ``w1 = 0``, has no window and applies
 every section to the error. Release 1.1 brings the seeds, the window and the
@@ -296,10 +317,13 @@ was predicted with taps four samples older than the update that it steers,
 against the requirements' bound of three (design review S12). The own carrier
 is then turned in the regressor by the angles of all ``D`` sections and in the
 error by the first alone. At ``SLOTS = 3`` that leaves slot 0 with one
-section's angle between the two, and one section turns by less than 90
-degrees, because ``|V_j| < 1``. The carrier of the slot two places downstream
-stays in slot 0's error, and the tap window keeps it from pulling the
-taps.
+section's angle between the two. One section turns the own carrier by less
+than 90 degrees except where ``|V_j|`` reaches 1, which the floor of
+``>>> 4`` allows on 245 of the 512 bins (up to 1.0006). There the turn can
+pass 90 degrees only for an own carrier within about 3 bins of that slot's
+bin, where the section's gain is below -29 dB. The carrier of the slot two
+places downstream stays in slot 0's error, and the tap window keeps it from
+pulling the taps.
 
 With ``d[n]`` the difference before saturation (``x[n] - p[n]`` while the
 slot is active and ``x[n]`` while it is inactive, so that ``e[n] =
