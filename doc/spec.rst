@@ -158,6 +158,14 @@ set:
 * from sample ``N0`` on, the slot is in the new state. With the definitions
   above, ``p[N0]`` and ``p[N0+1]`` both use the seed.
 
+A slot downstream of one that starts or stops cancelling a carrier at ``N0``
+predicts ``N0`` and ``N0+1`` from inputs that still held that carrier, or
+did not. For the first ``2 * (SLOTS - 1)`` samples after a load, the residual
+can therefore exceed its steady level by up to about the amplitude of each
+such carrier, and can saturate at the output (at ``N0`` and ``N0+2`` in a
+review model, design review S21). From then on the slots settle as the tap
+window allows.
+
 An inactive slot has zero taps and makes no update. Its multipliers keep
 running on zero taps, and the subtractor takes zero, so it passes its input
 exactly. Only the tap and update registers are clock gated.
@@ -231,16 +239,17 @@ three bounds follow for the whole cascade.
   no longer held to ``A(v)``. A carrier that strong normally becomes
   persistent and takes a slot, and the integration notes give the limit.
 
-The testbench holds every carrier without a slot to ``R(v)`` and every owned
-carrier to ``A(v)`` and to 20 dB.
-
-The update moves a tap part by about ``|r| * 2^(-1-mu)`` units of ``M`` per
-sample, against the window's 256. With carriers of a few thousand counts and
-``STEP`` below 8, the taps cross the window in a few updates and spread
-every carrier over the band, which raises the broadband floor (by 6.7 dB at
-``mu`` 8 and 20 dB at ``mu`` 4 in a review model with a window of 2^-6). The
-carrier bounds above hold at every ``STEP``, and the reset value 8 is the
-lowest that we recommend.
+These bounds treat each slot as a fixed filter inside its window, so they
+hold only while the taps move slowly. The update moves a tap part by about
+``|r| * 2^(-1-mu)`` units of ``M`` per sample, against the window's 256.
+With ``STEP`` below 6 and a carrier of a few thousand counts, the taps cross
+the window in a few updates, and the prediction then carries that motion
+times the strong carrier onto the other carriers' frequencies. A review
+model left an owned carrier of 30 counts only 7 dB down at ``STEP`` 2 beside
+an owned carrier of 7,000 (design review S20). The bounds hold for ``STEP``
+6 to 15, the reset value is 8, and the testbench holds every carrier without
+a slot to ``R(v)`` and every owned carrier to ``A(v)`` and to 20 dB at
+``STEP`` 8.
 
 Release 1.0 seeds ``w0 = e^(jw)`` and ``w1 = 0``, has no window and applies
 every section to the error. Release 1.1 brings the seeds, the window and the
