@@ -35,9 +35,30 @@ tracker, is about 3.6 mm through the channel. With the kit's wire resistance
 and a repeated buffer at the slow corner, that is roughly 1.1 ns of the 8.08 ns
 that the period leaves. The channel has about 790 tracks on Metal2 and Metal4
 for about 200 nets that must cross it, and every memory has its pins towards
-the logic that reads it, so no fault was shown there. S6, S11, S12 and S13 are
-still open. The last column names the testbench run (``+test=NAME``) or flow
-run that covers it.
+the logic that reads it, so no fault was shown there.
+
+The slot change of release 1.1 (two seeds, the tap window and one error
+section) was reviewed twice from the requirements and the specification
+alone, each time by a reader who had no part in it and who worked the cases
+on a bit-level model of the cascade written from the specification. The
+first reading worked a slot whose carrier leaves, pairs of slots on bins 100
+and 101 and on 100 and 103 with carriers on, between and beside the bins,
+the loop and tap ages, the widths of the window for any table contents, the
+three S11 cases, off-bin and full-scale carriers, bins 0, 128, 256 and 384,
+and 200 random scenes with a carrier without a slot. It found S14 to S19,
+and the window was narrowed from 2^-6 to 2^-8 for S14. The second reading
+worked the same classes on the narrowed window with 400 random scenes and
+every ``STEP`` from 0 to 15, and found S20 and S21. At ``STEP`` 8 no scene
+missed ``A(v)``, ``R(v)`` or 20 dB, the worst owned carrier ended 27.6 dB
+down, a carrier whose slot stays active after it leaves changed the other
+carriers by under 0.05 dB, and the neighbouring pairs ended 51.9 to 92.8 dB
+down. Neither reading modelled the RTL, input gaps, ``SLOTS`` other than 3,
+the tracker and allocator, or runs longer than ten epochs.
+
+S6 and S13 stand as accepted and fixed below, and S15, S19, S20 and S21 are
+accepted as limits that the specification and the integration notes state.
+The last column names the testbench run (``+test=NAME``) or flow run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -262,16 +283,20 @@ run that covers it.
        100, 150 and 200 on slots, 1,500 at bins 300 and 400 without): the
        assigned carriers end 20, 6.5 and 3.3 dB down. In the S9 case, a
        hold-off of slot 1 with its carrier still present takes slots 0 and 2
-       from 77 dB or more to 14 and 17 dB. The error sections change none of
-       this, because an inactive slot's coefficient is zero. Worked at
-       ``STEP`` 8 with noise of 4 counts rms per part.
+       from 77 dB or more to 14 and 17 dB. Worked at ``STEP`` 8 with noise
+       of 4 counts rms per part.
      - serious
-     - Open. Confine each slot's update to its own carrier, for example by
-       holding ``w0`` within a small distance of the seed and ``w1`` near
-       zero. A bound of 1/64 kept slot 0's carrier 70 dB down in the first
-       case but raised the two waiting carriers by 3 and 6 dB, so the choice
-       needs a decision and a review of its own.
-     - none yet
+     - Fixed in release 1.1. Each tap part stays within 2^-8 of its seed,
+       so no carrier can pull a slot off its own, and the seeds are
+       ``e^(jw)/2`` and ``e^(j2w)/2``, a second zero opposite the own
+       carrier that lowers the slot's peak gain at other frequencies from
+       2.0 to 1.59. With one seed of ``e^(jw)``, three slots raised the
+       carrier at bin 400 by 17 dB and it clipped the output. The
+       specification bounds the raise of a carrier without a slot
+       (``R(v)``) and the level of an owned one (``A(v)``).
+     - ``lone_slot``, ``five_carriers``, ``held_slot`` (release 1.0: 3.0,
+       0.4 and 14.4 dB, all fail; release 1.1: 42.0, 39.7 and 36.0 dB,
+       every carrier within its bound); pass
    * - S12
      - The update of sample ``n`` takes its sign from ``f[n]``, which holds
        ``d[n-2]`` through two products, and ``d[n-2]`` was predicted with the
@@ -279,17 +304,15 @@ run that covers it.
        tap change therefore steers an update eight cycles later (``p[n-2]``,
        ``e[n-2]``, ``QE_1[n-1]``, ``v_1[n-1]``, ``QE_2[n]``, sign of
        ``f[n]``), with taps four samples old, against the five cycles and
-       three samples stale that the specification's bound allows. The
-       specification counts only the newest term. No loss was seen from it.
-       With the S9 carriers moved off bin (100.3, 150.4 and 230.2), ``STEP`` 0
-       to 8 gave suppression within 1.6 dB of an error formed from the current
-       taps.
+       three samples stale that the specification's bound allows.
      - minor
-     - Open. The specification should give the delays of the error's older
-       terms (three and four samples in slot 0) against the bound, with the
-       convergence argument that allows them, or the bound should be
-       restated for the prediction alone.
-     - none yet
+     - Fixed in release 1.1. The error takes only the first section, so its
+       older term is ``d[n-1]``, three samples old, and the tap window keeps
+       the carrier two slots downstream from pulling slot 0. The slot timing
+       table gives the age of every term.
+     - every run: the model records the taps behind each term and the bench
+       fails on an age over three (``FIGURE term_age_max`` 3; a model that
+       also counted ``d[n-2]`` failed with 4); pass
    * - S13
      - The specification's rule gives a frame band of 177 to 201 um on the
        table's areas. At 186 um, revision B's slot band has 1.63 mm² free
@@ -307,3 +330,76 @@ run that covers it.
        is at 52.4% and A's at 46.9%. A band sized over the banks alone
        (209 um) drew slot 0 into the frame band and was dropped.
      - Runs 010 and 013
+   * - S14
+     - With a window of 2^-6, a carrier without a slot holds a slot's taps at
+       a window corner, and the upstream slots' gains then raise the owned
+       carrier. Slots on bins 62, 338 and 200, carriers of 2,000 at 62, 338
+       and 199 and 1,500 at 248 without a slot: bin 199 ends 16.6 dB down.
+       8 of 200 random scenes ended between 18.7 and 20.0 dB.
+     - serious
+     - Fixed. The window is 2^-8, so an owned carrier within one bin of its
+       slot's bin ends at least 22.4 dB down with three slots, and the
+       specification states that bound at the output.
+     - ``five_carriers``, ``held_slot`` hold every owned carrier to ``A(v)``;
+       the second review's 400 random scenes; pass
+   * - S15
+     - A carrier without a slot still clips the output once the cascade
+       raises it past full scale, and the clipping's products land on owned
+       carriers. Slots on 89, 325 and 147 with carriers of 1,000 and a free
+       carrier at 463: bin 147 is 27.9 dB down at 2,600 counts and 9.0 dB at
+       3,000.
+     - serious
+     - Accepted. The slot is a predictor whose prediction is subtracted, so
+       some frequencies are raised, and the two-zero seed keeps that to 4.09
+       dB a slot. The specification gives the clipping level (1,991 counts
+       at worst with three slots), and the integration notes repeat it. A
+       carrier that strong normally becomes persistent and takes a slot.
+     - none; the limit is documented
+   * - S16
+     - The unit interfaces still gave a 34-bit command with one seed.
+     - minor
+     - Fixed. The specification gives the 1.1 command layout.
+     - ``seeds``: both seeds of every slot after a load; pass
+   * - S17
+     - The gain peak was placed at 138 degrees, where ``G`` is 1.33. It lies
+       at 97 degrees, 138 bins away.
+     - minor
+     - Fixed in the specification. The bounds were right.
+     - none needed
+   * - S18
+     - ``V = seed >>> 4`` reaches a magnitude of 1.0006 on 245 bins, so one
+       section can turn the own carrier past 90 degrees within about three
+       bins of the slot two places downstream.
+     - minor
+     - The statement is corrected. The section's gain there is below -29 dB,
+       and slots on one bin or one bin apart still ended 63.6 to 81.7 dB
+       down in the review's model.
+     - ``offbin``, ``seeds``; pass
+   * - S19
+     - Below ``STEP`` 8 the taps cross the window in a few updates and raise
+       the broadband floor, by 20 dB at ``STEP`` 4 and 30 dB at 0 (window of
+       2^-6).
+     - minor
+     - Accepted and stated with S20.
+     - none
+   * - S20
+     - The carrier bounds assume slow taps. At ``STEP`` 2, beside an owned
+       carrier of 7,000 at bin 100 on slot 2, owned carriers of 30 counts at
+       bins 238 and 474 end only 7.3 and 15.0 dB down against ``A(v)`` of
+       -34.4 dB. 3 or 4 of 200 random scenes miss at ``STEP`` 0 to 4, none
+       from 6 up.
+     - serious
+     - Accepted. The specification states that the bounds hold for
+       ``STEP`` 6 to 15 and that lower values spread strong carriers onto
+       the others. The reset value is 8.
+     - ``carriers`` at ``STEP`` 6 and the three S11 runs at 8; pass
+   * - S21
+     - At a load, a slot downstream of one that starts or stops cancelling a
+       carrier predicts from inputs that still held it, so the residual of
+       the first samples can exceed its steady level and saturate. The five
+       carriers at 200 random phase sets saturated at ``N0`` or ``N0+2`` in
+       40 of them.
+     - minor
+     - Accepted. The specification and the interface give the excursion
+       (the first ``2 * (SLOTS - 1)`` samples after a load).
+     - none

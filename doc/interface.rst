@@ -168,7 +168,9 @@ Addresses are byte offsets. Fields not listed read as zero and ignore writes.
    * - 0x014
      - ``STEP``
      - RW
-     - ``4*s+3:4*s`` step exponent ``mu`` of slot ``s`` (reset 8 for every slot)
+     - ``4*s+3:4*s`` step exponent ``mu`` of slot ``s`` (reset 8 for every
+       slot). The specification's carrier bounds hold for 6 to 15; lower
+       values let strong carriers spread onto the others.
    * - 0x018
      - ``TABLE_ADDR``
      - RW
@@ -334,6 +336,11 @@ where the top-level testbench checks the case.
    * - Seed load against samples
      - A slot changes state between the last sample of an epoch (position
        4095) and the first of the next, never inside a sample's computation.
+       For the first ``2 * (SLOTS - 1)`` samples after a load, the residual
+       can exceed its steady level by up to about the amplitude of each
+       carrier that a slot upstream starts or stops cancelling, and can
+       saturate, because the slots downstream predict those samples from
+       inputs taken before the change.
      - ``seeds``
    * - ``SLOT_STATUS`` read across an epoch boundary
      - ``BIN`` and ``PINNED`` change one cycle after position 4095 leaves the

@@ -1269,10 +1269,11 @@ handshakes between units follow these rules.
    * - ``x_*``, ``e_*``, ``command_*``
      - A slot registers its input sample with ``x_apply`` (first register) and
        its residual with ``e_apply`` (second register). ``command_in`` holds
-       34 bits per slot, slot ``s`` at bits ``34*s+33:34*s``:
-       load (33), active (32), seed_r (31:16), seed_i (15:0). It is stable
-       while ``apply_armed`` is high and the slot registers it once and
-       passes it on.
+       66 bits per slot. Slot ``s`` has its head at bits ``34*s+33:34*s``,
+       load (33), active (32), seed_r (31:16) and seed_i (15:0), and its
+       second seed at bits ``34*SLOTS+32*s+31:34*SLOTS+32*s``, seed2_r
+       (31:16) and seed2_i (15:0). It is stable while ``apply_armed`` is high
+       and the slot registers it once and passes it on.
    * - ``frame_ready``
      - Pulses from capture: bit 0 when position 511 is written, bit 1 when
        position 767 is written, in a processed epoch.
