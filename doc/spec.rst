@@ -422,6 +422,13 @@ its cycle 2. The subtraction and the error's sign of sample ``n+2`` follow in
 its cycle 1 and its update, with the window, in cycle 2, four cycles in all.
 The slot keeps the window's centres, taken from the command when it is
 loaded, so the window compares the new tap with registered values only.
+Because a load puts every tap part at its centre and every update is
+windowed, a tap part is always inside its window before an update. The
+hardware relies on that and decides the window from the tap's position in
+the window plus the update term, one short sum beside the accumulation,
+rather than comparing the new tap with both edges. A state scanned in with a
+tap outside its window is therefore not windowed as the equations say, which
+no functional sequence from reset can reach.
 
 The update of sample ``n`` is steered by these terms. The age is counted from
 the update that last changed the taps that formed the term to the update that
