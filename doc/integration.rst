@@ -374,6 +374,47 @@ buffer must delay the raw trace and timestamp by the same amount.
 After both resets, software loads the window and twiddle table and sets
 ``CTRL.ENGINE_ENABLE``, as the RFI canceller interface describes.
 
+Carriers and signal levels
+--------------------------
+
+Release 1.1 changes what the slots do to the signal, and the chip's gain plan
+should allow for it. Every figure here is from the specification's bounds,
+and the testbench holds the runs ``lone_slot``, ``five_carriers`` and
+``held_slot`` to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Owned carrier within one bin of its slot's bin, three slots active
+     - no bound; 3.0 dB down in ``lone_slot``
+     - at least 22.4 dB down
+   * - Largest raise of a carrier without a slot, for each active slot
+     - 6.0 dB with seeded taps, no bound once they move
+     - 4.1 dB
+   * - Largest raise of a carrier without a slot, three active slots
+     - 18.1 dB with seeded taps, no bound once they move
+     - 12.3 dB
+   * - Input level at which a carrier without a slot can clip the output
+     - 1,024 counts (-18.1 dBFS) with seeded taps
+     - 1,991 counts (-12.3 dBFS)
+   * - ``STEP`` range in which the bounds hold
+     - none stated
+     - 6 to 15 (reset value 8)
+
+A carrier without a slot is raised by the slots' own responses, since each
+slot subtracts a prediction. Below the clipping level that is all it
+suffers. Above it the output saturates, the clipping's products fall on other
+carriers, and those are no longer held to their bounds. Such a carrier
+normally becomes persistent and takes a slot within two epochs, unless every
+slot holds a stronger one. For the first ``2 * (SLOTS - 1)`` samples after
+an epoch boundary at which a slot is loaded or released, the residual can
+exceed its steady level by up to about the amplitude of the carrier whose
+cancellation starts or stops, and can saturate. The event buffer sees such a
+step at most once per epoch (68 us).
+
 Views
 -----
 
