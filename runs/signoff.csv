@@ -6,6 +6,7 @@ rfi_canceller_a,bench_slots,3
 rfi_canceller_a,cell_area_um2,1.22808e+06
 rfi_canceller_a,core_area_um2,3.53495e+06
 rfi_canceller_a,die_area_um2,3.5689e+06
+rfi_canceller_a,die_aspect_ratio,2.4856
 rfi_canceller_a,excepted_endpoints,6532
 rfi_canceller_a,exceptions,16
 rfi_canceller_a,hold_slack_ns,0.073174
