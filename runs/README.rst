@@ -244,8 +244,26 @@ area over the core.
      - 0
      - clean
      - 3.22 mm² core, 64.2%
+   * - `018 <018-clean-signoff.rst>`_, A
+     - ``make signoff`` of release 1.0 from a clean checkout, one pass
+     - +0.109
+     - 0.00
+     - passes
+     - 0.073
+     - 0
+     - clean
+     - 3.53 mm² core, 58.7%
+   * - `018 <018-clean-signoff.rst>`_, B
+     - the same, revision B
+     - +0.039
+     - 0.00
+     - passes
+     - 0.057
+     - 0
+     - clean
+     - 3.22 mm² core, 64.2%
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 017, and sign-off's ``record`` check holds later
+here on the layouts of run 017 (revision A's die aspect ratio from run 018), and sign-off's ``record`` check holds later
 runs to it.

@@ -13,25 +13,29 @@ neighbour.
 
 ![Revision B routed, coloured by unit (run 017)](runs/017-revision-b-units.png)
 
-**Release 1.0: both revisions are signed off.** `make signoff` on the
-netlist frozen at 10aae42 (run 017, layouts from commit b6ac1a1, post-route
-ECO from d3f52ef) built both revisions to GDS, and `signoff run --release`
-gave SIGNOFF PASS on `rfi_canceller_a` and `rfi_canceller_b` at commit
-6f485f0, on the same layouts. `make signoff` was started three times in
-that clone while the ECO was fixed, with the layouts kept, and the views ran
-again after a fix, as run 017's record describes; no uninterrupted run of the
-final commit has been made yet. Every one of our own scripts passes, and
-`signoff/pending` is empty. The design review leaves S11 (serious: a carrier
-without an active slot pulls the assigned slots off their own carriers) and
-S12 (the error's older terms use taps four samples old, against the bound of
-three) open, with their reasons in the design review.
+**Release 1.0: both revisions are signed off.** `make signoff` from a clean
+checkout of 06909b1, with the netlist frozen at 10aae42, rebuilt both
+revisions to GDS in one pass of 3 h 6 min (run 018) and reproduced every
+figure of release 1.0's first sign-off (run 017). `signoff` gave SIGNOFF PASS
+on `rfi_canceller_b`, and on `rfi_canceller_a` every check but `record`,
+which lacked a value for the die aspect ratio that the locked limits had just
+made a goal; that figure was recorded from the same layout in 1ea337f. Every
+one of our own scripts passes, and `signoff/pending` is empty.
+
+**Release 1.1 is in progress.** It keeps each slot on its own carrier
+(design review S11) and holds every term of the error to three samples
+(S12): two seeds per slot, a tap window of 2^-8 around them and one error
+section, specified, reviewed twice and passing every testbench run on the
+patched RTL. The change is the patch in `eco/`, which `make eco-src` applies
+to a copy. It is brought into release 1.0's routed layouts as a functional
+ECO (`make functional-eco`), which is not yet closed or signed off.
 
 ## Targets
 
 | Target | Requirement | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | +0.109 ns | +0.039 ns | 017, sign-off |
-| Hold, all corners | >= 0 | +0.073 ns | +0.057 ns | 017, sign-off |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | +0.109 ns | +0.039 ns | 017 and 018, sign-off |
+| Hold, all corners | >= 0 | +0.073 ns | +0.057 ns | 017 and 018, sign-off |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | pass | 017, sign-off |
 | Port register skew | within 0.5 ns of the mean | 0.132 ns | 0.166 ns | 017, sign-off |
 | Clock-pin slew, typical | <= 150 ps | 76 ps | 66 ps | 017, sign-off |
@@ -39,26 +43,25 @@ three) open, with their reasons in the design review.
 | DRC, routing | clean | clean | clean | 017, sign-off |
 | LVS, antenna | clean | clean | clean | 017, sign-off |
 | RTL against layout, equivalence, gate simulation | pass | pass | pass | 017, sign-off |
-| Die | | 2,978.40 x 1,198.26 um | 2,712.96 x 1,198.26 um | 017 |
+| Die | | 2,978.40 x 1,198.26 um | 2,712.96 x 1,198.26 um | 017 and 018 |
 | Core | about 2.5:1 | 2,968.80 x 1,190.70 um (2.49:1) | 2,703.36 x 1,190.70 um | 017 |
-| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 017, own script |
-| Final utilization | | 58.70% | 64.23% | 017, own script |
+| Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 017 and 018, own script |
+| Final utilization | | 58.70% | 64.23% | 017 and 018, own script |
 | West and south pins, east pin order and heights | B equal to A | | equal, on the databases and the LEF abstracts | 017, own scripts |
 | Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 017, bench on RTL and own script on both final netlists |
 | Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | same netlist | bench `workload` |
-| Multi-carrier cancellation | each slot cancels one carrier, 20 dB | `carriers` 46 dB and more, `seeds` 48.7 dB, `offbin` 43.9 dB | same netlist | bench; design review S11 open |
+| Multi-carrier cancellation | each slot cancels one carrier, 20 dB | 1.0: `carriers` 46 dB and more, `seeds` 48.7 dB, `offbin` 43.9 dB; with carriers that have no slot (`lone_slot`, `five_carriers`, `held_slot`) 3.0, 0.4 and 14.4 dB, failing | same netlist | bench; design review S11 |
+| Multi-carrier cancellation, release 1.1 | the same, and the specification's bounds on carriers with and without a slot | `lone_slot` 42.0 dB, `five_carriers` 39.7 dB, `held_slot` 36.0 dB, `carriers` 39.5 dB and more, all within their bounds | same netlist | bench on the patched RTL |
 | Coverage | 90% of lines and branches | 99.7% and 98.1% | | 017 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | | 017 |
 | Cells | 32,000 planned, 96,000 by sign-off's count | 77,876 (92,987 with synthesis buffers) | same netlist | RTL frozen at 10aae42 |
-| Power, workload | | 79.7 mW | 79.6 mW | 017, sign-off |
+| Power, workload | | 79.7 mW | 79.6 mW | 017 and 018, sign-off |
 
-Closed in this round: setup in both revisions, revision B's capacitance pin
-and the routing and DRC damage of the ECO (runs 016 and 017). The flow's
-estimates now use layer capacitances fitted to our own extraction, the
-post-route ECO extracts in a separate process and reroutes only the nets
-that it changed, and flip-flops far from their clock buffer get one of their
-own. Open: design review S6 (the slots' size against the plan, accepted),
-S11 and S12.
+Closed in this round: release 1.0 rebuilt in one pass from a clean checkout
+(run 018), and design review S11 and S12 fixed in the specification, the
+model, the testbench and the patched RTL of release 1.1 (not yet in a
+layout). Open: release 1.1's functional ECO and its sign-off, and design
+review S6 (the slots' size against the plan, accepted).
 
 ## Layout of the repository
 
@@ -67,6 +70,7 @@ S11 and S12.
 | `rtl/` | SystemVerilog, one module per file; `rfi_canceller.sv` is the top |
 | `model/` | bit-accurate reference model, a package that the testbench imports |
 | `tb/` | self-checking top-level testbench, twelve runs, and a clock-gate model for netlist simulation |
+| `eco/` | release 1.1's change to the RTL, model and testbench, as a patch on release 1.0's sources, and the make rules of its functional ECO |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, clock tree, wire estimates, post-route ECO, reports |
 | `scripts/` | our own checks: floorplan and scan, scan shift, four-state, latency, utilization, pins, TopMetal2 spacing, revision B's abstract; feed points for IR; port timing of the views |
