@@ -267,3 +267,6 @@ step-netlist-cases:
 	  tclsh scripts/four_state.tcl DAMAGED $(NETSIM)/cases/reset/run
 	$(RECORD) cases-latency tclsh scripts/netsim_case.tcl tests/cases/netlist_latency_output_stage.tcl $(FINAL)/b_eco/6_final.v $(NETSIM)/cases/stage \
 	  tclsh scripts/netlist_latency.tcl $(FINAL)/a_eco/6_final.v DAMAGED $(NETSIM)/cases/stage/run
+
+# Release 1.1, the functional ECO
+include eco/eco.mk
