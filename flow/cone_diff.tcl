@@ -520,13 +520,15 @@ dict for {endpoint new_net} $new_endpoints {
     }
 }
 
-# Proof of the endpoints whose values agree
-# Both cones of a group of such endpoints are written as two modules of kit
-# cells, with the leaves as shared inputs. Yosys maps them to gates and builds
-# their miter, and ABC's &cec proves it, which handles the slots' product
-# trees where a plain SAT call per output did not end in ten minutes. A group
-# that ABC disproves is split in halves until the differing endpoints stand
-# alone. A group without a verdict in the time limit counts as changed.
+# Proofs
+# A group of net pairs, one net of each netlist in a pair, is written as two
+# modules of kit cells with the leaves as shared inputs and a miter that
+# compares each pair. Yosys maps it to gates and ABC's iprove proves all
+# pairs at once, which handles the slots' product trees where a plain SAT
+# call per output did not end in ten minutes. Where ABC finds a difference,
+# its counterexample is simulated on every pair, the pairs that it separates
+# are dropped and the rest proved again. What has no proof in the time limit
+# counts as different.
 proc cone_cells_of {side nets} {
     upvar #0 ${side}_driver driver
     set cells [dict create]
@@ -550,9 +552,9 @@ proc cone_cells_of {side nets} {
     return [dict keys $cells]
 }
 
-proc write_cone_module {channel side module endpoints} {
-    upvar #0 ${side}_endpoints side_endpoints ${side}_type type ${side}_pins pins
-    set nets [lmap endpoint $endpoints {dict get $side_endpoints $endpoint}]
+# One side's cones as a module with outputs e0 to eN, each inverted where asked
+proc write_cone_module {channel side module nets inverted} {
+    upvar #0 ${side}_type type ${side}_pins pins
     set cells [cone_cells_of $side $nets]
     set wires [dict create]
     set body {}
@@ -565,10 +567,12 @@ proc write_cone_module {channel side module endpoints} {
         lappend body "  $type($cell) c[incr index] ([join $connections {, }]);"
     }
     set outputs {}
-    foreach endpoint $endpoints net $nets {
-        set port "e[dict get $::proof_ports $endpoint]"
+    set index 0
+    foreach net $nets invert $inverted {
+        set port "e$index"
+        incr index
         lappend outputs $port
-        lappend body "  assign $port = [proof_net $side $net wires body];"
+        lappend body "  assign $port = [expr {$invert ? "~" : ""}][proof_net $side $net wires body];"
     }
     set inputs [lsort -unique [dict values $::proof_leaves]]
     puts $channel "module $module ([join [concat $inputs $outputs] {, }]);"
@@ -613,70 +617,181 @@ proc proof_leaf {leaf} {
     return [dict get $::proof_leaves $leaf]
 }
 
-proc prove {endpoints folder name} {
-    set ::proof_ports [dict create]
-    set ::proof_leaves [dict create]
-    set index 0
-    foreach endpoint $endpoints {
-        dict set ::proof_ports $endpoint [incr index]
+# Value of a net for one input vector: leaf -> 0 or 1
+proc vector_bit {vector leaf} {
+    if {[dict exists $vector $leaf]} {
+        return [dict get $vector $leaf]
     }
+    return 0
+}
+
+proc vector_value {side net vector} {
+    upvar #0 ${side}_driver driver ${side}_type type ${side}_pins pins
+    upvar 1 cache cache
+    set stack [list $net]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        if {[info exists cache($side,$net)]} {
+            set stack [lreplace $stack[set stack {}] end end]
+            continue
+        }
+        set leaf [leaf_name $side $net]
+        if {$leaf ne ""} {
+            switch -glob -- $leaf {
+                {const:$false} { set bit 0 }
+                {const:$true} { set bit 1 }
+                leaf:*/Q_N { set bit [expr {1 - [vector_bit $vector [string range $leaf 0 end-2]]}] }
+                default { set bit [vector_bit $vector $leaf] }
+            }
+            set cache($side,$net) $bit
+            set stack [lreplace $stack[set stack {}] end end]
+            continue
+        }
+        lassign $driver($net) - cell pin
+        set cell_type $type($cell)
+        set missing {}
+        set arguments {}
+        foreach argument $::function_arguments($cell_type,$pin) {
+            set input_net [dict get $pins($cell) $argument]
+            if {![info exists cache($side,$input_net)]} {
+                lappend missing $input_net
+            } else {
+                lappend arguments $cache($side,$input_net)
+            }
+        }
+        if {[llength $missing]} {
+            lappend stack {*}$missing
+            continue
+        }
+        set stack [lreplace $stack[set stack {}] end end]
+        set cache($side,$net) [expr {[function_${cell_type}_$pin {*}$arguments] & 1}]
+    }
+    return $cache($side,$net)
+}
+
+# Pairs are {old_net new_net inverted}. The result is the list of proved
+# pairs.
+proc prove_pairs {pairs folder name} {
     set verilog $folder/proof_$name.v
-    set channel [open $verilog w]
-    # Leaves are gathered while the modules are written, so both are written
-    # twice and the second pass, with every leaf known, is kept.
-    foreach pass {1 2} {
-        chan truncate $channel 0
-        seek $channel 0
-        write_cone_module $channel old gold $endpoints
-        write_cone_module $channel new gate $endpoints
-    }
-    close $channel
     set miter $folder/proof_$name.aig
-    file delete -force $miter
-    set script [join [list \
-        "read_liberty -ignore_miss_func $::liberty_path" \
-        "read_verilog $verilog" \
-        "hierarchy -check" \
-        "flatten" \
-        "miter -equiv -flatten gold gate miter" \
-        "hierarchy -top miter" \
-        "techmap" \
-        "opt -fast" \
-        "aigmap" \
-        "write_aiger $miter"] "; "]
     set log $folder/proof_$name.log
-    if {[catch {exec timeout $::proof_seconds yosys -q -p $script > $log 2>@1}] || ![file exists $miter]} {
-        puts "  $name: [llength $endpoints] endpoints, no miter, see $log"
-        return unknown
+    file delete -force $log
+    set dropped 0
+    set rounds 0
+    while {[llength $pairs]} {
+        set ::proof_leaves [dict create]
+        set channel [open $verilog w]
+        # Leaves are gathered while the modules are written, so both are
+        # written twice and the second pass, with every leaf known, is kept.
+        foreach pass {1 2} {
+            chan truncate $channel 0
+            seek $channel 0
+            write_cone_module $channel old gold [lmap pair $pairs {lindex $pair 0}] [lmap pair $pairs {lindex $pair 2}]
+            write_cone_module $channel new gate [lmap pair $pairs {lindex $pair 1}] [lrepeat [llength $pairs] 0]
+        }
+        set inputs [lsort -unique [dict values $::proof_leaves]]
+        set ports [lmap input $inputs {string cat ".$input" "($input)"}]
+        set outputs {}
+        for {set index 0} {$index < [llength $pairs]} {incr index} {
+            lappend outputs o$index
+        }
+        puts $channel "module miter ([join [concat $inputs $outputs] {, }]);"
+        foreach input $inputs {
+            puts $channel "  input $input;"
+        }
+        for {set index 0} {$index < [llength $pairs]} {incr index} {
+            puts $channel "  output o$index;"
+            puts $channel "  wire g$index;"
+            puts $channel "  wire h$index;"
+            puts $channel "  assign o$index = g$index ^ h$index;"
+        }
+        set gold_ports $ports
+        set gate_ports $ports
+        for {set index 0} {$index < [llength $pairs]} {incr index} {
+            lappend gold_ports ".e$index\(g$index\)"
+            lappend gate_ports ".e$index\(h$index\)"
+        }
+        puts $channel "  gold u_gold ([join $gold_ports {, }]);"
+        puts $channel "  gate u_gate ([join $gate_ports {, }]);"
+        puts $channel "endmodule"
+        close $channel
+
+        file delete -force $miter
+        set script [join [list \
+            "read_liberty -ignore_miss_func $::liberty_path" \
+            "read_verilog $verilog" \
+            "hierarchy -check -top miter" \
+            "flatten" \
+            "techmap" \
+            "opt -fast" \
+            "aigmap" \
+            "write_aiger -map $miter.map $miter"] "; "]
+        if {[catch {exec timeout $::proof_seconds yosys -q -p $script >> $log 2>@1}] || ![file exists $miter]} {
+            puts "  $name: no miter for [llength $pairs] pairs, see $log"
+            return {}
+        }
+        file delete -force $miter.cex
+        catch {exec timeout $::proof_seconds yosys-abc -c "&r $miter; &put; iprove; write_cex -n $miter.cex" >> $log 2>@1}
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        set verdicts [regexp -all -inline -line {^(UNSATISFIABLE|SATISFIABLE \(output = (\d+)\)|UNDECIDED).*$} $text]
+        set verdict [lindex $verdicts end-2]
+        set output [lindex $verdicts end]
+        if {[string match UNSATISFIABLE* $verdict]} {
+            return $pairs
+        }
+        if {![string match SATISFIABLE* $verdict] || [incr rounds] > $::proof_rounds || ![file exists $miter.cex]} {
+            puts "  $name: no proof for [llength $pairs] pairs, see $log"
+            return {}
+        }
+
+        # The counterexample's inputs by leaf
+        set wire_leaf [dict create]
+        dict for {leaf wire} $::proof_leaves {
+            dict set wire_leaf $wire $leaf
+        }
+        set input_leaf [dict create]
+        set channel [open $miter.map]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^input (\d+) \d+ (\S+)$} $line -> index wire] && [dict exists $wire_leaf $wire]} {
+                dict set input_leaf $index [dict get $wire_leaf $wire]
+            }
+        }
+        close $channel
+        set vector [dict create]
+        set channel [open $miter.cex]
+        foreach line [split [read $channel] "\n"] {
+            if {![regexp {^pi(\d+)@0=([01])$} $line -> index bit]} continue
+            scan $index %d index
+            if {[dict exists $input_leaf $index]} {
+                dict set vector [dict get $input_leaf $index] $bit
+            }
+        }
+        close $channel
+        array unset cache
+        set kept {}
+        foreach pair $pairs {
+            lassign $pair old_net new_net inverted
+            if {([vector_value old $old_net $vector] ^ $inverted) == [vector_value new $new_net $vector]} {
+                lappend kept $pair
+            }
+        }
+        if {[llength $kept] == [llength $pairs]} {
+            set kept [lreplace $pairs $output $output]
+        }
+        incr dropped [expr {[llength $pairs] - [llength $kept]}]
+        set pairs $kept
     }
-    set status [catch {exec timeout $::proof_seconds yosys-abc -c "&r $miter; &cec -m" >> $log 2>@1}]
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    if {[string match "*Networks are equivalent*" $text]} {
-        return equal
-    }
-    if {[string match "*NOT EQUIVALENT*" $text]} {
-        return different
-    }
-    return unknown
+    return {}
 }
 
-# Endpoints proved equal, from groups that are halved after each disproof
-proc prove_group {endpoints folder name} {
-    set verdict [prove $endpoints $folder $name]
-    if {$verdict eq "equal"} {
-        return $endpoints
-    }
-    if {$verdict eq "unknown" || [llength $endpoints] == 1} {
-        return {}
-    }
-    set half [expr {[llength $endpoints] / 2}]
-    return [concat [prove_group [lrange $endpoints 0 [expr {$half - 1}]] $folder ${name}_a] \
-        [prove_group [lrange $endpoints $half end] $folder ${name}_b]]
-}
+set proof_seconds 900
+set proof_rounds 20
+set folder [file dirname $out_path]
+file delete -force {*}[glob -nocomplain $folder/proof_*]
 
-set proof_seconds 600
+# Endpoints whose structure differs and whose values agree
 set units [dict create]
 foreach endpoint $suspects {
     dict lappend units [lindex [split [string map {port: top/} [layout_endpoint $endpoint]] /] 0] $endpoint
@@ -684,11 +799,16 @@ foreach endpoint $suspects {
 set proved_equal 0
 set unproven 0
 dict for {unit endpoints} $units {
-    set proved [prove_group $endpoints [file dirname $out_path] [regsub -all {[^A-Za-z0-9_]} $unit _]]
-    puts "  $unit: [llength $endpoints] endpoints, [llength $proved] proved equal"
-    set proved [dict create {*}[concat {*}[lmap endpoint $proved {list $endpoint 1}]]]
+    set pairs [lmap endpoint $endpoints {
+        list [dict get $old_endpoints $endpoint] [dict get $new_endpoints $endpoint] 0
+    }]
+    set proved [dict create]
+    foreach pair [prove_pairs $pairs $folder endpoints_[regsub -all {[^A-Za-z0-9_]} $unit _]] {
+        dict set proved [lindex $pair 1] 1
+    }
+    puts "  $unit: [llength $endpoints] endpoints, [dict size $proved] proved equal"
     foreach endpoint $endpoints {
-        if {[dict exists $proved $endpoint]} {
+        if {[dict exists $proved [dict get $new_endpoints $endpoint]]} {
             incr proved_equal
         } else {
             lappend changed $endpoint
@@ -771,9 +891,56 @@ while {[llength $stack]} {
     }
 }
 
+# Functional matches
+# ABC maps a changed module anew, so many nets of the new cones have no old
+# net of the same structure although an old net computes the same function,
+# or its complement. Candidates are the old nets with the same random values,
+# and each is proved before the copy takes it. A complement costs an inverter.
+array set old_by_value {}
+foreach net [array names old_driver] {
+    set source $old_driver($net)
+    if {[lindex $source 0] ne "cell"} continue
+    lassign $source - cell pin
+    if {[cell_kind $old_type($cell)] ne "logic"} continue
+    if {[lindex [array get cell_function $old_type($cell),$pin] 1] in {A (A) 0 1}} continue
+    set value [value_of old $net]
+    if {$value == 0 || $value == $mask} continue
+    if {![info exists old_by_value($value)]} {
+        set old_by_value($value) [list $net 0]
+        set old_by_value([expr {~$value & $mask}]) [list $net 1]
+    }
+}
+set candidates [dict create]
+dict for {net choices} $cone_nets {
+    if {[lindex $choices 0 0] ne "cell"} continue
+    set value [value_of new $net]
+    if {![info exists old_by_value($value)]} continue
+    lassign $old_by_value($value) old_net inverted
+    set unit [lindex [split [lindex $choices 0 1] /] 0]
+    dict lappend candidates $unit [list $old_net $net $inverted]
+}
+set matched 0
+set matched_inverted 0
+dict for {unit pairs} $candidates {
+    set proved [prove_pairs $pairs $folder nets_[regsub -all {[^A-Za-z0-9_]} $unit _]]
+    puts "  $unit: [llength $pairs] nets with the values of an old net, [llength $proved] proved equal"
+    foreach pair $proved {
+        lassign $pair old_net net inverted
+        lassign $old_driver($old_net) - cell pin
+        set kind [expr {$inverted ? "old_inverted" : "old"}]
+        dict set cone_nets $net [linsert [dict get $cone_nets $net] 0 [list $kind $cell $pin]]
+        if {$inverted} {
+            incr matched_inverted
+        } else {
+            incr matched
+        }
+    }
+}
+
 # Cells that the copy needs where every old driver still stands
 set needed [dict create]
 set seen [dict create]
+set inverters 0
 set stack $roots
 while {[llength $stack]} {
     set net [lindex $stack end]
@@ -781,6 +948,9 @@ while {[llength $stack]} {
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
     set choice [lindex [dict get $cone_nets $net] 0]
+    if {[lindex $choice 0] eq "old_inverted"} {
+        incr inverters
+    }
     if {[lindex $choice 0] ne "cell"} continue
     set cell [lindex $choice 1]
     dict set needed $cell 1
@@ -829,5 +999,6 @@ puts "endpoints: [dict size $new_endpoints] in the new netlist, $by_structure wi
 puts "other structure: $by_value with other values, $proved_equal proved equal, $unproven not proved"
 puts "changed: [llength $changed], of which [expr {[llength $changed] - $by_value - $unproven}] are new"
 puts "cells with a changed input: [llength $registers_changed], added [llength $added], removed [llength $removed], endpoints dropped $dropped"
-puts "new cones: [dict size $cone_cells] cells and [dict size $cone_nets] nets, $reused nets equal to an old one, [dict size $needed] cells to copy"
+puts "new cones: [dict size $cone_cells] cells and [dict size $cone_nets] nets; equal to an old net: $reused by structure, $matched by function, $matched_inverted inverted"
+puts "cells to copy: [dict size $needed], and $inverters inverters"
 puts "written to $out_path in [expr {[clock seconds] - $started}] s"
