@@ -936,6 +936,78 @@ routing markers. The repair also needs a parasitics source to build buffered
 nets, so the extracted wires stand for the nets that it leaves alone and the
 placement estimate for the nets that it changes.
 
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.1 changes the slots and the allocator, and it is brought into
+release 1.0's routed layouts rather than laid out again. Release 1.0's RTL
+and scripts stay as they are, so make still rebuilds its databases. The RTL
+and testbench change is the patch in ``eco/``, which ``make eco-src`` applies
+to a copy of the sources in ``build/eco/src``. ``make eco-synth`` synthesizes
+that copy with revision A's synthesis settings into the flow variant ``r11``,
+and both revisions take this one netlist.
+
+No tool computes the patch between two netlists, so we compare them
+ourselves (``flow/cone_diff.tcl``). Yosys flattens both, and every endpoint
+is compared through its fan-in cone: each input of a register, clock gate or
+SRAM, and each output port. The cone's leaves are register and SRAM outputs,
+input ports and constants, matched by name. ABC renames every gate and net,
+and Yosys also numbers some registers (``u_regs/_1632_``), so such a register
+is known by the name of its output net, or of the net behind an inverter on
+it, since a register that resets to one is built that way. A cone is
+unchanged when its structure is the same with buffers taken as wires, drive
+strengths ignored and the inputs of symmetric gates sorted. Where the
+structure differs, 2,048 random leaf values decide, and a cone whose values
+agree is proved equal in a miter by ABC's ``iprove``. A counterexample is
+simulated on every pair of the group, and the pairs that it separates count
+as changed. Every net of the new cones is then matched to an old net of the
+same structure, or of the same function or its complement, proved the same
+way, so that only what is really new is copied.
+
+The OpenROAD stage (``flow/functional_eco.tcl``) starts from the revision's
+final database after the post-route ECO (``a_eco`` or ``b_eco``). With the
+fill removed and an incremental global route open, it works as follows.
+
+1. New registers are made as scan flip-flops with the enable on
+   ``scan_en``. Each changed endpoint takes its new cone, whose gates are
+   copied on demand under the prefix ``r11_`` in their own unit. Where an
+   old gate of the same function still stands, its net is used instead,
+   through an inverter for a complement.
+2. Registers that the new netlist drops leave their scan chains, whose next
+   flip-flop takes their scan input. Every gate whose outputs reach nothing
+   any more goes, and then the gates behind it. An old gate that still reads
+   a dropped register, where the proof showed that the input does not change
+   its function (the slots' ``flip`` bits), gets a tie cell there.
+3. Each new cell starts at the centre of the placed cells that it connects
+   to, over nets of at most 16 pins.
+4. A new flip-flop takes its clock from a leaf buffer of its own tree (the
+   port's, or that of the clock gate that clocks it in the new netlist)
+   within 50 um that has room under the fanout limit of 8. Otherwise a copy
+   of the nearest leaf buffer is placed beside it, on the input net of a
+   leaf buffer where one has room, so that its latency matches its
+   neighbours'. Where no such net has room, the deepest net of the tree with
+   room takes it and the stage warns. In the allocator's small seed trees
+   this puts the second seeds one buffer above their neighbours.
+5. A new flip-flop joins the chain of its clock domain after the nearest
+   flip-flop of that chain, unless that one is a synchronizer's first stage
+   or the chain's last. The chain report is written again for the scan
+   shift check.
+6. The new cells are legalized while every other cell is ``LOCKED``, and set
+   back to ``PLACED`` after. A new gate that reads a net which repair has
+   buffered then takes the copy whose driver is nearest.
+7. The nets whose pins changed lose their wires, and the global and detailed
+   router route them. If detailed routing stops, the nets of every cell
+   within 5 um of a new one lose their wires too and it runs once more.
+
+The stage writes ``6_0_function.odb`` and ``functional_eco.rpt`` with the
+cells added, removed and moved and the nets rerouted. ``flow/eco.tcl`` then
+repairs and routes that database exactly as for release 1.0, with its
+antenna repair and fill, and the result is the flow variant ``a_r11`` or
+``b_r11``. No cell of release 1.0 moves, and the ports, pins, pin order and
+outline stay as they were, which the ``[frozen]`` table of each sign-off
+configuration holds against release 1.0's database. ``make signoff-eco``
+runs both configurations, the views and our own scripts on these layouts.
+
 Wire estimates
 ~~~~~~~~~~~~~~
 

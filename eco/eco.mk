@@ -3,7 +3,7 @@
 # rebuilds its databases. The RTL and testbench change of release 1.1 is the
 # patch in eco/, applied to a copy of the sources.
 
-.PHONY: eco-src eco-synth eco-cones functional-eco signoff-eco ci-eco
+.PHONY: eco-src eco-synth eco-cones functional-eco signoff-eco ci-eco r11-utilization r11-pins r11-four-state r11-latency r11-abstract
 
 ECO_SRC = build/eco/src
 ECO_WORK = build/eco
@@ -82,3 +82,62 @@ $(R11_RESULTS)/6_1_fill.odb: $(R11_RESULTS)/6_0_function.odb flow/eco.tcl flow/e
 $(R11_RESULTS)/6_final.gds: $(R11_RESULTS)/6_1_fill.odb
 	$(R11_FLOW) do-6_report do-gds
 	cp $(R11_RESULTS)/6_1_fill.sdc $(R11_RESULTS)/6_final.sdc
+
+# Sign-off of release 1.1
+# Both ECO layouts are judged by signoff against release 1.0's limits, their
+# views are written, and our own scripts run on them as make signoff runs
+# them for release 1.0. The four-state check of the RTL and the latency check
+# use the copies of the scripts in the patched sources, so that they read the
+# patched RTL and testbench. Each step is recorded in build/steps/r11.
+R11_STEPS = $(STEPS)/r11
+R11_RECORD = tclsh scripts/record_step.tcl $(R11_STEPS)
+R11_NETSIM = $(NETSIM)/r11
+R11_OWN_STEPS = r11-tm2-a r11-tm2-b r11-utilization r11-pins r11-scan-a r11-scan-b \
+  r11-four-state r11-latency r11-abstract
+
+signoff-eco:
+	rm -rf $(R11_STEPS)
+	$(MAKE) --no-print-directory -j2 r11-signoff-a r11-signoff-b
+	$(MAKE) --no-print-directory -j2 r11-views-a r11-views-b
+	$(MAKE) --no-print-directory -j3 $(R11_OWN_STEPS)
+	tclsh scripts/record_step.tcl $(R11_STEPS) --summary
+
+r11-signoff-%:
+	$(R11_RECORD) signoff-$* signoff run signoff/rfi_canceller_$*_r11.toml -j $(SIGNOFF_CORES)
+
+r11-views-%:
+	$(R11_RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* VIEWS_VARIANT=$*_r11 \
+	  VIEWS_SIGNOFF=build/signoff/rfi_canceller_$*_r11 HANDOFF=build/handoff/rfi_canceller_$*_r11 NUM_CORES=$(SIGNOFF_CORES)
+
+r11-tm2-%:
+	$(R11_RECORD) tm2-spacing-$* klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/$*_r11/6_final.gds -rd top=rfi_canceller
+
+# The starting utilization is release 1.0's floorplan, which the ECO keeps.
+r11-utilization:
+	$(R11_RECORD) utilization env START_ODB_A=$(FINAL)/a/2_1_floorplan.odb FINAL_ODB_A=$(FINAL)/a_r11/6_final.odb \
+	  START_ODB_B=$(FINAL)/b/2_1_floorplan.odb FINAL_ODB_B=$(FINAL)/b_r11/6_final.odb $(OPENROAD_ONE) scripts/check_utilization.tcl
+
+r11-pins:
+	$(R11_RECORD) pins env REFERENCE_ODB=$(FINAL)/a_r11/6_final.odb REVISED_ODB=$(FINAL)/b_r11/6_final.odb \
+	  $(OPENROAD_ONE) scripts/check_pins.tcl
+
+r11-scan-%:
+	$(R11_RECORD) scan-shift-$* tclsh scripts/scan_shift.tcl $(FINAL)/$*_r11/6_final.v $(REPORTS_ALL)/$*_r11/scan_chains.rpt $(R11_NETSIM)/scan_shift_$*
+
+r11-four-state:
+	$(R11_RECORD) four-state-rtl tclsh $(ECO_SRC)/scripts/four_state.tcl rtl $(R11_NETSIM)/four_state_rtl
+	$(R11_RECORD) four-state-a tclsh scripts/four_state.tcl $(FINAL)/a_r11/6_final.v $(R11_NETSIM)/four_state_a
+	$(R11_RECORD) four-state-b tclsh scripts/four_state.tcl $(FINAL)/b_r11/6_final.v $(R11_NETSIM)/four_state_b
+
+r11-latency:
+	$(R11_RECORD) latency tclsh $(ECO_SRC)/scripts/netlist_latency.tcl $(FINAL)/a_r11/6_final.v $(FINAL)/b_r11/6_final.v $(R11_NETSIM)/latency
+
+r11-abstract:
+	$(R11_RECORD) abstract tclsh scripts/check_abstract.tcl build/handoff/rfi_canceller_a_r11/rfi_canceller.lef \
+	  build/handoff/rfi_canceller_b_r11/rfi_canceller.lef
+
+# CI: the function checks of release 1.1 on the patched copy
+ci-eco: eco-src
+	signoff run signoff/rfi_canceller_a_r11.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+
+CI_STEPS += ci-eco

@@ -22,7 +22,7 @@ set prefix $::env(ECO_PREFIX)
 set report_path $::env(REPORTS_DIR)/functional_eco.rpt
 file delete -force $report_path
 
-proc report {line} {
+proc note {line} {
     puts $line
     set channel [open $::report_path a]
     puts $channel $line
@@ -205,7 +205,7 @@ proc trace_chains {} {
     return $chains
 }
 set chains [trace_chains]
-report "chains before: [join [lmap chain $chains {llength $chain}] { }] flip-flops"
+note "chains before: [join [lmap chain $chains {llength $chain}] { }] flip-flops"
 
 # Scan flip-flops for new registers, as the flow's scan swap takes them
 set scan_twins {
@@ -232,7 +232,7 @@ foreach entry $cone_added {
     odb::dbITerm_connect [$inst findITerm SCE] $scan_enable
     dict set new_registers $name $inst
 }
-report "new registers: [dict size $new_registers]"
+note "new registers: [dict size $new_registers]"
 
 proc layout_inst {name} {
     if {[dict exists $::new_registers $name]} {
@@ -388,7 +388,7 @@ while {[llength $pending_cells]} {
         connect $inst $pin [resolve $net]
     }
 }
-report "copied gates: [dict size $copied], old gates reused: [dict size $reused_cells], inverters on old nets: $inverters, tie cells: $ties"
+note "copied gates: [dict size $copied], old gates reused: [dict size $reused_cells], inverters on old nets: $inverters, tie cells: $ties"
 
 # Registers that the new netlist no longer has
 # Each leaves its scan chain, whose next flip-flop takes its scan input.
@@ -427,7 +427,7 @@ foreach name $cone_removed {
     remove_register [find_inst $name]
     incr removed_count
 }
-report "registers removed: [llength $cone_removed]"
+note "registers removed: [llength $cone_removed]"
 
 # Dead logic
 # Every gate whose outputs no longer reach anything goes, and then the gates
@@ -481,7 +481,7 @@ while {[llength $queue]} {
     }
     lappend queue {*}$inputs
 }
-report "dead gates removed: $swept"
+note "dead gates removed: $swept"
 incr removed_count $swept
 
 # Loads left on a removed register
@@ -500,7 +500,7 @@ foreach name [lsort -unique $removed_outputs] {
         odb::dbNet_destroy $net
     }
 }
-report "inputs that read a removed register, tied low: $tied"
+note "inputs that read a removed register, tied low: $tied"
 
 # Places of the new cells
 # Each new cell starts at the centre of the placed cells that it connects to,
@@ -711,7 +711,7 @@ foreach entry $clock_pins {
     connect $inst CLK [list net $best]
     incr clocked
 }
-report "clock pins connected: $clocked, new leaf buffers: $new_leaf_buffers"
+note "clock pins connected: $clocked, new leaf buffers: $new_leaf_buffers"
 
 # Scan chains of new flip-flops
 # Each new flip-flop goes into the chain of its clock domain after the
@@ -771,7 +771,7 @@ dict for {name inst} $new_registers {
     lset chains $chain [linsert $members [expr {$index + 1}] $inst]
     incr scanned
 }
-report "new flip-flops scanned: $scanned"
+note "new flip-flops scanned: $scanned"
 
 # Chain report, as the flow's scan stitch writes it
 set chains [trace_chains]
@@ -781,7 +781,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     puts $channel "chain $chain clock [lindex $chain_clocks $chain] length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
 }
 close $channel
-report "chains after: [join [lmap chain $chains {llength $chain}] { }] flip-flops"
+note "chains after: [join [lmap chain $chains {llength $chain}] { }] flip-flops"
 
 # Legalization
 # The new cells are legalized while every other cell stays locked.
@@ -863,7 +863,7 @@ dict for {name inst} $added_cells {
         }
     }
 }
-report "new loads moved to a nearer copy of their net: $rebound"
+note "new loads moved to a nearer copy of their net: $rebound"
 
 # Figures of the change
 set moved 0
@@ -881,7 +881,7 @@ dict for {name inst} $added_cells {
         incr flops
     }
 }
-report "cells added: [dict size $added_cells] ($flops flip-flops), removed: $removed_count, moved: $moved"
+note "cells added: [dict size $added_cells] ($flops flip-flops), removed: $removed_count, moved: $moved"
 
 # Every net that has loads must still have a driver
 set undriven {}
@@ -928,7 +928,7 @@ dict for {name terms} $pins_after {
     }
 }
 set destroyed [reroute $changed]
-report "nets rerouted: [llength $changed], of which $destroyed had wires"
+note "nets rerouted: [llength $changed], of which $destroyed had wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/functional_eco_congestion.rpt
 
 set drc_report $::env(REPORTS_DIR)/functional_eco_drc.rpt
@@ -961,7 +961,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
     set near [lsort -unique $near]
     global_route -start_incremental
     set destroyed [reroute $near]
-    report "second route: $destroyed nets beside new cells lose their wires"
+    note "second route: $destroyed nets beside new cells lose their wires"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/functional_eco_congestion_2.rpt
     detailed_route {*}$route_args
 }
@@ -972,7 +972,7 @@ if {![file exists $drc_report]} {
 set channel [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-report "routing violations after the functional change: $violations"
+note "routing violations after the functional change: $violations"
 if {![design_is_routed]} {
     utl::error FLW 985 "nets left unrouted after the functional change"
 }
