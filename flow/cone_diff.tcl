@@ -788,8 +788,9 @@ proc prove_pairs {pairs folder name} {
 
 set proof_seconds 900
 set proof_rounds 20
-set folder [file dirname $out_path]
-file delete -force {*}[glob -nocomplain $folder/proof_*]
+set folder [file join [file dirname $out_path] proofs]
+file delete -force $folder
+file mkdir $folder
 
 # Endpoints whose structure differs and whose values agree
 set units [dict create]
