@@ -129,11 +129,8 @@ proc net_pins {block} {
 }
 set pins_before [net_pins $block]
 
-# Fill out and an incremental global route open, so that the router sees
-# every edit below
+# Fill out
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 set added_cells [dict create]
 set removed_count 0
@@ -904,7 +901,10 @@ if {[llength $undriven]} {
 
 # Routing of the changed nets
 # Only the nets whose pins changed or moved lose their wires and are routed
-# again.
+# again. The incremental global route is opened only now: with it open while
+# the stage destroyed 16,000 cells and their nets, its update crashed
+# (signal 11 in updateDirtyRoutes). A net is marked for it by taking one pin
+# off and putting it back.
 proc reroute {changed} {
     set block [ord::get_db_block]
     set destroyed 0
@@ -915,6 +915,11 @@ proc reroute {changed} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr destroyed
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            odb::dbITerm_disconnect $iterm
+            odb::dbITerm_connect $iterm $net
         }
     }
     return $destroyed
@@ -927,6 +932,8 @@ dict for {name terms} $pins_after {
         lappend changed $name
     }
 }
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 set destroyed [reroute $changed]
 note "nets rerouted: [llength $changed], of which $destroyed had wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/functional_eco_congestion.rpt
