@@ -270,3 +270,4 @@ step-netlist-cases:
 
 # Release 1.1, the functional ECO
 include eco/eco.mk
+include eco/rebuild.mk

@@ -1,0 +1,42 @@
+# Release 1.1 laid out again from the patched netlist
+# The functional ECO replaces about a sixth of release 1.0's cells (run 019),
+# far more than an ECO should, so release 1.1 is also built as a new layout
+# of the patched netlist on release 1.0's outline, pins and grid. The flow
+# and its hooks are release 1.0's, with eco/config_a.mk or eco/config_b.mk
+# in place of the revision's settings. The post-route ECO then runs as for
+# release 1.0, and the result is the flow variant a11_eco or b11_eco, which
+# the release 1.1 sign-off configurations read with -D variant=a11_eco.
+.PHONY: rebuild-final rebuild-eco rebuild rebuild-both
+REBUILD_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/eco/config_$(REVISION).mk NUM_CORES=$(NUM_CORES)
+REBUILD_RESULTS = $(FINAL)/$(REVISION)11
+REBUILD_ECO_RESULTS = $(FINAL)/$(REVISION)11_eco
+
+# The flow writes no canonical netlist when it is given one, so the marker
+# and the clock period file take the netlist's date, as for revision B.
+rebuild-final:
+	@test -f $(R11_NETLIST) || { echo "rebuild-final: $(R11_NETLIST) is missing (make eco-synth)"; exit 1; }
+	$(REBUILD_FLOW) synth
+	touch -r $(REBUILD_RESULTS)/1_2_yosys.v $(REBUILD_RESULTS)/1_1_yosys_canonicalize.rtlil $(REBUILD_RESULTS)/clock_period.txt
+	$(REBUILD_FLOW) finish
+
+rebuild-eco:
+	$(MAKE) --no-print-directory $(REBUILD_ECO_RESULTS)/6_final.gds
+
+$(REBUILD_ECO_RESULTS)/6_1_fill.odb: $(REBUILD_RESULTS)/6_final.odb flow/eco.tcl flow/extract.tcl flow/wire_rc.tcl
+	$(REBUILD_FLOW) FLOW_VARIANT=$(REVISION)11_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(CURDIR)/$(REBUILD_RESULTS)/6_final.odb
+
+$(REBUILD_ECO_RESULTS)/6_final.gds: $(REBUILD_ECO_RESULTS)/6_1_fill.odb
+	$(REBUILD_FLOW) FLOW_VARIANT=$(REVISION)11_eco do-6_report do-gds
+	cp $(REBUILD_ECO_RESULTS)/6_1_fill.sdc $(REBUILD_ECO_RESULTS)/6_final.sdc
+
+rebuild: rebuild-final
+	$(MAKE) --no-print-directory rebuild-eco
+
+# Both revisions side by side, after one synthesis of the patched copy
+rebuild-both: eco-synth
+	$(MAKE) --no-print-directory -j2 rebuild-a rebuild-b
+
+rebuild-%:
+	$(RECORD) rebuild-$* $(MAKE) --no-print-directory rebuild REVISION=$*
