@@ -104,6 +104,7 @@ damaged case failing as it must. The views of both revisions were written.
 .. image:: 018-revision-b-units.png
 
 Revision B after the post-route ECO, coloured by unit;
-``018-revision-a-units.png`` shows revision A.
+``018-revision-a-units.png`` shows revision A. Both pictures are the same,
+byte for byte, as run 017's, since the layouts are.
 
 These layouts are the start of release 1.1's functional ECO.
