@@ -107,4 +107,18 @@ Revision B after the post-route ECO, coloured by unit;
 ``018-revision-a-units.png`` shows revision A. Both pictures are the same,
 byte for byte, as run 017's, since the layouts are.
 
+Release run
+-----------
+
+At commit 1ea337f (the recorded ratio added; every flow input as in
+06909b1), ``signoff run --release`` of both configurations on these layouts
+in the same clone::
+
+    SIGNOFF PASS rfi_canceller_a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rfi_canceller_b: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Port register skew read 0.132 and 0.166 ns, clock-pin slew 76 and 66 ps and
+static IR drop 0.117 and 0.105%, as in run 017. ``lock`` is not applicable
+in the clone, and ``signoff lock`` in the checkout gives LOCK PASS.
+
 These layouts are the start of release 1.1's functional ECO.

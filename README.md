@@ -19,8 +19,10 @@ revisions to GDS in one pass of 3 h 6 min (run 018) and reproduced every
 figure of release 1.0's first sign-off (run 017). `signoff` gave SIGNOFF PASS
 on `rfi_canceller_b`, and on `rfi_canceller_a` every check but `record`,
 which lacked a value for the die aspect ratio that the locked limits had just
-made a goal; that figure was recorded from the same layout in 1ea337f. Every
-one of our own scripts passes, and `signoff/pending` is empty.
+made a goal; that figure was recorded from the same layout in 1ea337f, and
+`signoff run --release` at that commit then gave SIGNOFF PASS on both, on
+the same layouts. Every one of our own scripts passes, and
+`signoff/pending` is empty.
 
 **Release 1.1 is in progress.** It keeps each slot on its own carrier
 (design review S11) and holds every term of the error to three samples
@@ -36,19 +38,19 @@ ECO (`make functional-eco`), which is not yet closed or signed off.
 |---|---|---|---|---|
 | Core clock, slow corner | 8.333 ns, setup slack >= 0 | +0.109 ns | +0.039 ns | 017 and 018, sign-off |
 | Hold, all corners | >= 0 | +0.073 ns | +0.057 ns | 017 and 018, sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | pass | 017, sign-off |
-| Port register skew | within 0.5 ns of the mean | 0.132 ns | 0.166 ns | 017, sign-off |
-| Clock-pin slew, typical | <= 150 ps | 76 ps | 66 ps | 017, sign-off |
-| Static IR drop | 3% per rail | 0.117% | 0.105% | 017, sign-off, fed at TopMetal2 crossings every 200 um |
-| DRC, routing | clean | clean | clean | 017, sign-off |
-| LVS, antenna | clean | clean | clean | 017, sign-off |
-| RTL against layout, equivalence, gate simulation | pass | pass | pass | 017, sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | pass | 017 and 018, sign-off |
+| Port register skew | within 0.5 ns of the mean | 0.132 ns | 0.166 ns | 017 and 018, sign-off |
+| Clock-pin slew, typical | <= 150 ps | 76 ps | 66 ps | 017 and 018, sign-off |
+| Static IR drop | 3% per rail | 0.117% | 0.105% | 017 and 018, sign-off, fed at TopMetal2 crossings every 200 um |
+| DRC, routing | clean | clean | clean | 017 and 018, sign-off |
+| LVS, antenna | clean | clean | clean | 017 and 018, sign-off |
+| RTL against layout, equivalence, gate simulation | pass | pass | pass | 017 and 018, sign-off |
 | Die | | 2,978.40 x 1,198.26 um | 2,712.96 x 1,198.26 um | 017 and 018 |
-| Core | about 2.5:1 | 2,968.80 x 1,190.70 um (2.49:1) | 2,703.36 x 1,190.70 um | 017 |
+| Core | about 2.5:1 | 2,968.80 x 1,190.70 um (2.49:1) | 2,703.36 x 1,190.70 um | 017 and 018 |
 | Starting utilization | 51% (A), 56% (B) | 51.00% | 56.00% | 017 and 018, own script |
 | Final utilization | | 58.70% | 64.23% | 017 and 018, own script |
-| West and south pins, east pin order and heights | B equal to A | | equal, on the databases and the LEF abstracts | 017, own scripts |
-| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 017, bench on RTL and own script on both final netlists |
+| West and south pins, east pin order and heights | B equal to A | | equal, on the databases and the LEF abstracts | 017 and 018, own scripts |
+| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 017 and 018, bench on RTL and own script on both final netlists |
 | Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | same netlist | bench `workload` |
 | Multi-carrier cancellation | each slot cancels one carrier, 20 dB | 1.0: `carriers` 46 dB and more, `seeds` 48.7 dB, `offbin` 43.9 dB; with carriers that have no slot (`lone_slot`, `five_carriers`, `held_slot`) 3.0, 0.4 and 14.4 dB, failing | same netlist | bench; design review S11 |
 | Multi-carrier cancellation, release 1.1 | the same, and the specification's bounds on carriers with and without a slot | `lone_slot` 42.0 dB, `five_carriers` 39.7 dB, `held_slot` 36.0 dB, `carriers` 39.5 dB and more, all within their bounds | same netlist | bench on the patched RTL |
