@@ -262,6 +262,15 @@ area over the core.
      - 0
      - clean
      - 3.22 mm² core, 64.2%
+   * - `019 <019-functional-eco-cones.rst>`_, A
+     - release 1.1's cones copied into run 018's layout: 15,304 cells added, 16,648 removed; stopped in detailed routing
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 5,297 violations at 30% of the first pass
+     - not taken
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
