@@ -263,7 +263,7 @@ area over the core.
      - clean
      - 3.22 mm² core, 64.2%
    * - `019 <019-functional-eco-cones.rst>`_, A
-     - release 1.1's cones copied into run 018's layout: 15,304 cells added, 16,648 removed; stopped in detailed routing
+     - release 1.1's cones copied into run 018's layout: 15,304 cells added, 16,648 removed; still in detailed routing when recorded
      - not reached
      - not reached
      - not reached
