@@ -1053,6 +1053,20 @@ outline stay as they were, which the ``[frozen]`` table of each sign-off
 configuration holds against release 1.0's database. ``make signoff-eco``
 runs both configurations, the views and our own scripts on these layouts.
 
+On revision A the change came to 15,304 cells added and 16,648 removed,
+about a sixth of the block (run 019), because the accumulation of every tap
+part is new logic. That is far more than an ECO on a routed layout should
+touch, so release 1.1 is also laid out again from the patched netlist
+(``make rebuild-both``). ``eco/config_a.mk`` and ``eco/config_b.mk`` take the
+revision's settings with the patched netlist in place of the sources, and
+``eco/outline.tcl`` sets release 1.0's die and core instead of sizing them
+from the new area, so the macros, pins and straps fall where release 1.0 has
+them. The flow, its hooks and the post-route ECO are release 1.0's, and the
+result is the flow variant ``a11_eco`` or ``b11_eco``, which the same
+sign-off configurations read with ``-D variant=a11_eco``. The ``[frozen]``
+table then holds ports, pins, pin order and outline, and the placement is
+new.
+
 Wire estimates
 ~~~~~~~~~~~~~~
 
