@@ -111,6 +111,10 @@ It takes about 30 minutes on 8 threads. Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage |
 | `make wire-rc REVISION=b` | on a routed revision: the layer capacitance fit against its extraction, which `flow/wire_rc.tcl` holds |
 | `make reports PLACED_ODB=3_place.odb` | timing by path class, band densities and each unit's place, a density picture and a picture coloured by unit |
+| `make eco-src`, `make eco-synth` | release 1.1: the patch in `eco/` applied to a copy of the sources, and that copy synthesized with revision A's settings |
+| `make functional-eco REVISION=a` | release 1.1's changed cones brought into release 1.0's routed layout (`a_r11`), then the post-route ECO |
+| `make rebuild-both` | release 1.1 laid out again from the patched netlist on release 1.0's outline, with the post-route ECO (`a11_eco`, `b11_eco`) |
+| `make signoff-eco` | `signoff` on release 1.1's configurations, the views and our own scripts on its layouts |
 
 `make signoff` records each step's log and status in `build/steps/`. Our own
 scripts cover what `signoff` leaves to the project: a scan shift simulation
