@@ -99,8 +99,10 @@ It runs sign-off's function checks (`lock`, `design`, `bench`, `mutants`,
 flow's own checks in both modes, `signoff run --early` on revision A's placed
 database and on the synthesized netlist that revision B is built from, the
 floorplan and scan check (macro rows, halos, each unit's share outside its
-band, pins, chains, layers), and both of those checks on their damaged cases.
-It takes about 30 minutes on 8 threads. Other targets:
+band, pins, chains, layers), both of those checks on their damaged cases,
+and the same function checks on release 1.1's patched copy of the sources.
+It took 47 minutes on 8 threads beside two layout runs, and about 20 minutes
+without the release 1.1 checks on an idle machine. Other targets:
 
 | Target | Does |
 |---|---|
