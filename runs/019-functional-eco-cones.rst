@@ -59,6 +59,4 @@ routed layout should touch. Release 1.1 is therefore also laid out again from
 the patched netlist on release 1.0's outline, pins and grid (``make
 rebuild-both``, ``eco/config_a.mk`` and ``eco/config_b.mk``), with the
 revision's own flow and post-route ECO. Release 1.0 still builds unchanged
-with ``make signoff``. That rebuild was started from a clean clone of
-a302615 and had reached global routing in both revisions at the end of this
-round; its figures are not yet recorded.
+with ``make signoff``. That rebuild is run 020.

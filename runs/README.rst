@@ -271,6 +271,24 @@ area over the core.
      - not reached
      - 5,297 violations at 30% of the first pass
      - not taken
+   * - `020 <020-release-1.1-rebuild.rst>`_, A
+     - release 1.1 laid out again on release 1.0's outline; detailed routing at the end of the round
+     - -0.322 at global route
+     - -55.7 at global route
+     - not split out
+     - 0.100 at global route
+     - 0
+     - not reached
+     - not taken
+   * - `020 <020-release-1.1-rebuild.rst>`_, B
+     - the same, revision B; stopped in global routing (GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 9
+     - not reached
+     - not taken
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,

@@ -1,0 +1,34 @@
+Run 020: release 1.1 laid out again on release 1.0's outline
+===========================================================
+
+``make rebuild-both NUM_CORES=6`` in a clean clone of a302615: the patch
+applied to a copy of the sources, synthesized with revision A's settings
+(2 minutes), and both revisions laid out from that netlist with
+``eco/config_a.mk`` and ``eco/config_b.mk``, beside run 019 and a CI run.
+The outline is release 1.0's, as ``eco/outline.tcl`` reports::
+
+    design area before buffer removal     1924272.1 um2
+    revision a core area  4.800 3.780 2973.600 1194.480, release 1.0's
+    revision a die area   0.000 0.000 2978.400 1198.260, release 1.0's
+
+Revision B stopped in global routing after 44 minutes, with 9 overflows::
+
+    Metal2          207054        126116           60.91%             0 /  1 /  6
+    Metal4          526106        124718           23.71%             0 /  1 /  3
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report puts them at the west edge, x 0 to 22 um and y 554 to
+576 um, among slot 0's cells, the ``in_q`` and ``in_i`` nets and the table's
+write data, where release 1.0's revision B had no overflow. Revision A
+routed globally without overflow and ended the repair after global routing
+at -0.322 ns of setup (TNS -55.7 ns), against -0.035 ns for release 1.0 in
+run 017, with slot 2's taps (``tap_q``) as the worst endpoints. The tap
+paths are the ones that the window lengthens, as the placement estimate of
+the patched RTL had shown (0.2 to 0.6 ns worse than release 1.0).
+
+Revision A was in detailed routing at the end of this round, and its
+post-route ECO, sign-off and our own scripts were not reached. Before the
+next run, revision B's west edge needs its cause read from the placement
+(slot 0 crowding the west channel below the capture buffers, or the input
+pins' nets) and the tap paths' cycle needs the window's depth taken out of
+it or repaired, judged at global route in both revisions.
