@@ -29,8 +29,13 @@ the same layouts. Every one of our own scripts passes, and
 (S12): two seeds per slot, a tap window of 2^-8 around them and one error
 section, specified, reviewed twice and passing every testbench run on the
 patched RTL. The change is the patch in `eco/`, which `make eco-src` applies
-to a copy. It is brought into release 1.0's routed layouts as a functional
-ECO (`make functional-eco`), which is not yet closed or signed off.
+to a copy. As a functional ECO on release 1.0's routed layouts (`make
+functional-eco`) it replaces about 17% of the cells (run 019), so release 1.1
+is also laid out again from the patched netlist on release 1.0's outline
+(`make rebuild-both`, run 020). Neither layout is closed or signed off yet:
+revision B's rebuild stopped in global routing with 9 overflows at the west
+edge, and revision A's was 0.32 ns short at global route on the tap paths
+that the window lengthens.
 
 ## Targets
 
