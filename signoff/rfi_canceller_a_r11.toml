@@ -37,6 +37,10 @@ figure = "bench_lone_slot_raise_margin_db_min"
 min = 0.0
 
 [[goal]]
+figure = "bench_lone_slot_own_margin_db_min"
+min = 0.0
+
+[[goal]]
 figure = "bench_five_carriers_own_db_min"
 min = 20.0
 
@@ -45,11 +49,19 @@ figure = "bench_five_carriers_raise_margin_db_min"
 min = 0.0
 
 [[goal]]
+figure = "bench_five_carriers_own_margin_db_min"
+min = 0.0
+
+[[goal]]
 figure = "bench_held_slot_own_db_min"
 min = 20.0
 
 [[goal]]
 figure = "bench_held_slot_raise_margin_db_min"
+min = 0.0
+
+[[goal]]
+figure = "bench_held_slot_own_margin_db_min"
 min = 0.0
 
 # Deck rules
