@@ -26,9 +26,17 @@ run 017, with slot 2's taps (``tap_q``) as the worst endpoints. The tap
 paths are the ones that the window lengthens, as the placement estimate of
 the patched RTL had shown (0.2 to 0.6 ns worse than release 1.0).
 
+Revision B after the clock tree, coloured by unit (``make reports`` on
+``4_cts.odb``): slot 0 fills the west channel between the middle row and the
+west edge up to the frame band, 30,847 um2 of its cells in the channel,
+which the sample stream and the table's write data cross on their way north.
+The band densities were 59.3% (frame) and 57.5% (slot).
+
+.. image:: 020-revision-b-units.png
+
 Revision A was in detailed routing at the end of this round, and its
 post-route ECO, sign-off and our own scripts were not reached. Before the
-next run, revision B's west edge needs its cause read from the placement
-(slot 0 crowding the west channel below the capture buffers, or the input
-pins' nets) and the tap paths' cycle needs the window's depth taken out of
+next run, slot 0 needs keeping out of revision B's west channel (release
+1.0's placement had it there too, but with fewer cells) and the tap paths'
+cycle needs the window's depth taken out of
 it or repaired, judged at global route in both revisions.
