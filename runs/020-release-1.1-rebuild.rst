@@ -35,8 +35,10 @@ The band densities were 59.3% (frame) and 57.5% (slot).
 .. image:: 020-revision-b-units.png
 
 Revision A was in detailed routing at the end of this round, and its
-post-route ECO, sign-off and our own scripts were not reached. Before the
-next run, slot 0 needs keeping out of revision B's west channel (release
-1.0's placement had it there too, but with fewer cells) and the tap paths'
+post-route ECO, sign-off and our own scripts were not reached. Release 1.0's
+revision B had as much of slot 0 there (34,719 um2 in run 018's final
+layout) and routed, so the picture alone does not settle the cause. Before
+the next run, the overflowing nets' paths through the channel need reading
+from the failed global route (``5_1_grt-failed.odb``), and the tap paths'
 cycle needs the window's depth taken out of
 it or repaired, judged at global route in both revisions.
