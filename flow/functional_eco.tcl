@@ -973,6 +973,28 @@ if {[catch {detailed_route {*}$route_args} message]} {
     detailed_route {*}$route_args
 }
 
+# Nets of two or more pins that the routers left without wires are routed
+# once more on their own.
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+set missing [unrouted_nets]
+if {[llength $missing]} {
+    note "nets without wires after routing: [llength $missing], [join [lrange $missing 0 4] {, }] among them"
+    global_route -start_incremental
+    reroute $missing
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/functional_eco_congestion_3.rpt
+    detailed_route {*}$route_args
+}
+
 if {![file exists $drc_report]} {
     utl::error FLW 984 "detailed routing wrote no violation report"
 }
@@ -980,8 +1002,9 @@ set channel [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 note "routing violations after the functional change: $violations"
-if {![design_is_routed]} {
-    utl::error FLW 985 "nets left unrouted after the functional change"
+if {![design_is_routed -verbose]} {
+    write_db $::env(RESULTS_DIR)/6_0_function.unrouted.odb
+    utl::error FLW 985 "nets left unrouted after the functional change, see 6_0_function.unrouted.odb"
 }
 
 # The post-route ECO repairs timing and antennas and fills the rows next. The
