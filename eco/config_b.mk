@@ -8,3 +8,6 @@ export FLOW_VARIANT = b11
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/results/ihp-sg13g2/rfi_canceller/r11/1_2_yosys.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/eco/outline.tcl
+
+# Placement guides for the west channel, where run 020 overflowed
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/eco/placement_b.tcl
