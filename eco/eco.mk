@@ -84,11 +84,28 @@ $(R11_RESULTS)/6_final.gds: $(R11_RESULTS)/6_1_fill.odb
 	cp $(R11_RESULTS)/6_1_fill.sdc $(R11_RESULTS)/6_final.sdc
 
 # Sign-off of release 1.1
-# Both ECO layouts are judged by signoff against release 1.0's limits, their
-# views are written, and our own scripts run on them as make signoff runs
-# them for release 1.0. The four-state check of the RTL and the latency check
-# use the copies of the scripts in the patched sources, so that they read the
-# patched RTL and testbench. Each step is recorded in build/steps/r11.
+# Both layouts of release 1.1 are judged by signoff against release 1.0's
+# limits, their views are written, and our own scripts run on them as make
+# signoff runs them for release 1.0. The four-state check of the RTL and the
+# latency check use the copies of the scripts in the patched sources, so that
+# they read the patched RTL and testbench. Each step is recorded in
+# build/steps/r11.
+# R11_LAYOUT names the layouts: "rebuild" (the default) judges the new
+# layouts of eco/rebuild.mk (flow variants a11_eco and b11_eco, placed as a11
+# and b11 on their own floorplans), "functional" those of the functional ECO
+# (a_r11 and b_r11, on release 1.0's floorplans).
+R11_LAYOUT ?= rebuild
+ifeq ($(R11_LAYOUT),functional)
+r11_final = $(1)_r11
+r11_placed = $(1)_r11
+r11_start = $(1)
+else ifeq ($(R11_LAYOUT),rebuild)
+r11_final = $(1)11_eco
+r11_placed = $(1)11
+r11_start = $(1)11
+else
+$(error R11_LAYOUT is "$(R11_LAYOUT)"; it must be rebuild or functional)
+endif
 R11_STEPS = $(STEPS)/r11
 R11_RECORD = tclsh scripts/record_step.tcl $(R11_STEPS)
 R11_NETSIM = $(NETSIM)/r11
@@ -103,34 +120,35 @@ signoff-eco:
 	tclsh scripts/record_step.tcl $(R11_STEPS) --summary
 
 r11-signoff-%:
-	$(R11_RECORD) signoff-$* signoff run signoff/rfi_canceller_$*_r11.toml -j $(SIGNOFF_CORES)
+	$(R11_RECORD) signoff-$* signoff run signoff/rfi_canceller_$*_r11.toml -D variant=$(call r11_final,$*) -j $(SIGNOFF_CORES)
 
 r11-views-%:
-	$(R11_RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* VIEWS_VARIANT=$*_r11 \
+	$(R11_RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* VIEWS_VARIANT=$(call r11_final,$*) \
 	  VIEWS_SIGNOFF=build/signoff/rfi_canceller_$*_r11 HANDOFF=build/handoff/rfi_canceller_$*_r11 NUM_CORES=$(SIGNOFF_CORES)
 
 r11-tm2-%:
-	$(R11_RECORD) tm2-spacing-$* klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/$*_r11/6_final.gds -rd top=rfi_canceller
+	$(R11_RECORD) tm2-spacing-$* klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL)/$(call r11_final,$*)/6_final.gds -rd top=rfi_canceller
 
-# The starting utilization is release 1.0's floorplan, which the ECO keeps.
+# The starting utilization is that of the floorplan that the layout was
+# placed on.
 r11-utilization:
-	$(R11_RECORD) utilization env START_ODB_A=$(FINAL)/a/2_1_floorplan.odb FINAL_ODB_A=$(FINAL)/a_r11/6_final.odb \
-	  START_ODB_B=$(FINAL)/b/2_1_floorplan.odb FINAL_ODB_B=$(FINAL)/b_r11/6_final.odb $(OPENROAD_ONE) scripts/check_utilization.tcl
+	$(R11_RECORD) utilization env START_ODB_A=$(FINAL)/$(call r11_start,a)/2_1_floorplan.odb FINAL_ODB_A=$(FINAL)/$(call r11_final,a)/6_final.odb \
+	  START_ODB_B=$(FINAL)/$(call r11_start,b)/2_1_floorplan.odb FINAL_ODB_B=$(FINAL)/$(call r11_final,b)/6_final.odb $(OPENROAD_ONE) scripts/check_utilization.tcl
 
 r11-pins:
-	$(R11_RECORD) pins env REFERENCE_ODB=$(FINAL)/a_r11/6_final.odb REVISED_ODB=$(FINAL)/b_r11/6_final.odb \
+	$(R11_RECORD) pins env REFERENCE_ODB=$(FINAL)/$(call r11_final,a)/6_final.odb REVISED_ODB=$(FINAL)/$(call r11_final,b)/6_final.odb \
 	  $(OPENROAD_ONE) scripts/check_pins.tcl
 
 r11-scan-%:
-	$(R11_RECORD) scan-shift-$* tclsh scripts/scan_shift.tcl $(FINAL)/$*_r11/6_final.v $(REPORTS_ALL)/$*_r11/scan_chains.rpt $(R11_NETSIM)/scan_shift_$*
+	$(R11_RECORD) scan-shift-$* tclsh scripts/scan_shift.tcl $(FINAL)/$(call r11_final,$*)/6_final.v $(REPORTS_ALL)/$(call r11_placed,$*)/scan_chains.rpt $(R11_NETSIM)/scan_shift_$*
 
 r11-four-state:
 	$(R11_RECORD) four-state-rtl tclsh $(ECO_SRC)/scripts/four_state.tcl rtl $(R11_NETSIM)/four_state_rtl
-	$(R11_RECORD) four-state-a tclsh scripts/four_state.tcl $(FINAL)/a_r11/6_final.v $(R11_NETSIM)/four_state_a
-	$(R11_RECORD) four-state-b tclsh scripts/four_state.tcl $(FINAL)/b_r11/6_final.v $(R11_NETSIM)/four_state_b
+	$(R11_RECORD) four-state-a tclsh scripts/four_state.tcl $(FINAL)/$(call r11_final,a)/6_final.v $(R11_NETSIM)/four_state_a
+	$(R11_RECORD) four-state-b tclsh scripts/four_state.tcl $(FINAL)/$(call r11_final,b)/6_final.v $(R11_NETSIM)/four_state_b
 
 r11-latency:
-	$(R11_RECORD) latency tclsh $(ECO_SRC)/scripts/netlist_latency.tcl $(FINAL)/a_r11/6_final.v $(FINAL)/b_r11/6_final.v $(R11_NETSIM)/latency
+	$(R11_RECORD) latency tclsh $(ECO_SRC)/scripts/netlist_latency.tcl $(FINAL)/$(call r11_final,a)/6_final.v $(FINAL)/$(call r11_final,b)/6_final.v $(R11_NETSIM)/latency
 
 r11-abstract:
 	$(R11_RECORD) abstract tclsh scripts/check_abstract.tcl build/handoff/rfi_canceller_a_r11/rfi_canceller.lef \

@@ -1,13 +1,16 @@
-# RFI canceller release 1.1, revision B, as a functional ECO on release 1.0's layout
+# RFI canceller release 1.1, revision B
 # The limits are release 1.0's, unchanged. The design is the patched copy of
 # the sources that make eco-src writes, and equivalence holds the layout to
 # its synthesized netlist, which both revisions take.
 include = ["signoff/rfi_canceller_b.limits.toml", "signoff/rfi_canceller_b.power.toml"]
 design = "build/eco/src/design.json"
 
-# The flow variant whose layout is judged, written by the functional ECO
+# The flow variant whose layout is judged: b11_eco, the patched netlist laid
+# out again on release 1.0's outline (make rebuild-b), or b_r11, the
+# functional ECO on release 1.0's layout (make functional-eco), with
+# -D variant=b_r11.
 [vars]
-variant = "b_r11"
+variant = "b11_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rfi_canceller/r11/1_2_yosys.v"
@@ -15,10 +18,12 @@ odb = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.gds"
 
 # Release 1.0's layout
-# The ECO starts from release 1.0's final database after its post-route ECO.
-# Ports, pin shapes, pin order and the outline stay exactly as they were, so
-# that the abstract that the east neighbour accepted for revision B still
-# holds. Cells, wires and the clock tree change with the new cones.
+# Release 1.1 is held to release 1.0's final database after its post-route
+# ECO. Ports, pin shapes, pin order and the outline stay exactly as they
+# were, so that the abstract that the east neighbour accepted for revision B
+# still holds. Cells, wires and the clock tree are not kept: the new layout
+# places and routes every cell again, and the functional ECO changes those of
+# the new cones.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/rfi_canceller/b_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
