@@ -7,41 +7,68 @@
 # south to slot 0: the same 28 bits crossed the mouth twice.
 #  - The sample register goes beside its input pins (y 299 to 429 um on the
 #    west edge). Its outputs then cross the mouth once, to the frame capture,
-#    and its inputs not at all. The guide is a region that the group's cells
-#    keep to; cells outside the group may still be legalized into it.
+#    and its inputs not at all. Its cells are spread over rows there at 45%
+#    and fixed for global placement, which places everything else around
+#    them; eco/placed_b.tcl frees them again after it, so that repair and
+#    legalization may move them. (A region with a group, the placer's own
+#    guide, stops this placer with GPL-0304: it counts the fixed area of the
+#    whole core against the region's.)
 #  - Cell density at the mouth is held to 45%, so that pin access there takes
-#    fewer Metal2 tracks from the wires that pass.
+#    fewer Metal2 tracks from the wires that pass. The placer reads the
+#    blockage as fixed area.
 # Both act on global placement, so this runs ahead of the first one.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} {
-    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
 
 # Sample register beside its input pins
-set guide {4.80 283.78 84.80 443.78}
-set region [odb::dbRegion_create $block sample_in_guide]
-odb::dbBox_create $region {*}[lmap value $guide {um $value}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region sample_in_guide]
-set count 0
-set area 0.0
-foreach inst [$block getInsts] {
-    if {[string match "u_sample_in*" [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+set guide {4.80 273.78 104.80 453.78}
+set fill 0.45
+lassign [lmap value $guide {expr {round($value * $dbu)}}] gx0 gy0 gx1 gy1
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $gy0 && [$box yMax] <= $gy1 && [$box xMin] <= $gx0} {
+        lappend rows [list [$box yMin] [$row getOrient] [[$row getSite] getWidth]]
     }
 }
-if {$count == 0} {
+set rows [lsort -integer -index 0 $rows]
+if {[llength $rows] == 0} {
+    error "placement_b: no row lies in $guide"
+}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[string match "u_sample_in*" [$inst getName]]} {
+        lappend cells $inst
+    }
+}
+if {[llength $cells] == 0} {
     error "placement_b: no cell of u_sample_in found"
 }
-lassign $guide x0 y0 x1 y1
-set guide_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-puts [format "placement_b: %d cells of u_sample_in (%.0f um2) kept to %s, %.0f%% of the region" \
-    $count $area $guide [expr {100.0 * $area / $guide_area}]]
+set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
+set row_index 0
+set x $gx0
+set area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    lassign [lindex $rows $row_index] y orient site
+    set step [expr {int(ceil([$master getWidth] / $fill / $site)) * $site}]
+    if {$x + $step > $gx1} {
+        incr row_index
+        if {$row_index >= [llength $rows]} {
+            error "placement_b: the cells of u_sample_in do not fit in $guide at [expr {round(100 * $fill)}]%"
+        }
+        lassign [lindex $rows $row_index] y orient site
+        set x $gx0
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $step}]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "placement_b: %d cells of u_sample_in (%.0f um2) fixed in %d of %d rows of %s" \
+    [llength $cells] $area [expr {$row_index + 1}] [llength $rows] $guide]
 
 # Lower density at the mouth of the west channel
 set mouth {4.80 530.00 244.80 600.00}
