@@ -12,4 +12,4 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/eco/outline.tcl
 # Placement guides for the west channel, where run 020 overflowed
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/eco/placement_b.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/eco/placed_b.tcl
-export FASTROUTE_TCL = $(PROJECT_ROOT)/eco/fastroute_b.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/eco/grt_b.tcl
