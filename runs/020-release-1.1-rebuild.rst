@@ -42,3 +42,22 @@ the next run, the overflowing nets' paths through the channel need reading
 from the failed global route (``5_1_grt-failed.odb``), and the tap paths'
 cycle needs the window's depth taken out of
 it or repaired, judged at global route in both revisions.
+
+After this record
+-----------------
+
+Revision A's part of the run was not cut: it went on in the same clone after
+this record was written and ended with status 0. Detailed routing finished at
+07:42, and the post-route ECO (variant ``a11_eco``) found the routed,
+extracted layout already at +0.013 ns of setup, so the global route's
+-0.322 ns had been the estimate's pessimism, as for release 1.0. The ECO's
+one round repaired hold and fanout only::
+
+    before slow  setup   0.013 ns  TNS    0.000 ns  hold   0.191 ns  ... fanout   8
+    before fast  setup   4.090 ns  TNS    0.000 ns  hold   0.005 ns  ... fanout   8
+    after  slow  setup   0.013 ns  TNS    0.000 ns  hold   0.218 ns  ... fanout   0
+    after  fast  setup   4.066 ns  TNS    0.000 ns  hold   0.083 ns  ... fanout   0
+
+The GDS was written at 08:21. Run 021 takes this layout as release 1.1's
+revision A, since nothing that revision A's layout reads changed after
+a302615.

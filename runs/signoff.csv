@@ -19,6 +19,36 @@ rfi_canceller_a,setup_slack_ns,0.108916
 rfi_canceller_a,synth_cells,92987
 rfi_canceller_a,timed_endpoints,26229
 rfi_canceller_a,wire_length_um,4.39573e+06
+rfi_canceller_a_r11,bench_cycles_per_frame_pair,8192
+rfi_canceller_a_r11,bench_cycles_per_sample,2
+rfi_canceller_a_r11,bench_five_carriers_own_db_min,39.69
+rfi_canceller_a_r11,bench_five_carriers_own_margin_db_min,2.88
+rfi_canceller_a_r11,bench_five_carriers_raise_margin_db_min,0.3
+rfi_canceller_a_r11,bench_held_slot_own_db_min,35.99
+rfi_canceller_a_r11,bench_held_slot_own_margin_db_min,1.05
+rfi_canceller_a_r11,bench_held_slot_raise_margin_db_min,0.32
+rfi_canceller_a_r11,bench_latency_cycles,9
+rfi_canceller_a_r11,bench_lone_slot_own_db_min,41.97
+rfi_canceller_a_r11,bench_lone_slot_own_margin_db_min,2.97
+rfi_canceller_a_r11,bench_lone_slot_raise_margin_db_min,0.1
+rfi_canceller_a_r11,bench_slots,3
+rfi_canceller_a_r11,bench_term_age_max,3
+rfi_canceller_a_r11,cell_area_um2,1.23845e+06
+rfi_canceller_a_r11,core_area_um2,3.53495e+06
+rfi_canceller_a_r11,die_area_um2,3.5689e+06
+rfi_canceller_a_r11,die_aspect_ratio,2.4856
+rfi_canceller_a_r11,excepted_endpoints,7146
+rfi_canceller_a_r11,exceptions,16
+rfi_canceller_a_r11,hold_slack_ns,0.059935
+rfi_canceller_a_r11,latency_margin_cycles,0
+rfi_canceller_a_r11,latency_spread_cycles,0
+rfi_canceller_a_r11,max_delays_ns,8
+rfi_canceller_a_r11,period_ns,8.333
+rfi_canceller_a_r11,power_mw,79.5385
+rfi_canceller_a_r11,setup_slack_ns,0.012514
+rfi_canceller_a_r11,synth_cells,91674
+rfi_canceller_a_r11,timed_endpoints,28071
+rfi_canceller_a_r11,wire_length_um,4.47859e+06
 rfi_canceller_b,bench_cycles_per_frame_pair,8192
 rfi_canceller_b,bench_cycles_per_sample,2
 rfi_canceller_b,bench_latency_cycles,9
