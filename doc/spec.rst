@@ -984,8 +984,10 @@ placement estimate for the nets that it changes.
 Functional ECO
 ~~~~~~~~~~~~~~
 
-Release 1.1 changes the slots and the allocator, and it is brought into
-release 1.0's routed layouts rather than laid out again. Release 1.0's RTL
+Release 1.1 changes the slots and the allocator. It was first brought into
+release 1.0's routed layouts as a functional ECO, and is released as a new
+layout of the patched netlist on release 1.0's outline (both below). Release
+1.0's RTL
 and scripts stay as they are, so make still rebuilds its databases. The RTL
 and testbench change is the patch in ``eco/``, which ``make eco-src`` applies
 to a copy of the sources in ``build/eco/src``. ``make eco-synth`` synthesizes
@@ -1062,10 +1064,23 @@ revision's settings with the patched netlist in place of the sources, and
 ``eco/outline.tcl`` sets release 1.0's die and core instead of sizing them
 from the new area, so the macros, pins and straps fall where release 1.0 has
 them. The flow, its hooks and the post-route ECO are release 1.0's, and the
-result is the flow variant ``a11_eco`` or ``b11_eco``, which the same
-sign-off configurations read with ``-D variant=a11_eco``. The ``[frozen]``
-table then holds ports, pins, pin order and outline, and the placement is
-new.
+result is the flow variant ``a11_eco`` or ``b11_eco``, which the sign-off
+configurations of release 1.1 read by default (the functional ECO's with
+``-D variant=a_r11``). The ``[frozen]`` table then holds ports, pins, pin
+order and outline, and the placement is new. ``make signoff-eco`` judges
+these layouts, and ``R11_LAYOUT=functional`` makes it judge the functional
+ECO's instead.
+
+Revision B's new layout needs three settings of its own, all in
+``eco/config_b.mk`` (run 021). Its west channel, between the west edge and
+the middle macro row, holds slot 0's cells and the nets that pass them to
+the twiddle table, the frame capture and the sample register, and its first
+global route overflowed at the channel's mouth. ``eco/placement_b.tcl``
+spreads the sample register's cells beside its input pins and fixes them for
+global placement (``eco/placed_b.tcl`` frees them after it), so that the
+samples cross the mouth once, and holds the cell density at the mouth to 45%
+with a partial blockage. ``eco/grt_b.tcl`` takes Metal4's routing reserve
+off just before global routing.
 
 Wire estimates
 ~~~~~~~~~~~~~~

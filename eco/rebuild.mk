@@ -31,8 +31,28 @@ $(REBUILD_ECO_RESULTS)/6_final.gds: $(REBUILD_ECO_RESULTS)/6_1_fill.odb
 	$(REBUILD_FLOW) FLOW_VARIANT=$(REVISION)11_eco do-6_report do-gds
 	cp $(REBUILD_ECO_RESULTS)/6_1_fill.sdc $(REBUILD_ECO_RESULTS)/6_final.sdc
 
+# Revision B: a buffer at hist1's clock pin after the post-route ECO
+# (eco/clock_b.tcl, run 021), written as the flow variant b11_clock. The pin
+# is named here, from the slew violations in the ECO's final report.
+REBUILD_CLOCK_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/eco/config_b.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=b11_clock
+REBUILD_CLOCK_RESULTS = $(FINAL)/b11_clock
+CLOCK_PINS = hist1.u_macro/A_CLK
+.PHONY: rebuild-clock
+rebuild-clock:
+	$(MAKE) --no-print-directory $(REBUILD_CLOCK_RESULTS)/6_final.gds
+
+$(REBUILD_CLOCK_RESULTS)/6_1_fill.odb: $(FINAL)/b11_eco/6_final.odb eco/clock_b.tcl
+	$(REBUILD_CLOCK_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/clock_b.tcl RUN_LOG_NAME_STEM=clock \
+	  ECO_SOURCE=$(CURDIR)/$(FINAL)/b11_eco/6_final.odb CLOCK_PINS="$(CLOCK_PINS)"
+
+$(REBUILD_CLOCK_RESULTS)/6_final.gds: $(REBUILD_CLOCK_RESULTS)/6_1_fill.odb
+	$(REBUILD_CLOCK_FLOW) do-6_report do-gds
+	cp $(REBUILD_CLOCK_RESULTS)/6_1_fill.sdc $(REBUILD_CLOCK_RESULTS)/6_final.sdc
+
 rebuild: rebuild-final
 	$(MAKE) --no-print-directory rebuild-eco
+	if [ "$(REVISION)" = b ]; then $(MAKE) --no-print-directory rebuild-clock; fi
 
 # Both revisions side by side, after one synthesis of the patched copy
 rebuild-both: eco-synth
