@@ -31,28 +31,30 @@ $(REBUILD_ECO_RESULTS)/6_final.gds: $(REBUILD_ECO_RESULTS)/6_1_fill.odb
 	$(REBUILD_FLOW) FLOW_VARIANT=$(REVISION)11_eco do-6_report do-gds
 	cp $(REBUILD_ECO_RESULTS)/6_1_fill.sdc $(REBUILD_ECO_RESULTS)/6_final.sdc
 
-# Revision B: a buffer at hist1's clock pin after the post-route ECO
-# (eco/clock_b.tcl, run 021), written as the flow variant b11_clock. The pin
-# is named here, from the slew violations in the ECO's final report.
-REBUILD_CLOCK_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/eco/config_b.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=b11_clock
-REBUILD_CLOCK_RESULTS = $(FINAL)/b11_clock
+# Revision B: two mends after the post-route ECO (eco/mend_b.tcl, run 021),
+# written as the flow variant b11_mend: a clock buffer at hist1's clock pin
+# and a second buffer at the output port out_i[8], both named here from the
+# misses that sign-off found on the ECO's result.
+REBUILD_MEND_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/eco/config_b.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=b11_mend
+REBUILD_MEND_RESULTS = $(FINAL)/b11_mend
 CLOCK_PINS = hist1.u_macro/A_CLK
-.PHONY: rebuild-clock
-rebuild-clock:
-	$(MAKE) --no-print-directory $(REBUILD_CLOCK_RESULTS)/6_final.gds
+HOLD_PORTS = out_i[8]
+.PHONY: rebuild-mend
+rebuild-mend:
+	$(MAKE) --no-print-directory $(REBUILD_MEND_RESULTS)/6_final.gds
 
-$(REBUILD_CLOCK_RESULTS)/6_1_fill.odb: $(FINAL)/b11_eco/6_final.odb eco/clock_b.tcl
-	$(REBUILD_CLOCK_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/clock_b.tcl RUN_LOG_NAME_STEM=clock \
-	  ECO_SOURCE=$(CURDIR)/$(FINAL)/b11_eco/6_final.odb CLOCK_PINS="$(CLOCK_PINS)"
+$(REBUILD_MEND_RESULTS)/6_1_fill.odb: $(FINAL)/b11_eco/6_final.odb eco/mend_b.tcl
+	$(REBUILD_MEND_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/mend_b.tcl RUN_LOG_NAME_STEM=mend \
+	  ECO_SOURCE=$(CURDIR)/$(FINAL)/b11_eco/6_final.odb CLOCK_PINS="$(CLOCK_PINS)" HOLD_PORTS="$(HOLD_PORTS)"
 
-$(REBUILD_CLOCK_RESULTS)/6_final.gds: $(REBUILD_CLOCK_RESULTS)/6_1_fill.odb
-	$(REBUILD_CLOCK_FLOW) do-6_report do-gds
-	cp $(REBUILD_CLOCK_RESULTS)/6_1_fill.sdc $(REBUILD_CLOCK_RESULTS)/6_final.sdc
+$(REBUILD_MEND_RESULTS)/6_final.gds: $(REBUILD_MEND_RESULTS)/6_1_fill.odb
+	$(REBUILD_MEND_FLOW) do-6_report do-gds
+	cp $(REBUILD_MEND_RESULTS)/6_1_fill.sdc $(REBUILD_MEND_RESULTS)/6_final.sdc
 
 rebuild: rebuild-final
 	$(MAKE) --no-print-directory rebuild-eco
-	if [ "$(REVISION)" = b ]; then $(MAKE) --no-print-directory rebuild-clock; fi
+	if [ "$(REVISION)" = b ]; then $(MAKE) --no-print-directory rebuild-mend; fi
 
 # Both revisions side by side, after one synthesis of the patched copy
 rebuild-both: eco-synth
