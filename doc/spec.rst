@@ -1064,8 +1064,11 @@ revision's settings with the patched netlist in place of the sources, and
 ``eco/outline.tcl`` sets release 1.0's die and core instead of sizing them
 from the new area, so the macros, pins and straps fall where release 1.0 has
 them. The flow, its hooks and the post-route ECO are release 1.0's, and the
-result is the flow variant ``a11_eco`` or ``b11_eco``, which the sign-off
-configurations of release 1.1 read by default (the functional ECO's with
+result is the flow variant ``a11_eco`` or ``b11_eco``. For revision B,
+``eco/mend_b.tcl`` then mends two misses that sign-off found on the ECO's
+result (below), as the flow variant ``b11_mend``. ``a11_eco`` and
+``b11_mend`` are what the sign-off configurations of release 1.1 read by
+default (the functional ECO's with
 ``-D variant=a_r11``). The ``[frozen]`` table then holds ports, pins, pin
 order and outline, and the placement is new. ``make signoff-eco`` judges
 these layouts, and ``R11_LAYOUT=functional`` makes it judge the functional
@@ -1080,7 +1083,11 @@ spreads the sample register's cells beside its input pins and fixes them for
 global placement (``eco/placed_b.tcl`` frees them after it), so that the
 samples cross the mouth once, and holds the cell density at the mouth to 45%
 with a partial blockage. ``eco/grt_b.tcl`` takes Metal4's routing reserve
-off just before global routing.
+off just before global routing. After the post-route ECO,
+``eco/mend_b.tcl`` puts a clock buffer of the leaves' kind beside hist1's
+clock pin, whose leaf buffer stood 310 um away beyond the middle row, and a
+second output buffer at ``out_i[8]``, whose hold budget missed by
+0.0002 ns; the Makefile names the pin and the port.
 
 Wire estimates
 ~~~~~~~~~~~~~~

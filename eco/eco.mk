@@ -91,8 +91,8 @@ $(R11_RESULTS)/6_final.gds: $(R11_RESULTS)/6_1_fill.odb
 # they read the patched RTL and testbench. Each step is recorded in
 # build/steps/r11.
 # R11_LAYOUT names the layouts: "rebuild" (the default) judges the new
-# layouts of eco/rebuild.mk (flow variants a11_eco and b11_eco, placed as a11
-# and b11 on their own floorplans), "functional" those of the functional ECO
+# layouts of eco/rebuild.mk (flow variants a11_eco and b11_mend, placed as
+# a11 and b11 on their own floorplans), "functional" those of the functional ECO
 # (a_r11 and b_r11, on release 1.0's floorplans).
 R11_LAYOUT ?= rebuild
 ifeq ($(R11_LAYOUT),functional)
@@ -100,7 +100,7 @@ r11_final = $(1)_r11
 r11_placed = $(1)_r11
 r11_start = $(1)
 else ifeq ($(R11_LAYOUT),rebuild)
-r11_final = $(1)11_eco
+r11_final = $(if $(filter b,$(1)),b11_mend,$(1)11_eco)
 r11_placed = $(1)11
 r11_start = $(1)11
 else

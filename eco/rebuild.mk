@@ -4,8 +4,9 @@
 # of the patched netlist on release 1.0's outline, pins and grid. The flow
 # and its hooks are release 1.0's, with eco/config_a.mk or eco/config_b.mk
 # in place of the revision's settings. The post-route ECO then runs as for
-# release 1.0, and the result is the flow variant a11_eco or b11_eco, which
-# the release 1.1 sign-off configurations read with -D variant=a11_eco.
+# release 1.0, and the result is the flow variant a11_eco or b11_eco. For
+# revision B a last stage mends two misses of the ECO's result (b11_mend,
+# below). The release 1.1 sign-off configurations read a11_eco and b11_mend.
 .PHONY: rebuild-final rebuild-eco rebuild rebuild-both
 REBUILD_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/eco/config_$(REVISION).mk NUM_CORES=$(NUM_CORES)

@@ -5,12 +5,12 @@
 include = ["signoff/rfi_canceller_b.limits.toml", "signoff/rfi_canceller_b.power.toml"]
 design = "build/eco/src/design.json"
 
-# The flow variant whose layout is judged: b11_eco, the patched netlist laid
-# out again on release 1.0's outline (make rebuild-b), or b_r11, the
-# functional ECO on release 1.0's layout (make functional-eco), with
-# -D variant=b_r11.
+# The flow variant whose layout is judged: b11_mend, the patched netlist laid
+# out again on release 1.0's outline with the post-route ECO and the two
+# mends after it (make rebuild-b), or b_r11, the functional ECO on release
+# 1.0's layout (make functional-eco), with -D variant=b_r11.
 [vars]
-variant = "b11_eco"
+variant = "b11_mend"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rfi_canceller/r11/1_2_yosys.v"

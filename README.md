@@ -120,7 +120,7 @@ without the release 1.1 checks on an idle machine. Other targets:
 | `make reports PLACED_ODB=3_place.odb` | timing by path class, band densities and each unit's place, a density picture and a picture coloured by unit |
 | `make eco-src`, `make eco-synth` | release 1.1: the patch in `eco/` applied to a copy of the sources, and that copy synthesized with revision A's settings |
 | `make functional-eco REVISION=a` | release 1.1's changed cones brought into release 1.0's routed layout (`a_r11`), then the post-route ECO |
-| `make rebuild-both` | release 1.1 laid out again from the patched netlist on release 1.0's outline, with the post-route ECO (`a11_eco`, `b11_eco`) |
+| `make rebuild-both` | release 1.1 laid out again from the patched netlist on release 1.0's outline, with the post-route ECO (`a11_eco`, `b11_eco`) and, for revision B, the mend stage after it (`b11_mend`) |
 | `make signoff-eco` | `signoff` on release 1.1's configurations, the views and our own scripts on its layouts |
 
 `make signoff` records each step's log and status in `build/steps/`. Our own
