@@ -64,3 +64,45 @@ Repair after global routing started at -2.526 ns (slot 0's adder tree,
 ``g_tree[0].g_level[8]``) and ended at -0.576 ns (TNS -89.9 ns), against
 -2.984 and -1.554 ns for release 1.0's revision B in run 018, which closed
 after routing and extraction at +0.039 ns.
+
+Detailed routing ended without violations. The flow's final report read
+-0.87 ns; the post-route ECO's extraction read -1.724 ns (TNS -13.5 ns), with
+23 slew and 10 capacitance misses, mostly long wires of the FFT's weights
+and sums between the north band and the middle row (``u_fft/weight_cos[6]``
+with 491 fF). Release 1.0's revision B started its ECO at -0.989 ns. The ECO
+needed all three rounds (commit a302615's ``flow/eco.tcl``, unchanged)::
+
+    before slow  setup  -1.724 ns  TNS  -13.500 ns  hold  -0.120 ns  TNS  -0.452 ns  slew  23  cap  10  fanout   5
+    before fast  setup   4.115 ns  TNS    0.000 ns  hold  -0.077 ns  TNS  -0.195 ns  slew   1  cap   5  fanout   5
+    round1 slow  setup  -0.209 ns  TNS   -1.198 ns  hold   0.200 ns  TNS   0.000 ns  slew   1  cap   0  fanout   0
+    round2 slow  setup   0.018 ns  TNS    0.000 ns  hold   0.200 ns  TNS   0.000 ns  slew   1  cap   0  fanout   0
+    round3 slow  setup   0.018 ns  TNS    0.000 ns  hold   0.200 ns  TNS   0.000 ns  slew   1  cap   0  fanout   0
+    after  slow  setup   0.005 ns  TNS    0.000 ns  hold   0.201 ns  TNS   0.000 ns  slew   1  cap   0  fanout   2
+    after  fast  setup   4.047 ns  TNS    0.000 ns  hold   0.085 ns  TNS   0.000 ns  slew   1  cap   0  fanout   2
+
+Rounds 1 and 2 put 35 repeaters on 30 long wires and 8 on 7 nets over their
+limits. The slew miss that stayed is on a clock net, which the ECO leaves
+alone. ``make rebuild-b`` took 145 minutes from the clock tree database.
+
+Revision B: two mends after the ECO
+-----------------------------------
+
+``signoff`` on ``b11_eco`` (a run with its own output folder, not a sign-off)
+failed two checks::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst hist1.u_macro/A_CLK 0.6617 ns (at most 0.5952)
+    fail slew/func/fast_1p32V_m40C: 1 pins over; worst hist1.u_macro/A_CLK 0.4705 ns (at most 0.38)
+    fail output_hold/func/fast_1p32V_m40C: -0.000182 ns (at least 0), u_sample_out/out_i[8]$_DFFE_PN0P_/Q to out_i[8]
+
+The clock tree had given hist1's clock pin, on the macro's south edge, to
+the leaf buffer ``clkbuf_leaf_5_clk`` at (1837, 885) um, north of the
+middle row, so its wire ran round two macros. ``eco/mend_b.tcl`` (``make
+rebuild-mend``, variant ``b11_mend``) puts an ``sg13g2_buf_16``, the leaves'
+own cell, beside the pin and a second ``sg13g2_buf_1`` after the output
+buffer of ``out_i[8]``, legalizes both with every other cell locked and
+routes the four cut nets again::
+
+    mend_b: hist1.u_macro/A_CLK gets clkbuf_eco_0 at (1445.35, 537.89), between clknet_leaf_5_clk and clknet_eco_0
+    mend_b: out_i[8] gets holdbuf_eco_0 after output3760
+    mend_b: clkbuf_eco_0 legalized at (1451.52, 487.62)
+    mend_b: holdbuf_eco_0 legalized at (2686.08, 340.20)
