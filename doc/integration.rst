@@ -12,7 +12,9 @@ The sections below give run 008's figures (commit 5f2b080, ``make signoff``
 from a clean clone), unless another run is named. Run 017 rebuilt both
 revisions from the netlist frozen at 10aae42, with the post-route ECO, and
 signed both off (release 1.0, see the README). Its figures replace the
-earlier ones where they differ.
+earlier ones where they differ. Release 1.1 (run 021) keeps the outline,
+pins and supplies, and the figures that it changes are in "Release 1.1
+layouts" below.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +375,102 @@ buffer must delay the raw trace and timestamp by the same amount.
 
 After both resets, software loads the window and twiddle table and sets
 ``CTRL.ENGINE_ENABLE``, as the RFI canceller interface describes.
+
+Release 1.1 layouts
+-------------------
+
+Release 1.1 is laid out again from its patched netlist on release 1.0's die,
+core, macro places, pins and power grid, so everything in the sections
+above on outline, pins, supplies and the strip holds for it unchanged:
+sign-off's ``[frozen]`` check held ports, pins, pin order and outline to
+release 1.0's databases, and our own scripts compared revision B's pins and
+LEF abstract with revision A's. The figures that change are below, from run
+021 (sign-off of revision A's ``a11_eco`` and revision B's ``b11_mend``,
+one corner per session, and ``scripts/port_timing.tcl`` on their views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A, 1.0
+     - A, 1.1
+     - B, 1.0
+     - B, 1.1
+   * - Power of one instance, workload, typical corner
+     - 79.7 mW
+     - 79.5 mW
+     - 79.6 mW
+     - 80.9 mW
+   * - Static IR drop from the assumed feed points
+     - 0.117%
+     - 0.082%
+     - 0.105%
+     - 0.120%
+   * - ``clk`` mean insertion at the flip-flops, slow, typical, fast (ns)
+     - 2.841, 1.822, 1.262
+     - 2.969, 1.918, 1.336
+     - 3.262, 2.127, 1.497
+     - 3.006, 1.954, 1.367
+   * - ``clk`` first and last arrival, slow (ns)
+     - 2.477, 3.362
+     - 2.674, 3.486
+     -
+     - 2.606, 3.940
+   * - ``pclk`` mean insertion, slow, typical, fast (ns)
+     - 0.447, 0.285, 0.195
+     - 0.464, 0.297, 0.204
+     - 0.668, 0.424, 0.291
+     - 0.553, 0.352, 0.241
+   * - Setup slack, slow corner; hold slack, fast corner (ns)
+     - +0.109; +0.073
+     - +0.013; +0.060
+     - +0.039; +0.057
+     - +0.002; +0.002
+   * - Final utilization
+     - 58.70%
+     - 59.00%
+     - 64.23%
+     - 65.14%
+
+The two revisions' ``clk`` trees now differ by 0.04 ns at the slow corner,
+against 0.42 ns in release 1.0, but the chip should still balance each from
+its own Liberty view. In revision B the latest ``clk`` arrival is hist1's
+SRAM, one buffer below its leaf. Port timing of release 1.1 at the slow
+corner, worst port of each group, in the terms of the comparison above
+(sign-off's figure, with the Liberty view's in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and check
+     - Revision A (ns)
+     - Revision B (ns)
+   * - ``in_*`` setup against ``clk``
+     - -1.302 (-1.685), ``in_i[8]``
+     - -1.197 (-1.592), ``in_q[10]``
+   * - ``in_*`` hold against ``clk``
+     - 2.246 (1.962), ``in_q[0]``
+     - 2.090 (1.820), ``in_i[0]``
+   * - ``out_*`` clock-to-output from ``clk``
+     - 4.112 (3.855), ``out_q[10]``
+     - 3.633 (3.393), ``out_valid``
+   * - ``apb_*`` setup against ``pclk``
+     - 2.728 (1.925), ``apb_psel``
+     - 2.896 (2.069), ``apb_psel``
+   * - ``apb_*`` hold against ``pclk``
+     - 0.075 (-0.016), ``apb_paddr[8]``
+     - 0.121 (0.025), ``apb_penable``
+   * - ``apb_*`` clock-to-output from ``pclk``
+     - 1.215 (1.133), ``apb_pready``
+     - 1.522 (1.397), ``apb_prdata[12]``
+
+Sign-off stays harder than the views by about the same amounts as in
+release 1.0 (0.37 to 0.40 ns on the sample inputs' setup, 0.80 to 0.83 ns
+on ``apb_psel``), so the advice above on the chip's uncertainty holds.
+Revision B's ``out_i[8]`` has a second output buffer, which its hold budget
+needed. The down-converter's data must now be stable at the west pins from
+1.30 ns (A) or 1.20 ns (B) after a ``clk`` edge at the pin until 2.25 ns (A)
+or 2.09 ns (B) after the next one, by sign-off's figures.
 
 Carriers and signal levels
 --------------------------

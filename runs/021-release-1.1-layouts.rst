@@ -4,9 +4,10 @@ Run 021: release 1.1's layouts closed and signed off
 Revision A is run 020's layout (``a11_eco``, commit a302615), which finished
 after run 020's record (see there): nothing that revision A's layout reads
 changed after a302615. Revision B was laid out again with ``make rebuild-b
-NUM_CORES=6`` in a clone of the commit named below, with run 020's patched
-netlist and revision A's results copied into its build folder, as the flow
-would find them.
+NUM_CORES=6`` in a clone of this round's commits (c8fd5af for placement,
+f752565 from global routing on, 03f6361's mend stage), with run 020's
+patched netlist, revision A's results and run 018's release 1.0 databases
+copied into its build folder, as the flow would find them.
 
 Revision B: the west channel
 ----------------------------
@@ -106,3 +107,126 @@ routes the four cut nets again::
     mend_b: out_i[8] gets holdbuf_eco_0 after output3760
     mend_b: clkbuf_eco_0 legalized at (1451.52, 487.62)
     mend_b: holdbuf_eco_0 legalized at (2686.08, 340.20)
+
+Detailed routing of the four nets ended without violations, and the flow's
+final report of ``b11_mend`` shows no slew violation. The stage took 12
+minutes and the report and GDS 7 more.
+
+Revision B, coloured by unit (``make reports`` on ``b11_mend``'s final
+database): the sample register (pink) stands beside the west pins, the
+mouth of the west channel holds the partial blockage (hatched), and slot 0
+still fills the channel above it (32,119 um²).
+
+.. image:: 021-revision-b-units.png
+
+Revision A, the same picture of run 020's ``a11_eco``: there the placer kept
+slot 0 out of the west channel and the sample register beside the pins by
+itself.
+
+.. image:: 021-revision-a-units.png
+
+Sign-off
+--------
+
+``signoff run signoff/rfi_canceller_a_r11.toml`` on ``a11_eco`` passed every
+check but ``record``, which had no recorded row yet; ``--record`` on the same
+layout then gave SIGNOFF PASS and wrote the figures (dc2ef6b), and
+``--release`` at dc2ef6b gave SIGNOFF PASS (30 passed). ``--record`` on
+revision B's ``b11_mend`` gave SIGNOFF PASS (0b55e4b). Both configurations
+then ran with ``--release`` at 0b55e4b, each into a folder of its own
+(``--out``), 7 and 6 threads side by side, about 35 minutes::
+
+    SIGNOFF PASS rfi_canceller_a_r11: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS rfi_canceller_b_r11: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``lock`` is not applicable in the clone, which has no locked limits beside
+it; the limits that the configurations include are the locked ones,
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - A, ``a11_eco``
+     - B, ``b11_mend``
+   * - Setup, slow corner
+     - +0.013 ns
+     - +0.002 ns
+   * - Hold, fast corner
+     - +0.060 ns
+     - +0.002 ns
+   * - Port register skew
+     - 0.165 ns
+     - 0.262 ns
+   * - Clock-pin slew, typical
+     - 65 ps
+     - 71 ps
+   * - Static IR drop
+     - 0.082%
+     - 0.120%
+   * - Power, workload
+     - 79.5 mW
+     - 80.9 mW
+   * - Wire
+     - 4.48 m
+     - 4.57 m
+   * - Against release 1.0's layout: cells added, removed, moved, resized
+     - 29,642, 30,116, 66,205, 48,842
+     - 29,763, 28,866, 66,330, 48,888
+   * - Nets rerouted
+     - 119,785
+     - 118,773
+
+The ``[frozen]`` check held ports, pins, pin order and outline to release
+1.0's databases of run 018 and passed on both; every cell and wire is new,
+as the figures above show. Revision B's margins are thin: 1.7 ps of setup
+and 2.4 ps of hold.
+
+Our own scripts
+---------------
+
+The steps of ``make signoff-eco`` after sign-off, run one by one in the same
+clone (``build/steps/r11``), all with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``views-a``, ``views-b``
+     - LEF, Liberty at three corners, GDS, netlist, SPEF and SDC in
+       ``build/handoff/rfi_canceller_{a,b}_r11``
+   * - ``tm2-spacing-a``, ``-b``
+     - PASS, no TopMetal2 shapes
+   * - ``scan-shift-a``, ``-b``
+     - PASS, 8 chains, 849 cycles, 1,658 bits compared (B: chains of 720,
+       721 x 6 and 88 flip-flops, 5,134 in all)
+   * - ``four-state-rtl``, ``-a``, ``-b``
+     - PASS, 763 sampled edges, 227 samples, 20 APB accesses each
+   * - ``latency``
+     - PASS, 9 cycles in both revisions, bound 9 with 3 slots
+   * - ``utilization``
+     - PASS, A 51.01% to 59.00%, B 56.02% to 65.14%, each from its own
+       floorplan (``a11``, ``b11``)
+   * - ``pins``
+     - PASS, west and south pins equal, 29 east pins in order at the same
+       heights
+   * - ``abstract``
+     - PASS, revision B's LEF abstract against revision A's
+
+Port timing of the views against sign-off (``scripts/port_timing.tcl a_r11``
+and ``b_r11``) is in the integration notes.
+
+Not done in this run
+--------------------
+
+- Revision A was not laid out again at this commit; it is run 020's layout
+  of a302615, whose inputs this commit leaves unchanged.
+- Revision B's layout was made in steps in one clone (placement once, global
+  routing restarted from the clock tree database after ``eco/grt_b.tcl``,
+  then the ECO and the mend stage), not by one uninterrupted ``make
+  rebuild-b``. Each step ran from committed files, and the flow keeps the
+  floorplan's routing adjustments in the database, so a clean run should give
+  the same layout at 6 threads, but that has not been run.
+- ``make signoff-eco`` was not run as one command: its steps ran one by one,
+  as listed.

@@ -272,14 +272,14 @@ area over the core.
      - 5,297 violations at 30% of the first pass
      - not taken
    * - `020 <020-release-1.1-rebuild.rst>`_, A
-     - release 1.1 laid out again on release 1.0's outline; detailed routing at the end of the round
-     - -0.322 at global route
-     - -55.7 at global route
+     - release 1.1 laid out again on release 1.0's outline; -0.322 ns (TNS -55.7) at global route; finished after the record with the post-route ECO (``a11_eco``)
+     - +0.013 after the ECO
+     - 0.000
      - not split out
-     - 0.100 at global route
+     - 0.083 (flow's fast corner)
      - 0
-     - not reached
-     - not taken
+     - clean
+     - 3.53 mm² core, 59.0%
    * - `020 <020-release-1.1-rebuild.rst>`_, B
      - the same, revision B; stopped in global routing (GRT-0116)
      - not reached
@@ -289,8 +289,27 @@ area over the core.
      - 9
      - not reached
      - not taken
+   * - `021 <021-release-1.1-layouts.rst>`_, A
+     - release 1.1's sign-off of run 020's ``a11_eco``; SIGNOFF PASS with ``--release``
+     - +0.013
+     - 0.000
+     - passes
+     - 0.060
+     - 0
+     - clean
+     - 3.53 mm² core, 59.0%
+   * - `021 <021-release-1.1-layouts.rst>`_, B
+     - release 1.1's revision B with its west channel settings, the ECO and the mend stage (``b11_mend``); SIGNOFF PASS with ``--release``
+     - +0.002
+     - 0.000
+     - passes
+     - 0.002
+     - 0 (3 before ``eco/grt_b.tcl``)
+     - clean
+     - 3.22 mm² core, 65.1%
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 017 (revision A's die aspect ratio from run 018), and sign-off's ``record`` check holds later
-runs to it.
+here on the layouts of run 017 (revision A's die aspect ratio from run 018)
+and, for release 1.1's configurations, of run 021, and sign-off's ``record``
+check holds later runs to it.

@@ -24,18 +24,22 @@ made a goal; that figure was recorded from the same layout in 1ea337f, and
 the same layouts. Every one of our own scripts passes, and
 `signoff/pending` is empty.
 
-**Release 1.1 is in progress.** It keeps each slot on its own carrier
-(design review S11) and holds every term of the error to three samples
-(S12): two seeds per slot, a tap window of 2^-8 around them and one error
-section, specified, reviewed twice and passing every testbench run on the
-patched RTL. The change is the patch in `eco/`, which `make eco-src` applies
-to a copy. As a functional ECO on release 1.0's routed layouts (`make
-functional-eco`) it replaces about 17% of the cells (run 019), so release 1.1
-is also laid out again from the patched netlist on release 1.0's outline
-(`make rebuild-both`, run 020). Neither layout is closed or signed off yet:
-revision B's rebuild stopped in global routing with 9 overflows at the west
-edge, and revision A's was 0.32 ns short at global route on the tap paths
-that the window lengthens.
+**Release 1.1: both revisions are signed off.** It keeps each slot on its
+own carrier (design review S11) and holds every term of the error to three
+samples (S12): two seeds per slot, a tap window of 2^-8 around them and one
+error section, specified, reviewed twice and passing every testbench run on
+the patched RTL. The change is the patch in `eco/`, which `make eco-src`
+applies to a copy. As a functional ECO on release 1.0's routed layouts
+(`make functional-eco`) it replaces about 17% of the cells (run 019), so
+release 1.1 is laid out again from the patched netlist on release 1.0's
+outline, pins and grid (`make rebuild-both`). Revision A is run 020's layout
+(`a11_eco`). Revision B (run 021, `b11_mend`) needed three settings of its
+own against congestion in its west channel and, after the post-route ECO, a
+clock buffer at one SRAM's clock pin and a hold buffer at one output port.
+`signoff run --release` on `rfi_canceller_a_r11` and `rfi_canceller_b_r11`
+at 0b55e4b gave SIGNOFF PASS on both (run 021), and our own scripts pass on
+both layouts (`make signoff-eco`'s steps). Release 1.0 still builds with
+`make signoff` (run 018).
 
 ## Targets
 
@@ -64,11 +68,29 @@ that the window lengthens.
 | Cells | 32,000 planned, 96,000 by sign-off's count | 77,876 (92,987 with synthesis buffers) | same netlist | RTL frozen at 10aae42 |
 | Power, workload | | 79.7 mW | 79.6 mW | 017 and 018, sign-off |
 
-Closed in this round: release 1.0 rebuilt in one pass from a clean checkout
-(run 018), and design review S11 and S12 fixed in the specification, the
-model, the testbench and the patched RTL of release 1.1 (not yet in a
-layout). Open: release 1.1's functional ECO and its sign-off, and design
-review S6 (the slots' size against the plan, accepted).
+Release 1.1's figures where they differ from release 1.0's, all from run
+021 (sign-off of `a11_eco` and `b11_mend`, and our own scripts on them):
+
+| Target | Requirement | Revision A | Revision B |
+|---|---|---|---|
+| Core clock, slow corner | setup slack >= 0 | +0.013 ns | +0.002 ns |
+| Hold, all corners | >= 0 | +0.060 ns | +0.002 ns |
+| Port register skew | within 0.5 ns of the mean | 0.165 ns | 0.262 ns |
+| Clock-pin slew, typical | <= 150 ps | 65 ps | 71 ps |
+| Static IR drop | 3% per rail | 0.082% | 0.120% |
+| Starting and final utilization | 51% (A), 56% (B) | 51.01%, 59.00% | 56.02%, 65.14% |
+| Latency | at most 3 + 2 x SLOTS | 9 cycles | 9 cycles |
+| Coverage | 90% of lines and branches | 99.8% and 98.5% | same netlist |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same netlist |
+| Cells | | 76,883 (91,674 with synthesis buffers), 5,134 registers | same netlist |
+| Power, workload | | 79.5 mW | 80.9 mW |
+| Against release 1.0's layout | ports, pins, pin order, outline kept | 29,642 cells added, 30,116 removed, 66,205 moved, 119,785 nets rerouted | 29,763 added, 28,866 removed, 66,330 moved, 118,773 rerouted |
+
+Die, core, pins, slew, DRC, LVS, antenna, equivalence and gate simulation
+pass as for release 1.0. Closed in this round: release 1.1's layouts and
+their sign-off, with design review S11 and S12. Open: design review S6 (the
+slots' size against the plan, accepted). The setup and hold margins of
+revision B's release 1.1 are 2 ps.
 
 ## Layout of the repository
 
@@ -77,7 +99,7 @@ review S6 (the slots' size against the plan, accepted).
 | `rtl/` | SystemVerilog, one module per file; `rfi_canceller.sv` is the top |
 | `model/` | bit-accurate reference model, a package that the testbench imports |
 | `tb/` | self-checking top-level testbench, twelve runs, and a clock-gate model for netlist simulation |
-| `eco/` | release 1.1's change to the RTL, model and testbench, as a patch on release 1.0's sources, and the make rules of its functional ECO |
+| `eco/` | release 1.1's change to the RTL, model and testbench, as a patch on release 1.0's sources; the make rules of its functional ECO and of its new layouts, with their settings and revision B's own hooks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, clock tree, wire estimates, post-route ECO, reports |
 | `scripts/` | our own checks: floorplan and scan, scan shift, four-state, latency, utilization, pins, TopMetal2 spacing, revision B's abstract; feed points for IR; port timing of the views |
@@ -106,8 +128,9 @@ database and on the synthesized netlist that revision B is built from, the
 floorplan and scan check (macro rows, halos, each unit's share outside its
 band, pins, chains, layers), both of those checks on their damaged cases,
 and the same function checks on release 1.1's patched copy of the sources.
-It took 47 minutes on 8 threads beside two layout runs, and about 20 minutes
-without the release 1.1 checks on an idle machine. Other targets:
+It took 45 minutes on 3 threads beside layout runs (at dc2ef6b), 47 minutes
+on 8 threads beside two layout runs before, and about 20 minutes without the
+release 1.1 checks on an idle machine. Other targets:
 
 | Target | Does |
 |---|---|
@@ -121,7 +144,7 @@ without the release 1.1 checks on an idle machine. Other targets:
 | `make eco-src`, `make eco-synth` | release 1.1: the patch in `eco/` applied to a copy of the sources, and that copy synthesized with revision A's settings |
 | `make functional-eco REVISION=a` | release 1.1's changed cones brought into release 1.0's routed layout (`a_r11`), then the post-route ECO |
 | `make rebuild-both` | release 1.1 laid out again from the patched netlist on release 1.0's outline, with the post-route ECO (`a11_eco`, `b11_eco`) and, for revision B, the mend stage after it (`b11_mend`) |
-| `make signoff-eco` | `signoff` on release 1.1's configurations, the views and our own scripts on its layouts |
+| `make signoff-eco` | `signoff` on release 1.1's configurations, the views and our own scripts on its layouts (`a11_eco`, `b11_mend`; `R11_LAYOUT=functional` for the functional ECO's) |
 
 `make signoff` records each step's log and status in `build/steps/`. Our own
 scripts cover what `signoff` leaves to the project: a scan shift simulation
@@ -134,3 +157,9 @@ TopMetal2 spacing (the kit's TM2.bR) on both GDS files. The SDC sets no
 clock-path slew limit, so no own clock slew script is needed; `signoff`
 holds clock-pin slew to 150 ps at the typical corner. The block is one
 level, so there is no flat timing across a hierarchy.
+
+Release 1.1 from a clean checkout: `make signoff` first (release 1.0's
+layouts, which the `[frozen]` check of release 1.1 compares with), then
+`make rebuild-both NUM_CORES=6` (the thread count of runs 020 and 021, since
+the router's result depends on it) and `make signoff-eco`. `make signoff-eco`
+records its steps in `build/steps/r11/`.
