@@ -15,7 +15,8 @@ Revision B: the west channel
 Run 020's global route of revision B overflowed by one track in nine cells at
 the mouth of the west channel, between the west edge and the middle macro
 row, where the channel meets the slot band (x 0 to 240 um, y 554 to 583 um).
-Reading the failed route and the layout gave the cause:
+The failed route's congestion report, which names the nets in each
+overflowing cell, and the layout picture gave the cause:
 
 - The channel's cells are slot 0's, and its vertical tracks (Metal2 and
   Metal4) also carry the nets that pass it: the twiddle table's (``wtab``
@@ -30,7 +31,7 @@ Reading the failed route and the layout gave the cause:
   route (6.28 against 5.93 m), and Metal4 use rose from 107,636 to 124,718
   gcell tracks, so the channel had less to spare.
 
-Three changes, each acting on one of these, in ``eco/config_b.mk``:
+Three changes, in ``eco/config_b.mk``:
 
 1. ``eco/placement_b.tcl`` (before global placement): the sample register's
    167 cells are spread at 45% over rows beside the input pins (x 4.8 to
