@@ -128,9 +128,9 @@ database and on the synthesized netlist that revision B is built from, the
 floorplan and scan check (macro rows, halos, each unit's share outside its
 band, pins, chains, layers), both of those checks on their damaged cases,
 and the same function checks on release 1.1's patched copy of the sources.
-It took 45 minutes on 3 threads beside layout runs (at dc2ef6b), 47 minutes
-on 8 threads beside two layout runs before, and about 20 minutes without the
-release 1.1 checks on an idle machine. Other targets:
+It took 38 minutes on 8 threads on an otherwise idle machine (at c6ef040),
+45 minutes on 3 threads beside layout runs (at dc2ef6b), and about 20 minutes
+without the release 1.1 checks. Other targets:
 
 | Target | Does |
 |---|---|
