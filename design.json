@@ -33,9 +33,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=passthrough", "+test=workload", "+test=fft_fullscale", "+test=offbin", "+test=release",
-                 "+test=registers", "+test=cadence", "+test=seeds", "+test=guard", "+test=taps", "+test=resets",
-                 "+test=carriers"]
+    "plusargs": ["+test=passthrough", "+test=workload", "+test=fft_fullscale", "+test=offbin+taps",
+                 "+test=cadence+release", "+test=registers", "+test=seeds+guard", "+test=resets", "+test=carriers",
+                 "+test=lone_slot", "+test=five_carriers", "+test=held_slot"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rfi_model_pkg.sv",

@@ -101,9 +101,22 @@ package rfi_model_pkg;
     longint notch_r[MAX_SLOTS];
     longint notch_i[MAX_SLOTS];
 
-    // Error sections, the difference history v_(j-1)[n-1] of each slot
-    longint error_section_r[MAX_SLOTS][MAX_SLOTS];
-    longint error_section_i[MAX_SLOTS][MAX_SLOTS];
+    // Window centres in units of M, from the seeds of the last load
+    longint centre_r[MAX_SLOTS][2];
+    longint centre_i[MAX_SLOTS][2];
+
+    // Error section, the difference d[n-1] of each slot
+    longint difference_r[MAX_SLOTS];
+    longint difference_i[MAX_SLOTS];
+
+    // Tap age. Each value is the sample whose update (or load) left the taps
+    // that formed a term, and -1 for a term formed from the input alone.
+    longint sample_number;
+    longint taps_from[MAX_SLOTS];
+    longint delayed_from[MAX_SLOTS];
+    longint difference_from[MAX_SLOTS];
+    int     term_age[MAX_SLOTS];
+    longint residual_peak[MAX_SLOTS];
 
     // Assignment that the slot applies
     int status_bin[MAX_SLOTS];
@@ -117,6 +130,8 @@ package rfi_model_pkg;
     bit command_active[MAX_SLOTS];
     int command_seed_r[MAX_SLOTS];
     int command_seed_i[MAX_SLOTS];
+    int command_seed2_r[MAX_SLOTS];
+    int command_seed2_i[MAX_SLOTS];
     bit commands_pending;
 
     // Epochs and capture
@@ -173,17 +188,26 @@ package rfi_model_pkg;
         command_active[s] = 0;
         command_seed_r[s] = 0;
         command_seed_i[s] = 0;
+        command_seed2_r[s] = 0;
+        command_seed2_i[s] = 0;
         notch_r[s] = 0;
         notch_i[s] = 0;
+        difference_r[s] = 0;
+        difference_i[s] = 0;
+        taps_from[s] = -1;
+        delayed_from[s] = -1;
+        difference_from[s] = -1;
+        term_age[s] = -1;
+        residual_peak[s] = 0;
         for (int j = 0; j < MAX_SLOTS; j++) begin
           section_r[s][j] = 0;
           section_i[s][j] = 0;
-          error_section_r[s][j] = 0;
-          error_section_i[s][j] = 0;
         end
         for (int k = 0; k < 2; k++) begin
           tap_r[s][k] = 0;
           tap_i[s][k] = 0;
+          centre_r[s][k] = 0;
+          centre_i[s][k] = 0;
           delayed_r[s][k] = 0;
           delayed_i[s][k] = 0;
           past_r[s][k] = 0;
@@ -194,6 +218,7 @@ package rfi_model_pkg;
       end
       commands_pending = 0;
 
+      sample_number = 0;
       position = 0;
       epoch_processed = 0;
       previous_processed = 0;
@@ -278,6 +303,16 @@ package rfi_model_pkg;
       if (position == EPOCH_LENGTH - 1)
         previous_processed = epoch_processed;
       position = (position + 1) % EPOCH_LENGTH;
+      sample_number++;
+    endfunction
+
+    // Tap part held within 2^-8 of its seed, the centre in units of M
+    function longint tap_window(longint value, longint centre);
+      if ((value >>> 16) > centre + 127)
+        return ((centre + 127) <<< 16) + 65535;
+      if ((value >>> 16) < centre - 128)
+        return (centre - 128) <<< 16;
+      return value;
     endfunction
 
     // Canceller slot s, which replaces x by its residual
@@ -304,6 +339,7 @@ package rfi_model_pkg;
       longint f_i;
       longint n_r;
       longint n_i;
+      longint d_from;
       int shift;
 
       m0_r = delayed_r[s][0] >>> 16;
@@ -316,31 +352,37 @@ package rfi_model_pkg;
       if (active[s]) begin
         d_r = x_r - p_r;
         d_i = x_i - p_i;
+        d_from = delayed_from[s];
       end else begin
         d_r = x_r;
         d_i = x_i;
+        d_from = -1;
       end
       e_r = saturate(d_r, 15 + s);
       e_i = saturate(d_i, 15 + s);
+      if (e_r > residual_peak[s] || -e_r > residual_peak[s])
+        residual_peak[s] = (e_r < 0) ? -e_r : e_r;
+      if (e_i > residual_peak[s] || -e_i > residual_peak[s])
+        residual_peak[s] = (e_i < 0) ? -e_i : e_i;
 
-      // Error sections on the difference, each operand saturated to its
-      // section's width and cut to its top bits with a one below them
+      // Error section of the next slot, on the residual of the previous
+      // sample cut to its top bits with a one below them
       f_r = d_r;
       f_i = d_i;
-      for (int j = 1; s + j < slot_count; j++) begin
-        n_r = 2 * (saturate(error_section_r[s][j - 1], 13 + s + 2 * j) >>> 4) + 1;
-        n_i = 2 * (saturate(error_section_i[s][j - 1], 13 + s + 2 * j) >>> 4) + 1;
-        q_r = (notch_r[s + j] * n_r - notch_i[s + j] * n_i) >>> 8;
-        q_i = (notch_r[s + j] * n_i + notch_i[s + j] * n_r) >>> 8;
-        error_section_r[s][j - 1] = f_r;
-        error_section_i[s][j - 1] = f_i;
-        f_r = f_r - q_r;
-        f_i = f_i - q_i;
+      if (s + 1 < slot_count) begin
+        n_r = 2 * (saturate(difference_r[s], 15 + s) >>> 4) + 1;
+        n_i = 2 * (saturate(difference_i[s], 15 + s) >>> 4) + 1;
+        q_r = (notch_r[s + 1] * n_r - notch_i[s + 1] * n_i) >>> 8;
+        q_i = (notch_r[s + 1] * n_i + notch_i[s + 1] * n_r) >>> 8;
+        f_r = d_r - q_r;
+        f_i = d_i - q_i;
       end
 
-      // Sign-error update on r[n-1] and r[n-2]
+      // Sign-error update on r[n-1] and r[n-2], held in the window
       delayed_r[s] = tap_r[s];
       delayed_i[s] = tap_i[s];
+      delayed_from[s] = taps_from[s];
+      term_age[s] = -1;
       if (active[s] && !discard_update) begin
         sr = (f_r < 0) ? -1 : 1;
         si = (f_i < 0) ? -1 : 1;
@@ -348,10 +390,18 @@ package rfi_model_pkg;
         for (int k = 0; k < 2; k++) begin
           y_r = regressor_r[s][k];
           y_i = regressor_i[s][k];
-          tap_r[s][k] = saturate(tap_r[s][k] + ((sr * y_r + si * y_i) <<< shift), 34);
-          tap_i[s][k] = saturate(tap_i[s][k] + ((si * y_r - sr * y_i) <<< shift), 34);
+          tap_r[s][k] = tap_window(saturate(tap_r[s][k] + ((sr * y_r + si * y_i) <<< shift), 34), centre_r[s][k]);
+          tap_i[s][k] = tap_window(saturate(tap_i[s][k] + ((si * y_r - sr * y_i) <<< shift), 34), centre_i[s][k]);
         end
+        taps_from[s] = sample_number;
+        if (d_from >= 0)
+          term_age[s] = int'(sample_number - d_from);
+        if (s + 1 < slot_count && difference_from[s] >= 0 && sample_number - difference_from[s] > term_age[s])
+          term_age[s] = int'(sample_number - difference_from[s]);
       end
+      difference_r[s] = d_r;
+      difference_i[s] = d_i;
+      difference_from[s] = d_from;
 
       // Notch sections for the downstream slots, section j at slot s + j,
       // with the coefficients after the commands of the previous sample
@@ -390,11 +440,19 @@ package rfi_model_pkg;
             tap_i[s][k] = 0;
           end
           if (command_active[s]) begin
-            tap_r[s][0] = longint'(command_seed_r[s]) <<< 16;
-            tap_i[s][0] = longint'(command_seed_i[s]) <<< 16;
+            tap_r[s][0] = longint'(command_seed_r[s]) <<< 15;
+            tap_i[s][0] = longint'(command_seed_i[s]) <<< 15;
+            tap_r[s][1] = longint'(command_seed2_r[s]) <<< 15;
+            tap_i[s][1] = longint'(command_seed2_i[s]) <<< 15;
+          end
+          for (int k = 0; k < 2; k++) begin
+            centre_r[s][k] = tap_r[s][k] >>> 16;
+            centre_i[s][k] = tap_i[s][k] >>> 16;
           end
           delayed_r[s] = tap_r[s];
           delayed_i[s] = tap_i[s];
+          taps_from[s] = sample_number;
+          delayed_from[s] = sample_number;
         end
         if (assigned[s]) begin
           status_bin[s] = assigned_bin[s];
@@ -410,7 +468,6 @@ package rfi_model_pkg;
       bit was_assigned[MAX_SLOTS];
       int was_bin[MAX_SLOTS];
       int best;
-      int entry;
 
       for (int s = 0; s < slot_count; s++) begin
         was_assigned[s] = assigned[s];
@@ -457,19 +514,27 @@ package rfi_model_pkg;
         if (assigned[s] && (!was_assigned[s] || was_bin[s] != assigned_bin[s])) begin
           command_load[s] = 1;
           command_active[s] = 1;
-          entry = assigned_bin[s] & 255;
-          if (assigned_bin[s] < 256) begin
-            command_seed_r[s] = table_cos[entry];
-            command_seed_i[s] = int'(saturate(-longint'(table_minus_sin[entry]), 16));
-          end else begin
-            command_seed_r[s] = int'(saturate(-longint'(table_cos[entry]), 16));
-            command_seed_i[s] = table_minus_sin[entry];
-          end
+          phasor(assigned_bin[s], command_seed_r[s], command_seed_i[s]);
+          phasor((2 * assigned_bin[s]) % FRAME_LENGTH, command_seed2_r[s], command_seed2_i[s]);
         end else if (!assigned[s] && was_assigned[s]) begin
           command_load[s] = 1;
         end
       end
       commands_pending = 1;
+    endfunction
+
+    // Phasor of a bin from the table
+    function void phasor(int bin, output int phasor_r, output int phasor_i);
+      int entry;
+
+      entry = bin & 255;
+      if (bin < 256) begin
+        phasor_r = table_cos[entry];
+        phasor_i = int'(saturate(-longint'(table_minus_sin[entry]), 16));
+      end else begin
+        phasor_r = int'(saturate(-longint'(table_cos[entry]), 16));
+        phasor_i = table_minus_sin[entry];
+      end
     endfunction
 
     function bit is_candidate(int c);
@@ -706,6 +771,17 @@ package rfi_model_pkg;
     // Tap A (34 bits), part 0 real and 1 imaginary
     function longint slot_tap(int slot, int tap, int part);
       return (part == 0) ? tap_r[slot][tap] : tap_i[slot][tap];
+    endfunction
+
+    // Largest part of the slot's residual since reset
+    function longint slot_residual_peak(int slot);
+      return residual_peak[slot];
+    endfunction
+
+    // Samples between the oldest term that steered the slot's latest update
+    // and that update, or -1 when the latest sample made no update
+    function int steering_age(int slot);
+      return term_age[slot];
     endfunction
 
   endclass

@@ -5,15 +5,16 @@
 // cycles after a sample arrives: radix-4 Booth rows of all eight real products
 // are reduced in carry-save form in the first cycle and added in the second.
 // One cycle after the subtraction the taps step along the sign of the
-// difference times a regressor. Both are passed through one first-order notch
-// for every downstream slot, so that those carriers do not steer this slot's
-// taps and its own carrier is turned alike in both. A load command on the last
+// difference times a regressor, and each tap part is then held within a window
+// around its seed. The regressor is passed through one first-order notch for
+// every downstream slot and the difference through that of the next slot, so
+// that those carriers do not steer this slot's taps. A load command on the last
 // sample of an epoch seeds or clears the taps.
 module canceller_slot #(
   parameter int WIDTH        = 14,
   parameter int INDEX        = 0,
   parameter int SLOTS        = 4,
-  parameter int COMMAND_BITS = 34
+  parameter int COMMAND_BITS = 66
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -39,7 +40,20 @@ module canceller_slot #(
   localparam int PREDICTION_BITS = WIDTH + 4;
   localparam int DIFFERENCE_BITS = WIDTH + 5;
   localparam int TERMS           = 4 * DIGITS + 1;
-  localparam int FIELD           = COMMAND_BITS * INDEX;
+
+  // Tap window, 256 steps of the truncated tap around half the seed
+  localparam int FRACTION        = TAP_BITS - FACTOR_BITS;
+  localparam int CENTRE_BITS     = 15;
+  localparam int REACH           = 127;
+  localparam int SPAN_BITS       = FRACTION + 8;
+
+  // Command bus
+  // The low SLOTS * HEAD_BITS bits hold the load bit, the active bit and the
+  // seed of every slot, and the bits above them the second seed of every slot.
+  localparam int SEED_BITS       = 32;
+  localparam int HEAD_BITS       = COMMAND_BITS - SEED_BITS;
+  localparam int FIELD           = HEAD_BITS * INDEX;
+  localparam int SECOND_FIELD    = HEAD_BITS * SLOTS + SEED_BITS * INDEX;
 
   // Notch sections, one per downstream slot, each adding two bits
   localparam int SECTIONS        = SLOTS - 1 - INDEX;
@@ -51,10 +65,13 @@ module canceller_slot #(
   localparam int SOURCE_BITS     = REGRESSOR_BITS + 1;
   localparam int ADD_BITS        = (SOURCE_BITS + 15 > TAP_BITS ? SOURCE_BITS + 15 : TAP_BITS) + 1;
 
-  // Error sections, on the difference before saturation
+  // Error section, on the difference before saturation
   localparam int ERROR_DROP      = 4;
   localparam int ERROR_SHIFT     = NOTCH_SHIFT + 1 - ERROR_DROP;
-  localparam int ERROR_BITS      = (WIDTH + 2 * SECTIONS + 1 > WIDTH + 6) ? WIDTH + 2 * SECTIONS + 1 : WIDTH + 6;
+  localparam int ERROR_INPUT     = WIDTH + 2 - ERROR_DROP;
+  localparam int ERROR_SUM       = ERROR_INPUT + NOTCH_BITS;
+  localparam int ERROR_OUTPUT    = ERROR_SUM - ERROR_SHIFT;
+  localparam int ERROR_BITS      = WIDTH + 6;
 
   // Carry-save schedule
   function automatic int rows_after(int inputs, int levels);
@@ -128,37 +145,46 @@ module canceller_slot #(
   logic                   seed_active;
   logic signed [15:0]     seed_i;
   logic signed [15:0]     seed_q;
+  logic signed [15:0]     second_seed_i;
+  logic signed [15:0]     second_seed_q;
   logic                   command_load;
   logic                   command_active;
 
-  assign capture     = x_valid & x_apply;
-  assign load_now    = capture & command_in[FIELD+COMMAND_BITS-1];
-  assign seed_active = command_in[FIELD+COMMAND_BITS-2];
-  assign seed_i      = command_in[FIELD+31:FIELD+16];
-  assign seed_q      = command_in[FIELD+15:FIELD];
+  assign capture       = x_valid & x_apply;
+  assign load_now      = capture & command_in[FIELD+HEAD_BITS-1];
+  assign seed_active   = command_in[FIELD+HEAD_BITS-2];
+  assign seed_i        = command_in[FIELD+31:FIELD+16];
+  assign seed_q        = command_in[FIELD+15:FIELD];
+  assign second_seed_i = command_in[SECOND_FIELD+31:SECOND_FIELD+16];
+  assign second_seed_q = command_in[SECOND_FIELD+15:SECOND_FIELD];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_load   <= 1'b0;
       command_active <= 1'b0;
     end else if (capture) begin
-      command_load   <= command_in[FIELD+COMMAND_BITS-1];
-      command_active <= command_in[FIELD+COMMAND_BITS-2];
+      command_load   <= command_in[FIELD+HEAD_BITS-1];
+      command_active <= command_in[FIELD+HEAD_BITS-2];
     end
   end
 
+  // The heads of the downstream slots stay in the low bits of the forward
+  // register and their second seeds go above them.
   if (INDEX + 1 < SLOTS) begin : g_forward
+    localparam int HEADS = (SLOTS - INDEX - 1) * HEAD_BITS;
+
     logic [(SLOTS-INDEX-1)*COMMAND_BITS-1:0] forward;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         forward <= '0;
       end else if (capture) begin
-        forward <= command_in[SLOTS*COMMAND_BITS-1:FIELD+COMMAND_BITS];
+        forward <= {command_in[SLOTS*COMMAND_BITS-1:SECOND_FIELD+SEED_BITS], command_in[SLOTS*HEAD_BITS-1:FIELD+HEAD_BITS]};
       end
     end
 
-    assign command_out = {forward, {(FIELD+COMMAND_BITS){1'b0}}};
+    assign command_out = {forward[(SLOTS-INDEX-1)*COMMAND_BITS-1:HEADS], {(SEED_BITS*(INDEX+1)){1'b0}},
+                          forward[HEADS-1:0], {(FIELD+HEAD_BITS){1'b0}}};
   end else begin : g_last
     assign command_out = '0;
   end
@@ -172,9 +198,11 @@ module canceller_slot #(
     end
   end
 
-  // Taps
-  logic [1:0][TAP_BITS-1:0] tap_i;
-  logic [1:0][TAP_BITS-1:0] tap_q;
+  // Taps and window centres
+  logic [1:0][TAP_BITS-1:0]    tap_i;
+  logic [1:0][TAP_BITS-1:0]    tap_q;
+  logic [1:0][CENTRE_BITS-1:0] centre_i;
+  logic [1:0][CENTRE_BITS-1:0] centre_q;
 
   // Booth digits of the truncated taps, indexed by tap and part
   logic [1:0][1:0][FACTOR_BITS:0] window;
@@ -338,13 +366,14 @@ module canceller_slot #(
   end
 
   // Notch sections
-  // Section j removes the carrier of slot INDEX+j twice: from the input, which
-  // gives the regressor, and from the difference, whose sign steers the
-  // update. The regressor's product rows are registered in every cycle, the
-  // last time on the edge that takes the sample in, so a coefficient loaded
-  // with the command sample first acts on the sample after it. The error
-  // products are formed in the cycle after the subtraction and held until the
-  // next one, which gives them the same convention.
+  // Section j removes the carrier of slot INDEX+j from the input, which gives
+  // the regressor, and the first section also removes the next slot's carrier
+  // from the difference, whose sign steers the update. The regressor's product
+  // rows are registered in every cycle, the last time on the edge that takes
+  // the sample in, so a coefficient loaded with the command sample first acts
+  // on the sample after it. The error product is formed in the cycle after the
+  // subtraction and held until the next one, which gives it the same
+  // convention.
   logic signed [REGRESSOR_BITS-1:0] regressor_i;
   logic signed [REGRESSOR_BITS-1:0] regressor_q;
   logic                             negative_i;
@@ -361,22 +390,15 @@ module canceller_slot #(
     logic                      carry_i   [1:SECTIONS];
     logic                      carry_q   [1:SECTIONS];
 
-    // Registered error products, sign-extended
-    logic [ERROR_BITS-1:0]     error_product_i [1:SECTIONS];
-    logic [ERROR_BITS-1:0]     error_product_q [1:SECTIONS];
-
-    // Sign of the difference after the last section
+    // Sign of the difference after the first section
     logic                      error_negative_i;
     logic                      error_negative_q;
 
     for (genvar j = 1; j <= SECTIONS; j++) begin : g_section
       localparam int IN_BITS      = WIDTH + 2 * (j - 1);
       localparam int OUT_BITS     = IN_BITS + 2;
-      localparam int SLOT_FIELD   = COMMAND_BITS * (INDEX + j);
-      localparam int KEPT_BITS    = IN_BITS + 1 - ERROR_DROP;
-      localparam int ERROR_INPUT  = KEPT_BITS + 1;
-      localparam int ERROR_SUM    = ERROR_INPUT + NOTCH_BITS;
-      localparam int ERROR_OUTPUT = ERROR_SUM - ERROR_SHIFT;
+      localparam int SLOT_FIELD   = HEAD_BITS * (INDEX + j);
+      localparam int PATHS        = j == 1 ? 2 : 1;
 
       // Coefficient of the downstream slot, zero while it is inactive
       logic signed [NOTCH_BITS-1:0] notch_i;
@@ -386,9 +408,9 @@ module canceller_slot #(
         if (!rst_n) begin
           notch_i <= '0;
           notch_q <= '0;
-        end else if (capture & command_in[SLOT_FIELD+COMMAND_BITS-1]) begin
-          notch_i <= command_in[SLOT_FIELD+COMMAND_BITS-2] ? command_in[SLOT_FIELD+31:SLOT_FIELD+32-NOTCH_BITS] : '0;
-          notch_q <= command_in[SLOT_FIELD+COMMAND_BITS-2] ? command_in[SLOT_FIELD+15:SLOT_FIELD+16-NOTCH_BITS] : '0;
+        end else if (capture & command_in[SLOT_FIELD+HEAD_BITS-1]) begin
+          notch_i <= command_in[SLOT_FIELD+HEAD_BITS-2] ? command_in[SLOT_FIELD+31:SLOT_FIELD+32-NOTCH_BITS] : '0;
+          notch_q <= command_in[SLOT_FIELD+HEAD_BITS-2] ? command_in[SLOT_FIELD+15:SLOT_FIELD+16-NOTCH_BITS] : '0;
         end
       end
 
@@ -402,30 +424,6 @@ module canceller_slot #(
       end else begin : g_chain
         assign older_i = g_section[j-1].stored_i;
         assign older_q = g_section[j-1].stored_q;
-      end
-
-      // Error operand, the previous difference before this section
-      // It is saturated to IN_BITS + 1 bits and cut to the bits from
-      // ERROR_DROP up, and a one is appended so that the cut does not bias
-      // the product. The first section's operand is the residual itself.
-      logic [KEPT_BITS-1:0] kept_i;
-      logic [KEPT_BITS-1:0] kept_q;
-
-      if (j == 1) begin : g_residual
-        assign kept_i = e_i[WIDTH:ERROR_DROP];
-        assign kept_q = e_q[WIDTH:ERROR_DROP];
-      end else begin : g_history
-        localparam int HISTORY_BITS = ERROR_BITS - ERROR_DROP;
-
-        logic [HISTORY_BITS-1:0] history_i;
-        logic [HISTORY_BITS-1:0] history_q;
-
-        assign history_i = g_section[j-1].g_keep.history_i;
-        assign history_q = g_section[j-1].g_keep.history_q;
-        assign kept_i = (history_i[HISTORY_BITS-1:KEPT_BITS-1] == '0 || history_i[HISTORY_BITS-1:KEPT_BITS-1] == '1)
-                      ? history_i[KEPT_BITS-1:0] : {history_i[HISTORY_BITS-1], {(KEPT_BITS-1){~history_i[HISTORY_BITS-1]}}};
-        assign kept_q = (history_q[HISTORY_BITS-1:KEPT_BITS-1] == '0 || history_q[HISTORY_BITS-1:KEPT_BITS-1] == '1)
-                      ? history_q[KEPT_BITS-1:0] : {history_q[HISTORY_BITS-1], {(KEPT_BITS-1){~history_q[HISTORY_BITS-1]}}};
       end
 
       // Booth digits of the coefficient, indexed by part
@@ -446,8 +444,9 @@ module canceller_slot #(
         end
       end
 
-      // Complex products, path 0 for the regressor and path 1 for the error
-      for (genvar path = 0; path < 2; path++) begin : g_path
+      // Complex products, path 0 for the regressor and path 1, in the first
+      // section only, for the error
+      for (genvar path = 0; path < PATHS; path++) begin : g_path
         localparam int OPERAND_BITS = path == 0 ? IN_BITS : ERROR_INPUT;
         localparam int SUM          = path == 0 ? NOTCH_SUM : ERROR_SUM;
 
@@ -457,8 +456,10 @@ module canceller_slot #(
           assign section_operand[0] = older_i;
           assign section_operand[1] = older_q;
         end else begin : g_error_operand
-          assign section_operand[0] = {kept_i, 1'b1};
-          assign section_operand[1] = {kept_q, 1'b1};
+          // The residual is cut to its bits from ERROR_DROP up, and a one is
+          // appended so that the cut does not bias the product.
+          assign section_operand[0] = {e_i[WIDTH:ERROR_DROP], 1'b1};
+          assign section_operand[1] = {e_q[WIDTH:ERROR_DROP], 1'b1};
         end
 
         // Partial products, sign rows as in the prediction
@@ -557,28 +558,6 @@ module canceller_slot #(
         end
       end
 
-      // Error product, added up and held from one residual to the next
-      logic [ERROR_SUM-1:0]            error_total_i;
-      logic [ERROR_SUM-1:0]            error_total_q;
-      logic signed [ERROR_OUTPUT-1:0]  error_held_i;
-      logic signed [ERROR_OUTPUT-1:0]  error_held_q;
-
-      assign error_total_i = g_path[1].row_a[0] + g_path[1].row_b[0];
-      assign error_total_q = g_path[1].row_a[1] + g_path[1].row_b[1];
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          error_held_i <= '0;
-          error_held_q <= '0;
-        end else if (e_valid) begin
-          error_held_i <= error_total_i[ERROR_SUM-1:ERROR_SHIFT];
-          error_held_q <= error_total_q[ERROR_SUM-1:ERROR_SHIFT];
-        end
-      end
-
-      assign error_product_i[j] = ERROR_BITS'(error_held_i);
-      assign error_product_q[j] = ERROR_BITS'(error_held_q);
-
       // Section output, registered with the sample after the subtraction
       // Sections are taken from j down to 1, so that no two sums share a
       // leading term and synthesis keeps each one a separate carry-save tree.
@@ -606,38 +585,40 @@ module canceller_slot #(
         end
       end
 
-      // Difference through sections 1 to j, in the subtraction cycle
-      // The sum starts from the sample and takes the prediction last, so that
-      // it shares no partial sum with the residual's own subtraction.
-      logic [ERROR_BITS-1:0] passed_sum_i;
-      logic [ERROR_BITS-1:0] passed_sum_q;
+      // Error product, held from one residual to the next
+      // It is declared in every section, which keeps its netlist name in the
+      // first, and only the first section forms it.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [ERROR_OUTPUT-1:0] error_held_i;
+      logic signed [ERROR_OUTPUT-1:0] error_held_q;
+      /* verilator lint_on UNUSEDSIGNAL */
 
-      always_comb begin
-        passed_sum_i = ERROR_BITS'(current_i);
-        passed_sum_q = ERROR_BITS'(current_q);
-        for (int i = j; i >= 1; i--) begin
-          passed_sum_i = passed_sum_i - error_product_i[i];
-          passed_sum_q = passed_sum_q - error_product_q[i];
-        end
-        passed_sum_i = passed_sum_i - ERROR_BITS'(subtrahend_i);
-        passed_sum_q = passed_sum_q - ERROR_BITS'(subtrahend_q);
-      end
+      if (j == 1) begin : g_error
+        logic [ERROR_SUM-1:0] error_total_i;
+        logic [ERROR_SUM-1:0] error_total_q;
 
-      // Only the bits that the next section's operand keeps are stored.
-      if (j < SECTIONS) begin : g_keep
-        logic [ERROR_BITS-ERROR_DROP-1:0] history_i;
-        logic [ERROR_BITS-ERROR_DROP-1:0] history_q;
+        assign error_total_i = g_path[1].row_a[0] + g_path[1].row_b[0];
+        assign error_total_q = g_path[1].row_a[1] + g_path[1].row_b[1];
 
         always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
-            history_i <= '0;
-            history_q <= '0;
-          end else if (current_valid) begin
-            history_i <= passed_sum_i[ERROR_BITS-1:ERROR_DROP];
-            history_q <= passed_sum_q[ERROR_BITS-1:ERROR_DROP];
+            error_held_i <= '0;
+            error_held_q <= '0;
+          end else if (e_valid) begin
+            error_held_i <= error_total_i[ERROR_SUM-1:ERROR_SHIFT];
+            error_held_q <= error_total_q[ERROR_SUM-1:ERROR_SHIFT];
           end
         end
-      end else begin : g_sign
+
+        // Difference through the first section, in the subtraction cycle
+        // The sum starts from the sample and takes the prediction last, so
+        // that it shares no partial sum with the residual's own subtraction.
+        logic [ERROR_BITS-1:0] passed_sum_i;
+        logic [ERROR_BITS-1:0] passed_sum_q;
+
+        assign passed_sum_i = ERROR_BITS'(current_i) - ERROR_BITS'(error_held_i) - ERROR_BITS'(subtrahend_i);
+        assign passed_sum_q = ERROR_BITS'(current_q) - ERROR_BITS'(error_held_q) - ERROR_BITS'(subtrahend_q);
+
         always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
             error_negative_i <= 1'b0;
@@ -680,20 +661,39 @@ module canceller_slot #(
   assign swap               = negative_i ^ negative_q;
   assign shift              = ~step;
 
+  // Accumulate and window
+  // A tap always lies inside its window, since a load puts it at the centre
+  // and every update is clamped. Its position above the lower edge therefore
+  // fits in SPAN_BITS bits, and the update leaves the window where it moves
+  // that position below zero or to 2^SPAN_BITS. The test is then one short sum
+  // beside the accumulate, and the clamp also does the saturation.
   function automatic logic signed [TAP_BITS-1:0] accumulate(
     input logic signed [TAP_BITS-1:0]    tap,
     input logic signed [SOURCE_BITS-1:0] source,
     input logic                          negate,
-    input logic [3:0]                    amount
+    input logic [3:0]                    amount,
+    input logic signed [CENTRE_BITS-1:0] centre
   );
-    logic [ADD_BITS-1:0] shifted;
-    logic [ADD_BITS:0]   total;
-    shifted = ADD_BITS'(source) << amount;
-    total   = {ADD_BITS'(tap), 1'b1} + {shifted ^ {ADD_BITS{negate}}, negate};
-    if (total[ADD_BITS:TAP_BITS] != '0 && total[ADD_BITS:TAP_BITS] != '1) begin
-      accumulate = {total[ADD_BITS], {(TAP_BITS-1){~total[ADD_BITS]}}};
+    logic [ADD_BITS-1:0]         shifted;
+    logic [ADD_BITS-1:0]         addend;
+    logic [TAP_BITS:0]           total;
+    logic signed [CENTRE_BITS:0] highest;
+    logic signed [CENTRE_BITS:0] lowest;
+    logic [SPAN_BITS-1:0]        position;
+    logic [ADD_BITS+1:0]         moved;
+    shifted  = ADD_BITS'(source) << amount;
+    addend   = shifted ^ {ADD_BITS{negate}};
+    total    = {tap, 1'b1} + {addend[TAP_BITS-1:0], negate};
+    highest  = (CENTRE_BITS+1)'(centre) + (CENTRE_BITS+1)'(REACH);
+    lowest   = (CENTRE_BITS+1)'(centre) - (CENTRE_BITS+1)'(REACH + 1);
+    position = tap[SPAN_BITS-1:0] - {lowest[SPAN_BITS-FRACTION-1:0], {FRACTION{1'b0}}};
+    moved    = {(ADD_BITS+1)'(position), 1'b1} + {(ADD_BITS+1)'($signed(addend)), negate};
+    if (moved[ADD_BITS+1]) begin
+      accumulate = {(TAP_BITS-FRACTION)'(lowest), {FRACTION{1'b0}}};
+    end else if (moved[ADD_BITS:SPAN_BITS+1] != '0) begin
+      accumulate = {(TAP_BITS-FRACTION)'(highest), {FRACTION{1'b1}}};
     end else begin
-      accumulate = total[TAP_BITS:1];
+      accumulate = TAP_BITS'(total >> 1);
     end
   endfunction
 
@@ -742,15 +742,30 @@ module canceller_slot #(
       tap_i[1] <= '0;
       tap_q[1] <= '0;
     end else if (load_now) begin
-      tap_i[0] <= seed_active ? {(TAP_BITS-16)'(seed_i), 16'b0} : '0;
-      tap_q[0] <= seed_active ? {(TAP_BITS-16)'(seed_q), 16'b0} : '0;
-      tap_i[1] <= '0;
-      tap_q[1] <= '0;
+      tap_i[0] <= seed_active ? {(TAP_BITS-15)'(seed_i), 15'b0} : '0;
+      tap_q[0] <= seed_active ? {(TAP_BITS-15)'(seed_q), 15'b0} : '0;
+      tap_i[1] <= seed_active ? {(TAP_BITS-15)'(second_seed_i), 15'b0} : '0;
+      tap_q[1] <= seed_active ? {(TAP_BITS-15)'(second_seed_q), 15'b0} : '0;
     end else begin
-      tap_i[0] <= accumulate(tap_i[0], swap ? previous_difference : previous_sum, negative_q, shift);
-      tap_q[0] <= accumulate(tap_q[0], swap ? previous_sum : previous_difference, ~negative_i, shift);
-      tap_i[1] <= accumulate(tap_i[1], swap ? older_difference : older_sum, negative_q, shift);
-      tap_q[1] <= accumulate(tap_q[1], swap ? older_sum : older_difference, ~negative_i, shift);
+      tap_i[0] <= accumulate(tap_i[0], swap ? previous_difference : previous_sum, negative_q, shift, centre_i[0]);
+      tap_q[0] <= accumulate(tap_q[0], swap ? previous_sum : previous_difference, ~negative_i, shift, centre_q[0]);
+      tap_i[1] <= accumulate(tap_i[1], swap ? older_difference : older_sum, negative_q, shift, centre_i[1]);
+      tap_q[1] <= accumulate(tap_q[1], swap ? older_sum : older_difference, ~negative_i, shift, centre_q[1]);
+    end
+  end
+
+  // Window centres, half of each seed part in units of the truncated tap
+  // They are loaded on the tap clock whatever the active bit, since a slot
+  // that is not active makes no update.
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_i <= '0;
+      centre_q <= '0;
+    end else if (load_now) begin
+      centre_i[0] <= seed_i[15:1];
+      centre_q[0] <= seed_q[15:1];
+      centre_i[1] <= second_seed_i[15:1];
+      centre_q[1] <= second_seed_q[15:1];
     end
   end
 

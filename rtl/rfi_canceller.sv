@@ -33,7 +33,11 @@ module rfi_canceller #(
 );
 
   localparam int CASCADE_BITS = 14 + SLOTS;
-  localparam int COMMAND_BITS = 34;
+
+  // Command bus
+  // Slot s has {load, active, seed} at bit 34 * s and its second seed at bit
+  // 34 * SLOTS + 32 * s. A seed is {I, Q} with 16 bits per part.
+  localparam int COMMAND_BITS = 66;
 
   // Resets
   logic core_rst_n;

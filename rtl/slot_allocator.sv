@@ -2,11 +2,12 @@
 // processed epoch, once the tracker has finished that epoch's frame B: pins
 // and hold-offs first, then a sweep of the persistence memory frees AUTO slots
 // whose bin is no longer persistent, and one sweep per free AUTO slot finds the
-// strongest peak clear of every assigned bin. Seeds for new assignments are read
-// from the table, and the commands wait on slot_command for the epoch's last sample.
+// strongest peak clear of every assigned bin. The seeds of bins c and 2c of each
+// new assignment are read from the table, and the commands wait on
+// slot_command for the epoch's last sample.
 module slot_allocator #(
   parameter int SLOTS        = 4,
-  parameter int COMMAND_BITS = 34
+  parameter int COMMAND_BITS = 66
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -46,6 +47,8 @@ module slot_allocator #(
   localparam logic [2:0]  SLOT_END     = 3'(SLOTS);
   localparam logic [1:0]  MODE_AUTO    = 2'd0;
   localparam logic [1:0]  MODE_PIN     = 2'd1;
+  localparam int          SEED_BITS    = 32;
+  localparam int          HEAD_BITS    = COMMAND_BITS - SEED_BITS;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -101,6 +104,7 @@ module slot_allocator #(
   // Seed read
   logic [31:0] table_entry;
   logic        seed_upper;
+  logic        doubled;
 
   assign pers_request = reading;
   assign pers_address = issued[8:0] - 9'd1;
@@ -236,6 +240,7 @@ module slot_allocator #(
       seed_request <= 1'b0;
       seed_address <= '0;
       seed_upper   <= 1'b0;
+      doubled      <= 1'b0;
     end else begin
       case (phase)
         IDLE: begin
@@ -277,8 +282,9 @@ module slot_allocator #(
             phase <= IDLE;
           end else if (|(current & active)) begin
             seed_request <= 1'b1;
-            seed_address <= current_bin[7:0];
-            seed_upper   <= current_bin[8];
+            seed_address <= {current_bin[6:0], 1'b0};
+            seed_upper   <= current_bin[7];
+            doubled      <= 1'b1;
             phase        <= WAIT;
           end else begin
             slot <= slot + 3'd1;
@@ -291,8 +297,16 @@ module slot_allocator #(
           end
         end
         default: begin
-          slot  <= slot + 3'd1;
-          phase <= SEED;
+          if (doubled) begin
+            seed_request <= 1'b1;
+            seed_address <= current_bin[7:0];
+            seed_upper   <= current_bin[8];
+            doubled      <= 1'b0;
+            phase        <= WAIT;
+          end else begin
+            slot  <= slot + 3'd1;
+            phase <= SEED;
+          end
         end
       endcase
     end
@@ -421,9 +435,12 @@ module slot_allocator #(
   end
 
   // Seeds and outputs per slot
+  // The entry of bin 2c is read first and moves on to second_seed when the
+  // entry of bin c arrives, so both seeds take the same clock gate.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        seed_clock;
     logic [31:0] seed;
+    logic [31:0] second_seed;
 
     clock_gate u_seed_gate (
       .clk         (clk),
@@ -434,13 +451,16 @@ module slot_allocator #(
 
     always_ff @(posedge seed_clock or negedge rst_n) begin
       if (!rst_n) begin
-        seed <= '0;
+        seed        <= '0;
+        second_seed <= '0;
       end else begin
-        seed <= new_seed;
+        seed        <= new_seed;
+        second_seed <= seed;
       end
     end
 
-    assign slot_command[COMMAND_BITS*s +: COMMAND_BITS] = {load[s], active[s], seed};
+    assign slot_command[HEAD_BITS*s +: HEAD_BITS]                 = {load[s], active[s], seed};
+    assign slot_command[HEAD_BITS*SLOTS+SEED_BITS*s +: SEED_BITS] = second_seed;
     assign slot_bin[9*s +: 9] = shown_bin[s];
   end
 

@@ -105,7 +105,6 @@ module tb_rfi_canceller;
 
   // Bench state
   rfi_model    model;
-  string       test_name = "workload";
   int          slots = 0;
   int          latency = 0;
   bit          checks_on = 1'b0;
@@ -138,6 +137,8 @@ module tb_rfi_canceller;
   longint      epoch_start_cycle [int];
   bit          track_tap = 1'b0;
   longint      tap_peak = 0;
+  int          term_age_max = -1;
+  int          epoch_slot_bin [64][8];
   logic [31:0] shadow [logic [11:0]];
   logic [31:0] status_seen = '0;
   logic [31:0] slot_seen [8];
@@ -160,6 +161,7 @@ module tb_rfi_canceller;
   carrier_t  carriers [$];
   int        stimulus_kind = STIMULUS_CARRIERS;
   int        noise_amplitude = 0;
+  real       noise_rms = 0.0;
   int        square_period = 32;
   bit [31:0] noise_state = 32'h2545_f491;
 
@@ -249,6 +251,20 @@ module tb_rfi_canceller;
       shadow[ADDR_BIN_ADDR] = 32'((bin + 1) % 512);
     endfunction
 
+    // Taps right after a load: both seeds at half scale
+    function automatic void check_seeds(input int slot, input int seed_r, input int seed_i, input int seed2_r, input int seed2_i);
+      if (model.slot_tap(slot, 0, 0) != longint'(seed_r) * 32768 || model.slot_tap(slot, 0, 1) != longint'(seed_i) * 32768 ||
+          model.slot_tap(slot, 1, 0) != longint'(seed2_r) * 32768 || model.slot_tap(slot, 1, 1) != longint'(seed2_i) * 32768)
+        fail($sformatf("model seeds slot %0d with A0 (%0d, %0d) and A1 (%0d, %0d)", slot, model.slot_tap(slot, 0, 0),
+                       model.slot_tap(slot, 0, 1), model.slot_tap(slot, 1, 0), model.slot_tap(slot, 1, 1)));
+    endfunction
+
+    function automatic void table_phasor(input int bin, output int phasor_r, output int phasor_i);
+      int entry = bin % 256;
+      phasor_r = bin < 256 ? table_cos[entry] : -table_cos[entry];
+      phasor_i = bin < 256 ? -table_minus_sin[entry] : table_minus_sin[entry];
+    endfunction
+
     // Stimulus
     function automatic void add_carrier(input real bin, input real amplitude, input int first = 0, input int last = NEVER,
                                         input real phase = 0.0);
@@ -261,12 +277,26 @@ module tb_rfi_canceller;
       carriers.push_back(carrier);
     endfunction
 
-    function automatic int next_noise();
+    function automatic bit [31:0] next_word();
       noise_state ^= noise_state << 13;
       noise_state ^= noise_state >> 17;
       noise_state ^= noise_state << 5;
+      return noise_state;
+    endfunction
+
+    function automatic int next_noise();
+      bit [31:0] word = next_word();
       if (noise_amplitude == 0) return 0;
-      return int'(noise_state % (2 * noise_amplitude + 1)) - noise_amplitude;
+      return int'(word % (2 * noise_amplitude + 1)) - noise_amplitude;
+    endfunction
+
+    // Box-Muller, one Gaussian value for each part
+    function automatic void gaussian_noise(output real noise_i, output real noise_q);
+      real first = (real'(next_word()) + 1.0) / 4294967296.0;
+      real second = real'(next_word()) / 4294967296.0;
+      real radius = noise_rms * $sqrt(-2.0 * $ln(first));
+      noise_i = radius * $cos(2.0 * PI * second);
+      noise_q = radius * $sin(2.0 * PI * second);
     endfunction
 
     function automatic int clip14(input real value);
@@ -305,6 +335,14 @@ module tb_rfi_canceller;
           sum_i += carriers[k].amplitude * $cos(angle);
           sum_q += carriers[k].amplitude * $sin(angle);
         end
+      end
+      if (noise_rms > 0.0) begin
+        real noise_i;
+        real noise_q;
+        gaussian_noise(noise_i, noise_q);
+        sample_i = clip14(sum_i + noise_i);
+        sample_q = clip14(sum_q + noise_q);
+        return;
       end
       sample_i = clip14(sum_i + real'(next_noise()));
       sample_q = clip14(sum_q + real'(next_noise()));
@@ -368,6 +406,12 @@ module tb_rfi_canceller;
       in_q = 14'(sample_q);
       model.push_sample(sample_i, sample_q, residual_i, residual_q);
       if (model.epoch_position() != (accepted_count + 1) % EPOCH) fail("model out of step with the sample count");
+      for (int s = 0; s < slots; s++) begin
+        if (model.steering_age(s) > 3)
+          fail($sformatf("slot %0d: update of sample %0d steered by a term formed with taps %0d samples old", s,
+                         accepted_count, model.steering_age(s)));
+        if (model.steering_age(s) > term_age_max) term_age_max = model.steering_age(s);
+      end
       entry.cycle = cycle;
       entry.number = accepted_count;
       entry.in_i = sample_i;
@@ -454,6 +498,37 @@ module tb_rfi_canceller;
       input_power = carrier_input_r[key] * carrier_input_r[key] + carrier_input_i[key] * carrier_input_i[key];
       if (input_power == 0.0) fail($sformatf("carrier %0d absent from the input in epoch %0d", carrier, epoch));
       return (carrier_output_r[key] * carrier_output_r[key] + carrier_output_i[key] * carrier_output_i[key]) / input_power;
+    endfunction
+
+    // Slots seen active in an epoch, and the carriers that they own
+    function automatic void note_slots(input int epoch);
+      if (epoch >= 64) fail("more epochs than the slot record holds");
+      for (int s = 0; s < 8; s++) epoch_slot_bin[epoch][s] = (s < slots && slot_seen[s][0]) ? int'(slot_seen[s][24:16]) : -1;
+    endfunction
+
+    function automatic int carrier_owner(input int epoch, input real bin);
+      for (int s = 0; s < slots; s++)
+        if (epoch_slot_bin[epoch][s] >= 0 && real'(epoch_slot_bin[epoch][s]) == bin) return s;
+      return -1;
+    endfunction
+
+    // Gain of a seeded slot at a distance from its bin, in radians per sample
+    function automatic real seeded_gain(input real distance);
+      real half_chord = $sin(distance / 2.0);
+      if (half_chord < 0.0) half_chord = -half_chord;
+      return 2.0 * half_chord * $sqrt(1.25 + $cos(distance));
+    endfunction
+
+    // Largest gain in dB of a carrier over the slots active in the epoch,
+    // with each tap part within its window. A carrier that no slot owns is
+    // held to it as R(v), an owned one, with its own slot's term, as A(v).
+    function automatic real raise_bound(input int epoch, input real bin);
+      real deviation = 2.0 * $sqrt(2.0) * (1.0 / 256.0 + 1.0 / 16384.0);
+      real bound = 0.0;
+      for (int s = 0; s < slots; s++)
+        if (epoch_slot_bin[epoch][s] >= 0)
+          bound += 20.0 * $log10(seeded_gain(2.0 * PI * (real'(epoch_slot_bin[epoch][s]) - bin) / 512.0) + deviation);
+      return bound;
     endfunction
 
     function automatic void apb_idle();
@@ -552,6 +627,27 @@ module tb_rfi_canceller;
       int count = 0;
       for (int s = 0; s < slots; s++) count += int'(slot_seen[s][0]);
       return count;
+    endfunction
+
+    // Stimulus and measurements back to their start for the next test of a run
+    function automatic void clear_stimulus();
+      carriers.delete();
+      stimulus_kind = STIMULUS_CARRIERS;
+      noise_amplitude = 0;
+      noise_rms = 0.0;
+      passthrough_first = NEVER;
+      passthrough_last = -1;
+      gap_extra_max = 0;
+      drop_requests = 0;
+      every_cycle = 1'b0;
+      junk_in_reset = 1'b0;
+      measure_carriers = 1'b0;
+      track_tap = 1'b0;
+      tap_peak = 0;
+      table_loaded = 1'b0;
+      output_count = 0;
+      first_output_cycle = -1;
+      last_output_cycle = -1;
     endfunction
 
     // Resets
@@ -777,6 +873,11 @@ module tb_rfi_canceller;
 
   task automatic start_run();
     logic [31:0] status;
+    if (checks_on) begin
+      bench.clear_stimulus();
+      bench.core_reset_assert();
+      bench.apb_reset_assert();
+    end
     rst_n = 1'b0;
     presetn = 1'b0;
     #(2.0 * RESET_LENGTH);
@@ -1063,6 +1164,7 @@ module tb_rfi_canceller;
     int  pinned_bins [4] = '{0, 128, 256, 384};
     int  seed_r [4] = '{32767, 0, -32767, 0};
     int  seed_i [4] = '{0, 32767, 0, -32767};
+    int  seed2_r [4] = '{32767, -32767, 32767, -32767};
     int  pinned;
     start_run();
     pinned = slots < 4 ? slots : 4;
@@ -1077,11 +1179,7 @@ module tb_rfi_canceller;
     wait_sample(bench.sample_at(1, 3800));
     check_slots();
     pause_at(bench.sample_at(2, 0));
-    for (int s = 0; s < pinned; s++) begin
-      if (model.slot_tap(s, 0, 0) != longint'(seed_r[s]) * 65536 || model.slot_tap(s, 0, 1) != longint'(seed_i[s]) * 65536 ||
-          model.slot_tap(s, 1, 0) != 0 || model.slot_tap(s, 1, 1) != 0)
-        bench.fail($sformatf("model seeds slot %0d with (%0d, %0d)", s, model.slot_tap(s, 0, 0), model.slot_tap(s, 0, 1)));
-    end
+    for (int s = 0; s < pinned; s++) bench.check_seeds(s, seed_r[s], seed_i[s], seed2_r[s], 0);
     bench.resume();
     for (int epoch = 2; epoch < 4; epoch++) begin
       wait_sample(bench.sample_at(epoch, 3800));
@@ -1093,29 +1191,28 @@ module tb_rfi_canceller;
     bench.check_suppression(3, 0.01);
   endtask
 
-  // Guard bits: slot 0 doubles the far carrier on its way to slot 2
+  // Guard bits: slot 0 raises the far carrier by its largest gain (1.59, at 138
+  // bins from its own) past 14 bits on its way to slot 2
   task automatic test_guard();
-    int pinned_bins [3] = '{10, 20, 266};
-    int entry;
+    int pinned_bins [3] = '{10, 20, 148};
     int seed_r;
     int seed_i;
+    int seed2_r;
+    int seed2_i;
     start_run();
     load_table();
     noise_amplitude = 3;
-    bench.add_carrier(10.0, 2500.0);
-    bench.add_carrier(20.0, 2500.0);
-    bench.add_carrier(266.0, 2400.0);
+    bench.add_carrier(10.0, 1500.0);
+    bench.add_carrier(20.0, 1000.0);
+    bench.add_carrier(148.0, 5600.0);
     for (int s = 0; s < 3 && s < slots; s++) reg_write(bench.slot_ctrl_address(s), bench.slot_value(MODE_PIN, pinned_bins[s]));
     reg_write(ADDR_CTRL, 1);
     bench.resume();
     pause_at(bench.sample_at(2, 0));
     for (int s = 0; s < 3 && s < slots; s++) begin
-      entry = pinned_bins[s] % 256;
-      seed_r = pinned_bins[s] < 256 ? table_cos[entry] : -table_cos[entry];
-      seed_i = pinned_bins[s] < 256 ? -table_minus_sin[entry] : table_minus_sin[entry];
-      if (model.slot_tap(s, 0, 0) != longint'(seed_r) * 65536 || model.slot_tap(s, 0, 1) != longint'(seed_i) * 65536 ||
-          model.slot_tap(s, 1, 0) != 0 || model.slot_tap(s, 1, 1) != 0)
-        bench.fail($sformatf("model seeds slot %0d with (%0d, %0d)", s, model.slot_tap(s, 0, 0), model.slot_tap(s, 0, 1)));
+      bench.table_phasor(pinned_bins[s], seed_r, seed_i);
+      bench.table_phasor(2 * pinned_bins[s] % 512, seed2_r, seed2_i);
+      bench.check_seeds(s, seed_r, seed_i, seed2_r, seed2_i);
     end
     bench.resume();
     for (int epoch = 2; epoch < 5; epoch++) begin
@@ -1124,11 +1221,15 @@ module tb_rfi_canceller;
       check_status(1'b1, 1'b0, 1'b1);
     end
     pause_at(bench.sample_at(5, 0));
+    $display("largest residual part of slot 0: %0d", model.slot_residual_peak(0));
+    if (model.slot_residual_peak(0) <= 8191) bench.fail("residual of slot 0 never needed its guard bit");
     if (slots >= 3) bench.check_suppression(4, 0.01);
   endtask
 
-  // Tap range: a real carrier pulls Re(w0) towards 2 cos(w)
+  // Tap window: a real carrier pulls Re(w0) towards 2 cos(w), and the window
+  // holds it at the top of its range
   task automatic test_taps();
+    longint window_top;
     start_run();
     load_table();
     reg_write(ADDR_STEP, (bench.uniform_step(STEP_RESET) & ~32'hF) | 32'h6);
@@ -1150,8 +1251,9 @@ module tb_rfi_canceller;
       end
     end
     pause_at(bench.sample_at(7, 0));
-    $display("largest Re(w0) of slot 0: %0.4f", real'(tap_peak) / 2147483648.0);
-    if (tap_peak <= 64'sd2147483648) bench.fail("Re(w0) of slot 0 never passed 1.0");
+    window_top = (longint'(table_cos[40] >>> 1) + 127) * 65536 + 65535;
+    $display("largest Re(w0) of slot 0: %0.4f, window top %0.4f", real'(tap_peak) / 2147483648.0, real'(window_top) / 2147483648.0);
+    if (tap_peak != window_top) bench.fail($sformatf("largest Re(A0) of slot 0 is %0d, the window's top %0d", tap_peak, window_top));
     if (slots >= 2 && !bench.slot_on_bin(0)) bench.fail("no slot on the carrier at bin 0");
   endtask
 
@@ -1223,9 +1325,7 @@ module tb_rfi_canceller;
     start_run();
     load_table();
 
-    // The update is 2^(-16-mu) csgn(e) conj(r), so at mu = 6 the taps drift along
-    // the same path as at the default step, four times sooner. At mu = 8 this case
-    // passes 20 dB between epochs 66 and 78, at mu = 6 between 17 and 20.
+    // The S9 case runs at mu = 6, four times the default step
     restart_core();
     carrier_case("S9", '{100.0, 150.0, 230.0}, '{3000.0, 2500.0, 2000.0}, '{0.0, 0.0, 0.0}, 6, 22, missed);
     if (missed) missed_cases = {missed_cases, " S9"};
@@ -1244,6 +1344,137 @@ module tb_rfi_canceller;
     end
 
     if (missed_cases != "") bench.fail($sformatf("carrier left less than 20 dB down in%s", missed_cases));
+  endtask
+
+  // Carriers with and without a slot (design review S11). An assigned carrier
+  // must be 20 dB down from the second epoch of its slot on, and a carrier
+  // that no active slot owns may be raised by at most the bound R(v) of the
+  // slots active in that epoch. Only epoch 0 is processed, so the pins apply
+  // from epoch 2. With a slot to release, epoch release_epoch - 2 is
+  // processed too, and its pass frees the slot from release_epoch on.
+  task automatic slot_bound_case(input string name, input int pins [$], input int release_slot, input int release_epoch,
+                                 input int last_epoch);
+    int    seeded [8];
+    int    expected_bin;
+    int    owner;
+    real   down;
+    real   bound;
+    real   own_min = 1.0e9;
+    real   margin_min = 1.0e9;
+    real   own_margin_min = 1.0e9;
+    bit    missed = 1'b0;
+    bit    any_active;
+    string line;
+    noise_rms = 4.0;
+    measure_carriers = 1'b1;
+    foreach (seeded[k]) seeded[k] = -1;
+    for (int s = 0; s < slots; s++) begin
+      if (s < pins.size() && pins[s] >= 0) reg_write(bench.slot_ctrl_address(s), bench.slot_value(MODE_PIN, pins[s]));
+      else reg_write(bench.slot_ctrl_address(s), bench.slot_value(MODE_HOLD_OFF, 0));
+    end
+    reg_write(ADDR_CTRL, 1);
+    bench.resume();
+    wait_sample(bench.sample_at(0, 100));
+    reg_write(ADDR_CTRL, 0);
+
+    for (int epoch = 0; epoch <= last_epoch; epoch++) begin
+      wait_sample(bench.sample_at(epoch, 600));
+      check_slots();
+      bench.note_slots(epoch);
+      for (int s = 0; s < slots; s++) begin
+        expected_bin = -1;
+        if (epoch >= 2 && s < pins.size() && pins[s] >= 0 && !(s == release_slot && epoch >= release_epoch))
+          expected_bin = pins[s];
+        if (epoch_slot_bin[epoch][s] != expected_bin)
+          bench.fail($sformatf("SLOT_STATUS[%0d] reads %08h in epoch %0d", s, slot_seen[s], epoch));
+      end
+
+      // Release
+      if (release_slot >= 0 && epoch == release_epoch - 3) begin
+        wait_sample(bench.sample_at(epoch, 3800));
+        reg_write(ADDR_CTRL, 1);
+      end
+      if (release_slot >= 0 && epoch == release_epoch - 2) begin
+        reg_write(ADDR_CTRL, 0);
+        wait_sample(bench.sample_at(epoch, 3800));
+        reg_write(bench.slot_ctrl_address(release_slot), bench.slot_value(MODE_HOLD_OFF, 0));
+      end
+
+      // Each carrier over the whole epoch
+      wait_sample(bench.sample_at(epoch + 1, 16));
+      any_active = 1'b0;
+      for (int s = 0; s < slots; s++) any_active |= epoch_slot_bin[epoch][s] >= 0;
+      line = $sformatf("%s epoch %0d:", name, epoch);
+      foreach (carriers[k]) begin
+        down = -10.0 * $log10(bench.carrier_ratio(epoch, k));
+        owner = bench.carrier_owner(epoch, carriers[k].bin);
+        if (owner >= 0) begin
+          if (seeded[k] < 0) seeded[k] = epoch;
+          line = {line, $sformatf(" bin %0.0f %0.1f dB down on slot %0d", carriers[k].bin, down, owner)};
+          if (epoch > seeded[k]) begin
+            bound = bench.raise_bound(epoch, carriers[k].bin);
+            line = {line, $sformatf(" (bound %0.1f)", -bound)};
+            if (down < own_min) own_min = down;
+            if (bound + down < own_margin_min) own_margin_min = bound + down;
+            if (down < 20.0 || bound + down < 0.0) begin
+              line = {line, " MISSED"};
+              missed = 1'b1;
+            end
+          end
+        end else begin
+          seeded[k] = -1;
+          bound = bench.raise_bound(epoch, carriers[k].bin);
+          line = {line, $sformatf(" bin %0.0f raised %0.2f dB, bound %0.2f dB", carriers[k].bin, -down, bound)};
+          if (any_active) begin
+            if (bound + down < margin_min) margin_min = bound + down;
+            if (bound + down < 0.0) begin
+              line = {line, " MISSED"};
+              missed = 1'b1;
+            end
+          end
+        end
+        line = {line, (k + 1 < carriers.size()) ? "," : ""};
+      end
+      $display("%s", line);
+    end
+    pause_at(accepted_count);
+    measure_carriers = 1'b0;
+    $display("FIGURE %s_own_db_min %0.2f", name, own_min);
+    $display("FIGURE %s_own_margin_db_min %0.2f", name, own_margin_min);
+    $display("FIGURE %s_raise_margin_db_min %0.2f", name, margin_min);
+    if (missed) bench.fail($sformatf("%s: an assigned carrier less than 20 dB down or past its bound, or a carrier without a slot raised past its bound", name));
+  endtask
+
+  // Two carriers wait without a slot beside slot 0's own
+  task automatic test_lone_slot();
+    start_run();
+    load_table();
+    bench.add_carrier(0.0, 2500.0);
+    bench.add_carrier(128.0, 2500.0);
+    bench.add_carrier(256.0, 2500.0);
+    slot_bound_case("lone_slot", '{0, -1, -1}, -1, 0, 10);
+  endtask
+
+  // Five carriers for three slots. The phases keep the sum below full scale.
+  task automatic test_five_carriers();
+    start_run();
+    load_table();
+    bench.add_carrier(100.0, 3000.0, 0, NEVER, 0.0);
+    bench.add_carrier(150.0, 1500.0, 0, NEVER, 2.26);
+    bench.add_carrier(200.0, 1000.0, 0, NEVER, 0.33);
+    bench.add_carrier(300.0, 1500.0, 0, NEVER, 5.03);
+    bench.add_carrier(400.0, 1500.0, 0, NEVER, 1.47);
+    slot_bound_case("five_carriers", '{100, 150, 200}, -1, 0, 10);
+  endtask
+
+  // Slot 1 held off while its carrier stays
+  task automatic test_held_slot();
+    start_run();
+    load_table();
+    bench.add_carrier(100.0, 3000.0);
+    bench.add_carrier(150.0, 2500.0);
+    bench.add_carrier(230.0, 2000.0);
+    slot_bound_case("held_slot", '{100, 150, 230}, 1, 5, 12);
   endtask
 
   // Table writes refused until the block stops
@@ -1751,50 +1982,71 @@ module tb_rfi_canceller;
   end
 
   // Main
+  // A run can hold several tests joined by '+' (+test=seeds+guard), each from
+  // both resets, because sign-off takes at most twelve runs.
   initial begin
-    real limit_us = 1000.0;
-    void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "passthrough":   limit_us = 800.0;
-      "workload":      limit_us = 2500.0;
-      "fft_fullscale": limit_us = 2000.0;
-      "offbin":        limit_us = 1200.0;
-      "release":       limit_us = 2000.0;
-      "registers":     limit_us = 2500.0;
-      "cadence":       limit_us = 1200.0;
-      "seeds":         limit_us = 1000.0;
-      "guard":         limit_us = 1000.0;
-      "taps":          limit_us = 1200.0;
-      "resets":        limit_us = 3000.0;
-      "carriers":      limit_us = 6000.0;
-      default:         bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    string tests [$];
+    string run_name = "workload";
+    real   limit_us = 0.0;
+    int    first = 0;
+    void'($value$plusargs("test=%s", run_name));
+    for (int k = 0; k <= run_name.len(); k++) begin
+      if (k == run_name.len() || run_name[k] == "+") begin
+        tests.push_back(run_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+    foreach (tests[k]) begin
+      case (tests[k])
+        "passthrough":   limit_us += 800.0;
+        "workload":      limit_us += 2500.0;
+        "fft_fullscale": limit_us += 2000.0;
+        "offbin":        limit_us += 1200.0;
+        "release":       limit_us += 2000.0;
+        "registers":     limit_us += 2500.0;
+        "cadence":       limit_us += 1200.0;
+        "seeds":         limit_us += 1000.0;
+        "guard":         limit_us += 1000.0;
+        "taps":          limit_us += 1200.0;
+        "resets":        limit_us += 3000.0;
+        "carriers":      limit_us += 6000.0;
+        "lone_slot":     limit_us += 1200.0;
+        "five_carriers": limit_us += 1200.0;
+        "held_slot":     limit_us += 1400.0;
+        default:         bench.fail($sformatf("unknown test %s", tests[k]));
+      endcase
+    end
     fork
       begin
         #(limit_us * 1000.0 * period_ns / 8.333);
-        bench.fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+        bench.fail($sformatf("watchdog: test %s still running after %0.0f us", run_name, limit_us));
       end
     join_none
 
-    case (test_name)
-      "passthrough":   test_passthrough();
-      "workload":      test_workload();
-      "fft_fullscale": test_fft_fullscale();
-      "offbin":        test_offbin();
-      "release":       test_release();
-      "registers":     test_registers();
-      "cadence":       test_cadence();
-      "seeds":         test_seeds();
-      "guard":         test_guard();
-      "taps":          test_taps();
-      "carriers":      test_carriers();
-      default:         test_resets();
-    endcase
-
-    pause_at(accepted_count);
+    foreach (tests[k]) begin
+      case (tests[k])
+        "passthrough":   test_passthrough();
+        "workload":      test_workload();
+        "fft_fullscale": test_fft_fullscale();
+        "offbin":        test_offbin();
+        "release":       test_release();
+        "registers":     test_registers();
+        "cadence":       test_cadence();
+        "seeds":         test_seeds();
+        "guard":         test_guard();
+        "taps":          test_taps();
+        "carriers":      test_carriers();
+        "lone_slot":     test_lone_slot();
+        "five_carriers": test_five_carriers();
+        "held_slot":     test_held_slot();
+        default:         test_resets();
+      endcase
+      pause_at(accepted_count);
+    end
     if (latency_seen < 0) bench.fail("no sample came out");
     $display("FIGURE slots %0d", slots);
     $display("FIGURE latency_cycles %0d", latency_seen);
+    if (term_age_max >= 0) $display("FIGURE term_age_max %0d", term_age_max);
     $display("BENCH PASS");
     $finish;
   end
