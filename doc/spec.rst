@@ -504,7 +504,11 @@ value), and writes
    v[bitrev9(n)] = ((x_r * c + 2^14) >>> 15, (x_i * c + 2^14) >>> 15)
 
 into bank pair P. ``bitrev9`` reverses the nine address bits. Each windowed
-part fits in 14 bits, below a quarter of the 16-bit range.
+part fits in 14 bits, below a quarter of the 16-bit range. With the standard
+table (see Memories) the coefficients are the symmetric 512-point Hann window,
+``32767 * sin^2(pi * n / 511)`` for every ``n``, because entry ``511 - n``
+holds the value of ``n`` itself. A carrier on a bin centre then leaks into the
+bins two away at 63.7 dB below its peak.
 
 *Stages.* Nine radix-2 decimation-in-time stages ``s = 0`` to 8 follow. Stage
 ``s`` reads the pair that stage ``s - 1`` wrote (pair P for even ``s``) and
@@ -642,16 +646,26 @@ bin every two cycles, and streamed to the tracker with their log power:
 .. code-block:: text
 
    pw = v_r^2 + v_i^2                       (unsigned, below 2^31 + 1)
-   if pw == 0: L = 0
-   else:
-     m = floor(log2(pw))                    (0 to 31)
-     f = the three bits of pw below its leading one (zeros shifted in if m < 3)
-     T = m + 2 * E
-     L = 0 if T < 10,  255 if T >= 42,  else 8 * (T - 10) + f
+   p  = max(pw, 32)
+   m  = floor(log2(p))                      (5 to 31)
+   f  = the three bits of p below its leading one
+   T  = m + 2 * E
+   L  = 0 if T < 10,  255 if T >= 42,  else 8 * (T - 10) + f
 
 ``L`` is the log power in steps of 3/8 dB (eight steps per octave of power),
 with 0 at 2^10 and 255 near 2^42. A full-scale carrier on a bin centre gives
 about 2^42 and noise of one count rms in each part about 2^8.6.
+
+The floor of 32 LSB^2 keeps the FFT's own rounding from looking like a
+carrier. Next to a strong carrier the block exponent is 7 or more, the input
+noise lies below the LSB of ``v``, and the rounding of the nine stages leaves
+the other bins with powers of 0 to a few tens of LSB^2. Without the floor a
+bin that reads 1 instead of 0 rises by ``8 * (2E - 10)`` steps, 32 at
+``E = 7``, which passes the reset detection threshold of 27, and such a bin
+took a free slot. With the floor every bin below 32 reads the same, whatever
+``E`` is, and a bin must reach about 330 LSB^2 (a part of about 13 LSB) to
+stand 27 steps over a neighbourhood at the floor. A second carrier 35 dB
+of 150 counts beside one of 7,000 reads about 2^16 at ``E = 7``.
 
 *Schedule.* Frame B's load starts once frame A's last stage has written and
 position 767 is captured. It runs while frame A is read out.
@@ -820,7 +834,7 @@ are tied off, A_DLY and B_DLY are tied high, byte masks are all ones, and the
 enables are forced off while ``scan_en`` is high. SRAM clock pins are on the
 ungated clock.
 
-The table expects ``window[n] = round(32767 * sin^2(pi * n / 512))``,
+The table expects ``window[n] = round(32767 * sin^2(pi * n / 511))``,
 ``cos[k] = round(32767 * cos(2 * pi * k / 512))`` and
 ``minus_sin[k] = -round(32767 * sin(2 * pi * k / 512))``. Software loads it
 before it enables the engine. The block does not check the contents.

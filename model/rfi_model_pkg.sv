@@ -41,12 +41,12 @@ package rfi_model_pkg;
     return reversed;
   endfunction
 
-  // Entry 128 of the window is exactly 16,383.5, which double precision
-  // gives as 16,383.4999..., so a small bias rounds it up as the exact value does.
+  // Round half away from zero. No entry of the standard table lies within
+  // 1e-4 of a half.
   function automatic int round_to_int(real value);
     if (value >= 0.0)
-      return $rtoi(value + 0.5 + 1.0e-6);
-    return -$rtoi(-value + 0.5 + 1.0e-6);
+      return $rtoi(value + 0.5);
+    return -$rtoi(-value + 0.5);
   endfunction
 
   function automatic void standard_table_entry(int entry, output int window, output int cos_value, output int minus_sin);
@@ -54,7 +54,7 @@ package rfi_model_pkg;
     real s;
 
     pi = 3.14159265358979323846;
-    s = $sin(pi * entry / 512.0);
+    s = $sin(pi * entry / 511.0);
     window = round_to_int(32767.0 * s * s);
     cos_value = round_to_int(32767.0 * $cos(2.0 * pi * entry / 512.0));
     minus_sin = -round_to_int(32767.0 * $sin(2.0 * pi * entry / 512.0));
@@ -651,8 +651,8 @@ package rfi_model_pkg;
       int f;
       int t;
 
-      if (power == 0)
-        return 0;
+      if (power < 32)
+        power = 32;
       m = 0;
       while ((power >> (m + 1)) != 0)
         m++;

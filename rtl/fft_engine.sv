@@ -148,12 +148,18 @@ module fft_engine (
 
   // Log power in eighths of an octave, 0 at 2^10 and clamped at 255. The
   // power is shifted left until its leading one reaches bit 31.
+  // Powers below 32 read as 32. The rounding of the nine stages leaves a few
+  // LSB in bins away from a strong carrier, and without the floor the step
+  // from 0 to 1 LSB alone passes the detection threshold at a high exponent.
   function automatic logic [7:0] log_power(input logic [31:0] power,
                                            input logic [4:0]  exponent);
     logic [31:0] normalized;
     logic [4:0]  leading_zeros;
     logic [6:0]  octave;
-    normalized       = power;
+    normalized = power;
+    if (power[31:5] == '0) begin
+      normalized = 32'd32;
+    end
     leading_zeros[4] = normalized[31:16] == '0;
     if (leading_zeros[4]) begin
       normalized = normalized << 16;
@@ -175,7 +181,7 @@ module fft_engine (
       normalized = normalized << 1;
     end
     octave = 7'(5'd31 - leading_zeros) + {1'b0, exponent, 1'b0};
-    if (!normalized[31] || octave < 7'd10) begin
+    if (octave < 7'd10) begin
       return 8'd0;
     end
     if (octave >= 7'd42) begin
