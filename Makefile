@@ -187,7 +187,7 @@ clean-flow:
 # configurations and then the project's own scripts. Each step is recorded
 # and the next one runs whatever its verdict, so that one pass shows every
 # miss. Revision B starts from revision A's netlist, so A is synthesized first.
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 6
 STEPS = build/steps
 RECORD = tclsh scripts/record_step.tcl $(STEPS)
 
@@ -209,8 +209,11 @@ step-layout-%:
 	$(RECORD) power-sources-$* env ODB=$(FINAL)/$*_eco/6_final.odb OUT=signoff/rfi_canceller_$*.power.toml \
 	  $(OPENROAD_ONE) scripts/power_sources.tcl
 
+# A layout whose figures moved needs SIGNOFF_ARGS=--record once, and the new
+# rows of runs/signoff.csv are then committed.
+SIGNOFF_ARGS ?=
 step-signoff-%:
-	$(RECORD) signoff-$* signoff run signoff/rfi_canceller_$*.toml -j $(SIGNOFF_CORES)
+	$(RECORD) signoff-$* signoff run signoff/rfi_canceller_$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 step-views-%:
 	$(RECORD) views-$* $(MAKE) --no-print-directory views REVISION=$* VIEWS_VARIANT=$*_eco NUM_CORES=$(SIGNOFF_CORES)
@@ -268,6 +271,3 @@ step-netlist-cases:
 	$(RECORD) cases-latency tclsh scripts/netsim_case.tcl tests/cases/netlist_latency_output_stage.tcl $(FINAL)/b_eco/6_final.v $(NETSIM)/cases/stage \
 	  tclsh scripts/netlist_latency.tcl $(FINAL)/a_eco/6_final.v DAMAGED $(NETSIM)/cases/stage/run
 
-# Release 1.1, the functional ECO
-include eco/eco.mk
-include eco/rebuild.mk

@@ -87,6 +87,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.1
+export PORT_HOLD_MARGIN = 0.03
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -240,6 +240,130 @@ proc insert_path_repeaters {round} {
     utl::info FLW 962 "round $round: $inserted repeaters on [dict size $drivers] long wires of failing setup paths"
 }
 
+# Clock sinks over the slew limit
+# The tree's leaf buffer for an SRAM can sit beyond a macro row, and the
+# routed wire round the row then leaves more slew at the SRAM's clock pin
+# than its limit (run 021, revision B: hist1's A_CLK at 0.66 ns against
+# 0.60 at the slow corner, 0.47 against 0.38 at the fast one, 310 um from
+# its leaf). repair_design and the repeaters above leave clock nets alone.
+# Each such pin gets a buffer of the leaves' kind outside the halo of its
+# macro (or beside its flip-flop), which adds one buffer's delay to that
+# pin's clock; moving the pin to a nearer leaf would change its latency by
+# more.
+proc clock_sinks_over_slew {} {
+    set names {}
+    foreach scene {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -scenes $scene -max_slew -violators -digits 4
+        set text [sta::redirect_string_end]
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "input" || ![sta::is_clock $pin]} continue
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+
+proc buffer_clock_sinks {round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set clearance [expr {34 * $dbu}]
+    set added 0
+    foreach name [clock_sinks_over_slew] {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+
+        # Outside the macro's halo on the pin's edge
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set gaps [list \
+                [list [expr {$x - [$box xMin]}] [expr {-$clearance}] 0] \
+                [list [expr {[$box xMax] - $x}] $clearance 0] \
+                [list [expr {$y - [$box yMin]}] 0 [expr {-$clearance}]] \
+                [list [expr {[$box yMax] - $y}] 0 $clearance]]
+            lassign [lindex [lsort -integer -index 0 $gaps] 0] gap dx dy
+            set x [expr {$x + $dx}]
+            set y [expr {$y + $dy}]
+        }
+
+        set old [$iterm getNet]
+        set index [incr ::clock_buffer_index]
+        set buffer [odb::dbInst_create $block $master clkbuf_eco_$index]
+        set new [odb::dbNet_create $block clknet_eco_$index]
+        $new setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        [$buffer findITerm A] connect $old
+        [$buffer findITerm X] connect $new
+        $iterm connect $new
+        incr added
+        utl::info FLW 964 [format "round %d: %s over the slew limit, %s at (%.1f, %.1f)" $round $name \
+            [$buffer getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    utl::info FLW 965 "round $round: $added clock sinks buffered"
+}
+set clock_buffer_index 0
+
+# Output ports short of hold margin
+# repair_timing leaves the hold of output ports to their budget, and run
+# 021's revision B missed out_i[8]'s at the fast corner by 0.2 ps in
+# sign-off. An output port whose hold slack at the fast corner lies under
+# PORT_HOLD_MARGIN gets one more sg13g2_buf_1 in series beside its driver
+# in each round, about 30 ps at that corner. Output ports have over 3 ns of
+# setup slack at the slow corner, so the buffers cost nothing there.
+proc ports_short_of_hold {} {
+    set names {}
+    foreach port [all_outputs] {
+        set path [find_timing_paths -path_delay min -to $port -scenes fast]
+        if {$path eq ""} continue
+        if {[get_property $path slack] < $::env(PORT_HOLD_MARGIN)} {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+
+proc buffer_output_ports {round} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_1]
+    set added 0
+    foreach name [ports_short_of_hold] {
+        set net [[$block findBTerm $name] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            utl::warn FLW 966 "round $round: output port $name has no driving cell"
+            continue
+        }
+        set index [incr ::hold_buffer_index]
+        set buffer [odb::dbInst_create $block $master holdbuf_eco_$index]
+        set inner [odb::dbNet_create $block holdnet_eco_$index]
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $driver disconnect
+        $driver connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        incr added
+        utl::info FLW 967 "round $round: $name short of its hold margin, [$buffer getName] after [[$driver getInst] getName]"
+    }
+    utl::info FLW 968 "round $round: $added output ports buffered for hold"
+}
+set hold_buffer_index 0
+
 file delete -force $::env(REPORTS_DIR)/eco.rpt
 extract_corners before
 report_figures before
@@ -272,6 +396,8 @@ proc repair_round {round} {
             utl::warn FLW 963 "round $round: repair_timing $check stopped: $message"
         }
     }
+    buffer_clock_sinks $round
+    buffer_output_ports $round
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -320,7 +446,8 @@ foreach round {1 2 3} {
     extract_corners round$round
     report_figures round$round
     if {[sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -min] >= 0
-        && [count_violators slow -max_slew] == 0 && [count_violators slow -max_capacitance] == 0} {
+        && [count_violators slow -max_slew] == 0 && [count_violators slow -max_capacitance] == 0
+        && [llength [clock_sinks_over_slew]] == 0 && [llength [ports_short_of_hold]] == 0} {
         break
     }
 }

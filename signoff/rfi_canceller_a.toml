@@ -11,6 +11,47 @@ synth = "build/flow/results/ihp-sg13g2/rfi_canceller/a/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/rfi_canceller/$variant/6_final.gds"
 
+# Goals
+# The testbench's three runs with carriers beside and without a slot print
+# each assigned carrier's smallest suppression and the smallest margin of an
+# unowned carrier under its bound. The specification asks 20 dB for an
+# assigned carrier and no unowned carrier above the bound.
+[[goal]]
+figure = "bench_lone_slot_own_db_min"
+min = 20.0
+
+[[goal]]
+figure = "bench_lone_slot_raise_margin_db_min"
+min = 0.0
+
+[[goal]]
+figure = "bench_lone_slot_own_margin_db_min"
+min = 0.0
+
+[[goal]]
+figure = "bench_five_carriers_own_db_min"
+min = 20.0
+
+[[goal]]
+figure = "bench_five_carriers_raise_margin_db_min"
+min = 0.0
+
+[[goal]]
+figure = "bench_five_carriers_own_margin_db_min"
+min = 0.0
+
+[[goal]]
+figure = "bench_held_slot_own_db_min"
+min = 20.0
+
+[[goal]]
+figure = "bench_held_slot_raise_margin_db_min"
+min = 0.0
+
+[[goal]]
+figure = "bench_held_slot_own_margin_db_min"
+min = 0.0
+
 # Deck rules
 # The kit's extra rules take over 50 minutes a deck on one core at this size
 # (two of them in run 005), and a release leaves them out above 10,000 cells,

@@ -1,5 +1,5 @@
-# Revision B of release 1.1, after global placement: the sample register's
-# cells, which eco/placement_b.tcl fixed beside the input pins, are freed
+# Revision B, after global placement: the sample register's cells, which
+# flow/placement_b.tcl fixed beside the input pins, are freed
 # again, so that repair and legalization may move them, and then the scan
 # chains are stitched as in every other layout.
 set freed 0

@@ -1,4 +1,4 @@
-# Global routing of revision B's release 1.1: Metal4 without reserve
+# Global routing of revision B: Metal4 without reserve
 # With the sample register beside its pins and the density held at the west
 # channel's mouth, run 021's first global route still overflowed by one
 # Metal4 track in three cells of the west channel (x 115 to 209 um, y 598 to

@@ -1,4 +1,4 @@
-# Revision B of release 1.1: placement guides for the west channel
+# Revision B: placement guides for the west channel
 # Run 020 overflowed global routing by one track in nine cells at the mouth
 # of the west channel (x 0 to 240 um, y 554 to 583 um), where the channel
 # between the west edge and the middle row meets the slot band. Its vertical
@@ -9,7 +9,7 @@
 #    west edge). Its outputs then cross the mouth once, to the frame capture,
 #    and its inputs not at all. Its cells are spread over rows there at 45%
 #    and fixed for global placement, which places everything else around
-#    them; eco/placed_b.tcl frees them again after it, so that repair and
+#    them; flow/placed_b.tcl frees them again after it, so that repair and
 #    legalization may move them. (A region with a group, the placer's own
 #    guide, stops this placer with GPL-0304: it counts the fixed area of the
 #    whole core against the region's.)
