@@ -8,45 +8,12 @@ and keeps every west and south pin where revision A has it. The digitizer
 places three instances, one per antenna arm. They share nothing: each has its
 own clocks, resets, APB port and sample streams.
 
-The sections below give run 008's figures (commit 5f2b080, ``make signoff``
-from a clean clone), unless another run is named. Run 017 rebuilt both
-revisions from the netlist frozen at 10aae42, with the post-route ECO, and
-signed both off (release 1.0, see the README). Its figures replace the
-earlier ones where they differ. Release 1.1 (run 021) keeps the outline,
-pins and supplies, and the figures that it changes are in "Release 1.1
-layouts" below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure, run 017
-     - Revision A
-     - Revision B
-   * - Die (um)
-     - 2,978.40 x 1,198.26
-     - 2,712.96 x 1,198.26
-   * - Area of one instance, of three
-     - 3.569 mm², 10.71 mm²
-     - 3.251 mm², 9.75 mm²
-   * - Power of one instance, workload, typical corner
-     - 79.7 mW
-     - 79.6 mW
-   * - Static IR drop from the assumed feed points
-     - 0.117%
-     - 0.105%
-   * - ``clk`` mean insertion at the flip-flops, slow, typical, fast
-     - 2.841, 1.822, 1.262 ns
-     - 3.262, 2.127, 1.497 ns
-   * - ``pclk`` mean insertion, slow, typical, fast
-     - 0.447, 0.285, 0.195 ns
-     - 0.668, 0.424, 0.291 ns
-   * - Revision B's strip
-     - from x = 2,712.96 um of revision A's die, 265.44 um wide
-     -
-
-West and south pins keep their places, counted from the core's south-west
-corner, and the east pins move with the east edge. The pin tables below give
-run 008's die. The clock insertion means are sign-off's figures in run 017.
+The outline, macro places, pins and supply grid are fixed, because revision
+B's neighbour has accepted them, and every layout is placed and routed again
+on them. The figures that depend on the netlist or the layout are those of
+release 1.1 (run 021): sign-off of revision A's ``a11_eco`` and revision B's
+``b11_mend``, one corner per session, and ``scripts/port_timing.tcl`` on
+their views.
 
 Instances
 ---------
@@ -62,33 +29,39 @@ corner, 1.2 V and 25 C.
      - Revision A
      - Revision B
    * - Outline (um)
-     - 2,869.44 x 1,149.12
-     - 2,614.08 x 1,149.12
+     - 2,978.40 x 1,198.26
+     - 2,712.96 x 1,198.26
    * - Area of one instance
-     - 3.297 mm²
-     - 3.004 mm²
+     - 3.569 mm²
+     - 3.251 mm²
    * - Area of three instances
-     - 9.892 mm²
-     - 9.012 mm²
+     - 10.707 mm²
+     - 9.752 mm²
+   * - Final utilization
+     - 59.00%
+     - 65.14%
+   * - Setup slack, slow corner
+     - +0.013 ns
+     - +0.002 ns
+   * - Hold slack, fast corner
+     - +0.060 ns
+     - +0.002 ns
    * - Power of one instance
-     - 65.9 mW
-     - 65.9 mW
-   * - of which clock tree and SRAMs
-     - 20.5 mW and 15.5 mW
-     - 20.6 mW and 15.5 mW
-   * - of which leakage
-     - 0.016 mW
-     - 0.016 mW
+     - 79.5 mW
+     - 80.9 mW
    * - Power of three instances
-     - 197.8 mW
-     - 197.7 mW
+     - 238.6 mW
+     - 242.7 mW
 
 Pins
 ----
 
 Signal pins are 0.2 um wide and reach 0.8 um into the block from its edge.
-Revision B has the same pins at the same places, except that its east pins sit
-on its own east edge at x = 2,613.28 to 2,614.08 um.
+``flow/pins.tcl`` places them from the core's south-west corner (4.80,
+3.78 um) and puts each on a routing track of its layer, so the positions
+below are pin centres. Revision B has the same pins at the same places,
+except that its east pins sit on its own east edge at x = 2,712.16 to
+2,712.96 um, at the same heights.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +74,12 @@ on its own east edge at x = 2,613.28 to 2,614.08 um.
      - ``in_valid``, ``in_i[0]`` to ``in_i[13]``, ``in_q[0]`` to ``in_q[13]``,
        from south to north (29)
      - Metal3
-     - y = 298.94 to 428.70, evenly spread
+     - y = 299.04 to 428.40, every 4.62
    * - East
      - ``out_valid``, ``out_i[0:13]``, ``out_q[0:13]`` in the same order and at
        the same heights (29)
      - Metal3
-     - x = 2,868.64 to 2,869.44
+     - x = 2,977.60 to 2,978.40
    * - South
      - from west to east: ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``test_mode``,
        ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``, ``apb_pwrite``,
@@ -114,7 +87,7 @@ on its own east edge at x = 2,613.28 to 2,614.08 um.
        ``rst_n``, ``apb_paddr``, ``apb_prdata``, ``apb_pready``,
        ``apb_pslverr``, ``scan_out[0]`` to ``scan_out[7]`` (110)
      - Metal2
-     - x = 837.98 to 1,152.10, every 2.88, ``clk`` at 993.50
+     - x = 838.08 to 1,152.00, every 2.88, ``clk`` at 993.60
    * - North
      - none
      -
@@ -125,7 +98,7 @@ Supplies and IR drop
 
 The supply pins are the block's TopMetal1 straps, ``VDD`` and ``VSS``, 3.2 um
 wide and running north to south over the whole core, one of each net every
-50.4 um (57 per net in revision A, 52 in B). Nothing is drawn on TopMetal2,
+50.4 um (59 per net in revision A, 54 in B). Nothing is drawn on TopMetal2,
 which belongs to the chip. The chip's grid must cross the straps with
 TopMetal2 stripes and drop vias at the crossings.
 
@@ -134,71 +107,58 @@ chip's grid and of the block add. Sign-off computed the block's own share with
 the chip feeding it only at these points: TopMetal2 stripes running east to
 west every 200 um from y = 103.78 um (100 um above the core's south edge) to
 1,103.78 um, each with a via on every TopMetal1 strap of its net. That gives
-342 feed points per net in revision A and 312 in B (``scripts/power_sources.tcl``
-writes them from the layout). The block then drops 0.075% (0.89 mV) in
-revision A and 0.065% (0.78 mV) in revision B at 1.2 V, so the chip's grid may
-drop 2.92% (35 mV) down to the crossings. A denser or wider chip grid only
-lowers the block's share, while a sparser one must be analysed again with
-the new points.
+354 feed points per net in revision A and 324 in B
+(``scripts/power_sources.tcl`` writes them from the layout). The block then
+drops 0.082% (0.98 mV) in revision A and 0.120% (1.44 mV) in revision B at
+1.2 V, so the chip's grid may drop 2.88% (34.56 mV) down to the crossings. A
+denser or wider chip grid only lowers the block's share, while a sparser one
+must be analysed again with the new points.
 
 Clocks
 ------
 
 Both clocks enter at the south pins, ``clk`` at 120 MHz and ``pclk`` at
 50 MHz, asynchronous to each other. In scan shift both run at 25 MHz. The
-table gives the insertion delay from each clock pin to the block's
-flip-flops, as sign-off timed it one corner per session (first, mean and last
-arrival), and the minimum and maximum clock tree path that the corner's
-Liberty view gives. The chip's tree should deliver the clock to the pins of
-each instance early by the mean, so that the block's registers switch with the
-chip's. Revision B's ``clk`` tree is 0.24 ns longer at the slow corner, so the
-two revisions need their own balance.
+table gives the insertion delay from each clock pin to the block's clock
+sinks as sign-off timed it, one corner per session: the mean at every corner,
+and the first and last arrival at the slow corner. The chip's tree should
+deliver the clock to the pins of each instance early by the mean, so that the
+block's registers switch with the chip's. The two revisions' ``clk`` means
+differ by only 0.04 ns at the slow corner, but the chip should still balance
+each revision from its own Liberty view. In revision B the latest ``clk``
+arrival is at hist1's SRAM, one buffer below its leaf.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Clock
+   * - Clock
+     - Corner
      - Revision A (ns)
-     - View A, min and max
      - Revision B (ns)
-     - View B, min and max
-   * - slow, 1.08 V, 125 C
-     - ``clk``
-     - 2.099, 2.329, 2.588
-     - 2.021, 2.587
-     - 2.316, 2.569, 2.910
-     - 2.241, 2.919
-   * - slow
-     - ``pclk``
-     - 0.411, 0.417, 0.422
-     - 0.407, 0.420
-     - 0.418, 0.426, 0.436
-     - 0.414, 0.434
-   * - typical, 1.2 V, 25 C
-     - ``clk``
-     - 1.346, 1.499, 1.748
-     - 1.340, 1.748
-     - 1.509, 1.645, 1.846
-     - 1.509, 1.926
-   * - typical
-     - ``pclk``
-     - 0.261, 0.266, 0.271
-     - 0.261, 0.276
-     - 0.266, 0.273, 0.284
-     - 0.266, 0.288
-   * - fast, 1.32 V, -40 C
-     - ``clk``
-     - 0.923, 1.041, 1.255
-     - 0.945, 1.308
-     - 1.054, 1.136, 1.260
-     - 1.081, 1.349
-   * - fast
-     - ``pclk``
-     - 0.178, 0.182, 0.187
-     - 0.180, 0.192
-     - 0.181, 0.188, 0.200
-     - 0.182, 0.204
+   * - ``clk``
+     - slow, 1.08 V, 125 C (first, mean, last)
+     - 2.674, 2.969, 3.486
+     - 2.606, 3.006, 3.940
+   * - ``clk``
+     - typical, 1.2 V, 25 C
+     - 1.918
+     - 1.954
+   * - ``clk``
+     - fast, 1.32 V, -40 C
+     - 1.336
+     - 1.367
+   * - ``pclk``
+     - slow
+     - 0.464
+     - 0.553
+   * - ``pclk``
+     - typical
+     - 0.297
+     - 0.352
+   * - ``pclk``
+     - fast
+     - 0.204
+     - 0.241
 
 Port budgets
 ------------
@@ -256,188 +216,13 @@ Liberty views against sign-off
 
 ``scripts/port_timing.tcl`` sets the slow-corner view's arcs beside
 sign-off's own timing of the same ports in the same run. Sign-off's figure is
-its slack turned into a requirement at the clock pin: for an input, how late
-(setup) or how early (hold) the data may change against the clock edge at the
-pin; for an output, the clock-to-output time. Sign-off's endpoint list keeps
-only the worst path into each register, so for the APB inputs it shows setup
-only from ``apb_psel``, which is also the worst in the view. The table gives
-the worst port of each group in run 017 (release 1.0), revision A, and the
-range of the difference over the group's ports.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports and check
-     - View (ns)
-     - Sign-off (ns)
-     - Sign-off minus view, per port (ns)
-   * - ``in_*`` setup against ``clk``
-     - -1.649 (``in_q[4]``)
-     - -1.266 (``in_q[4]``)
-     - 0.368 to 0.385
-   * - ``in_*`` hold against ``clk``
-     - 1.916 (``in_i[13]``)
-     - 2.203 (``in_i[13]``)
-     - 0.273 to 0.288
-   * - ``out_*`` clock-to-output from ``clk``
-     - 3.366 (``out_valid``)
-     - 3.684 (``out_valid``)
-     - 0.227 to 0.318
-   * - ``apb_*`` setup against ``pclk``
-     - 1.602 (``apb_psel``)
-     - 2.370 (``apb_psel``)
-     - 0.768
-   * - ``apb_*`` hold against ``pclk``
-     - -0.073 (``apb_pwdata[14]``)
-     - 0.013 (``apb_pwdata[14]``)
-     - 0.072 to 0.086
-   * - ``apb_*`` clock-to-output from ``pclk``
-     - 1.230 (``apb_pready``)
-     - 1.331 (``apb_pready``)
-     - 0.080 to 0.156
-
-Revision B gives the same picture: -1.433 against -1.000 ns for ``in_*``
-setup, 3.910 against 4.195 ns for ``out_*`` clock-to-output and 2.257 against
-3.157 ns for ``apb_psel``. A negative setup means that the data may arrive
-after the clock edge at the pin, because the edge reaches the registers about
-2.8 ns later in revision A (3.3 ns in B). For example, in revision A the
-down-converter's data must be stable at the west pins from 1.27 ns after a
-``clk`` edge at the pin until 2.20 ns after the next one, by sign-off's
-figures.
-
-Sign-off is more demanding than the views at every port. On setup, most of
-the difference is the clock uncertainty that sign-off adds (0.25 ns on
-``clk``, 0.6 ns on ``pclk``), and on hold 0.05 ns of it is the hold
-uncertainty. Beyond the
-uncertainty, sign-off's figures are up to 0.32 ns harder on the sample and APB
-ports in both revisions, and up to 0.43 ns on ``scan_out``, which is static in
-function. We have not split that rest further. The two sessions read
-different parasitics: the views come from the flow's own extraction
-(``6_final.spef``), and sign-off's slow corner has 1.12 times its
-capacitance. Until the views are written from sign-off's parasitics, the chip
-should time the block's ports with its own uncertainty plus 0.25 ns.
-
-Resets
-------
-
-``rst_n`` resets the core and ``presetn`` the APB side. Both are active low
-and must stay low for at least 100 ns with both clocks running, which covers
-every synchronizer and handshake that they clear. They may be asserted and
-released in either order, alone or together. After ``rst_n`` rises, the core
-leaves reset on the second ``clk`` edge, and the tracker then clears its
-memories for 512 cycles, during which table and bin accesses complete with
-PSLVERR. At power-up the chip should start both clocks, hold both resets for
-at least 100 ns and release them.
-
-Scan
-----
-
-The block has eight full-scan chains, the same in both revisions. In shift
-mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz.
-``test_mode`` bypasses both reset synchronizers, so the tester must hold
-``rst_n`` and ``presetn`` high while it shifts. In function both pins are tied
-low.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Clock
-     - Flip-flops
-   * - 0 and 3
-     - ``clk``
-     - 556 each
-   * - 1, 2, 4, 5 and 6
-     - ``clk``
-     - 557 each
-   * - 7
-     - ``pclk``
-     - 88
-
-Revision B's strip
-------------------
-
-Revision B has the same origin and height as revision A and ends at
-x = 2,614.08 um. The strip that it gives up is x = 2,614.08 to 2,869.44 um
-(255.36 um wide) over the full height, y = 0 to 1,149.12 um, in revision A's
-coordinates. Revision A has no west or south pin in it, and revision B has no
-shape in it. ``scripts/check_abstract.tcl`` checks both LEF abstracts as the
-neighbour's owner would accept them: the outline, the strip, the west, south
-and east pins, and what each abstract holds. In run 008's views it passes,
-and each of its damaged cases in ``tests/cases`` makes it fail.
-
-Latency and software
---------------------
-
-A residual leaves the block ``3 + 2 * SLOTS`` cycles after its sample enters,
-9 cycles with the three slots of this build, whatever the slots do. The event
-buffer must delay the raw trace and timestamp by the same amount.
-
-After both resets, software loads the window and twiddle table and sets
-``CTRL.ENGINE_ENABLE``, as the RFI canceller interface describes.
-
-Release 1.1 layouts
--------------------
-
-Release 1.1 is laid out again from its patched netlist on release 1.0's die,
-core, macro places, pins and power grid, so everything in the sections
-above on outline, pins, supplies and the strip holds for it unchanged:
-sign-off's ``[frozen]`` check held ports, pins, pin order and outline to
-release 1.0's databases, and our own scripts compared revision B's pins and
-LEF abstract with revision A's. The figures that change are below, from run
-021 (sign-off of revision A's ``a11_eco`` and revision B's ``b11_mend``,
-one corner per session, and ``scripts/port_timing.tcl`` on their views).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - A, 1.0
-     - A, 1.1
-     - B, 1.0
-     - B, 1.1
-   * - Power of one instance, workload, typical corner
-     - 79.7 mW
-     - 79.5 mW
-     - 79.6 mW
-     - 80.9 mW
-   * - Static IR drop from the assumed feed points
-     - 0.117%
-     - 0.082%
-     - 0.105%
-     - 0.120%
-   * - ``clk`` mean insertion at the flip-flops, slow, typical, fast (ns)
-     - 2.841, 1.822, 1.262
-     - 2.969, 1.918, 1.336
-     - 3.262, 2.127, 1.497
-     - 3.006, 1.954, 1.367
-   * - ``clk`` first and last arrival, slow (ns)
-     - 2.477, 3.362
-     - 2.674, 3.486
-     -
-     - 2.606, 3.940
-   * - ``pclk`` mean insertion, slow, typical, fast (ns)
-     - 0.447, 0.285, 0.195
-     - 0.464, 0.297, 0.204
-     - 0.668, 0.424, 0.291
-     - 0.553, 0.352, 0.241
-   * - Setup slack, slow corner; hold slack, fast corner (ns)
-     - +0.109; +0.073
-     - +0.013; +0.060
-     - +0.039; +0.057
-     - +0.002; +0.002
-   * - Final utilization
-     - 58.70%
-     - 59.00%
-     - 64.23%
-     - 65.14%
-
-The two revisions' ``clk`` trees now differ by 0.04 ns at the slow corner,
-against 0.42 ns in release 1.0, but the chip should still balance each from
-its own Liberty view. In revision B the latest ``clk`` arrival is hist1's
-SRAM, one buffer below its leaf. Port timing of release 1.1 at the slow
-corner, worst port of each group, in the terms of the comparison above
-(sign-off's figure, with the Liberty view's in brackets):
+its slack turned into a requirement at the clock pin. For an input it is how
+late (setup) or how early (hold) the data may change against the clock edge
+at the pin, and for an output it is the clock-to-output time. Sign-off's
+endpoint list keeps only the worst path into each register, so for the APB
+inputs it shows setup only from ``apb_psel``, which is also the worst in the
+view. The table gives the worst port of each group, with sign-off's figure
+first and the view's in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -464,54 +249,121 @@ corner, worst port of each group, in the terms of the comparison above
      - 1.215 (1.133), ``apb_pready``
      - 1.522 (1.397), ``apb_prdata[12]``
 
-Sign-off stays harder than the views by about the same amounts as in
-release 1.0 (0.37 to 0.40 ns on the sample inputs' setup, 0.80 to 0.83 ns
-on ``apb_psel``), so the advice above on the chip's uncertainty holds.
-Revision B's ``out_i[8]`` has a second output buffer, which its hold budget
-needed. The down-converter's data must now be stable at the west pins from
-1.30 ns (A) or 1.20 ns (B) after a ``clk`` edge at the pin until 2.25 ns (A)
-or 2.09 ns (B) after the next one, by sign-off's figures.
+A negative setup means that the data may arrive after the clock edge at the
+pin, because the edge reaches the registers about 3.0 ns later. For example,
+in revision A the down-converter's data must be stable at the west pins from
+1.30 ns to 2.25 ns after the ``clk`` edge at the pin that captures it (1.20
+to 2.09 ns in revision B), by sign-off's figures.
+
+Sign-off is more demanding than the views at every port in the table. On
+setup, most of the difference is the clock uncertainty that sign-off adds
+(0.25 ns on ``clk``, 0.6 ns on ``pclk``), and on hold 0.05 ns of it is the
+hold uncertainty. Beyond the uncertainty, sign-off's figures are up to
+0.26 ns harder (``out_q[10]`` in revision A). We have not split that rest
+further. The two sessions read different parasitics: the views come from the
+flow's own extraction (``6_final.spef``), and sign-off's slow corner has 1.12
+times its capacitance. Until the views are written from sign-off's
+parasitics, the chip should time the block's ports with its own uncertainty
+plus 0.25 ns.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low
+and must stay low for at least 100 ns with both clocks running, which covers
+every synchronizer and handshake that they clear. They may be asserted and
+released in either order, alone or together. After ``rst_n`` rises, the core
+leaves reset on the second ``clk`` edge. Table and bin accesses then complete
+with PSLVERR until the tracker has cleared its memories, as the RFI canceller
+interface gives it. At power-up the chip should start both clocks, hold both
+resets for at least 100 ns and release them.
+
+Scan
+----
+
+The block has eight full-scan chains, the same in both revisions. In shift
+mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz.
+``test_mode`` bypasses both reset synchronizers, so the tester must hold
+``rst_n`` and ``presetn`` high while it shifts. In function both pins are tied
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0
+     - ``clk``
+     - 720
+   * - 1 to 6
+     - ``clk``
+     - 721 each
+   * - 7
+     - ``pclk``
+     - 88
+
+Revision B's strip
+------------------
+
+Revision B has the same origin and height as revision A and ends at
+x = 2,712.96 um. The strip that it gives up is x = 2,712.96 to 2,978.40 um
+(265.44 um wide) over the full height, y = 0 to 1,198.26 um, in revision A's
+coordinates. Revision A has no west or south pin in it, and revision B has no
+shape in it. ``scripts/check_abstract.tcl`` checks both LEF abstracts as the
+neighbour's owner would accept them: the outline, the strip, the west, south
+and east pins, and what each abstract holds. It passes on release 1.1's
+abstracts, and ``make signoff`` also checks that each of its damaged cases in
+``tests/cases`` makes it fail.
+
+Latency and software
+--------------------
+
+A residual leaves the block ``3 + 2 * SLOTS`` cycles after its sample enters,
+9 cycles with the three slots of this build, whatever the slots do. The event
+buffer must delay the raw trace and timestamp by the same amount.
+
+After both resets, software loads the window and twiddle table and sets
+``CTRL.ENGINE_ENABLE``, as the RFI canceller interface describes.
 
 Carriers and signal levels
 --------------------------
 
-Release 1.1 changes what the slots do to the signal, and the chip's gain plan
-should allow for it. Every figure here is from the specification's bounds,
-and the testbench holds the runs ``lone_slot``, ``five_carriers`` and
-``held_slot`` to them.
+The slots change the level of carriers that they do not cancel, and the
+chip's gain plan should allow for it. Every figure here is from the
+specification's bounds, and the testbench holds the runs ``lone_slot``,
+``five_carriers`` and ``held_slot`` to them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
-     - Release 1.1
+     - Bound
    * - Owned carrier within one bin of its slot's bin, three slots active
-     - no bound; 3.0 dB down in ``lone_slot``
      - at least 22.4 dB down
    * - Largest raise of a carrier without a slot, for each active slot
-     - 6.0 dB with seeded taps, no bound once they move
      - 4.1 dB
    * - Largest raise of a carrier without a slot, three active slots
-     - 18.1 dB with seeded taps, no bound once they move
      - 12.3 dB
    * - Input level at which a carrier without a slot can clip the output
-     - 1,024 counts (-18.1 dBFS) with seeded taps
      - 1,991 counts (-12.3 dBFS)
    * - ``STEP`` range in which the bounds hold
-     - none stated
      - 6 to 15 (reset value 8)
 
 A carrier without a slot is raised by the slots' own responses, since each
-slot subtracts a prediction. Below the clipping level that is all it
-suffers. Above it the output saturates, the clipping's products fall on other
-carriers, and those are no longer held to their bounds. Such a carrier
-normally becomes persistent and takes a slot within two epochs, unless every
-slot holds a stronger one. For the first ``2 * (SLOTS - 1)`` samples after
-an epoch boundary at which a slot is loaded or released, the residual can
-exceed its steady level by up to about the amplitude of the carrier whose
-cancellation starts or stops, and can saturate. The event buffer sees such a
-step at most once per epoch (68 us).
+slot subtracts a prediction. Below the clipping level that is all it suffers.
+Above it the output saturates, the clipping's products fall on other carriers,
+and those are no longer held to their bounds. Such a carrier becomes
+persistent in the tracking of the (4 + ``PERSIST_THRESHOLD``)th frame that
+holds it and, if a slot is free, is cancelled from the first sample of the
+second epoch after that one. At the reset thresholds that is the seventh epoch
+after the one from whose position 0 it is present, about 480 us. A slot keeps
+its bin for as long as the bin stays persistent, however strong a new carrier
+is. For the first ``2 * (SLOTS - 1)`` samples after an epoch boundary at which
+a slot is loaded or released, the residual can exceed its steady level by up
+to about the amplitude of the carrier whose cancellation starts or stops, and
+can saturate. The event buffer sees such a step at most once per epoch
+(68 us).
 
 Views
 -----
@@ -562,9 +414,9 @@ in the reference register of the port budgets.
 The abstract's obstructions come from ``-bloat_occupied_layers``: every layer
 that holds a shape of the block (Metal1 to Metal5 and TopMetal1) gets one
 rectangle over the bounding box of all its shapes. That is the full width and
-y = 0 to 1,145.97 um, so the top 3.15 um below the north edge is left open on
-every layer, with no shape of the block in it. The pins lie inside the
-obstructions at the edges, so the chip's router reaches them from outside the
-outline. The TopMetal1 obstruction also covers the gaps between the straps,
-so the chip routes nothing on TopMetal1 over the block and joins the straps
-from TopMetal2 only.
+the height up to the top of the supply straps, so the top 3.15 um below the
+north edge is left open on every layer, with no shape of the block in it. The
+pins lie inside the obstructions at the edges, so the chip's router reaches
+them from outside the outline. The TopMetal1 obstruction also covers the gaps
+between the straps, so the chip routes nothing on TopMetal1 over the block and
+joins the straps from TopMetal2 only.

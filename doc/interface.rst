@@ -86,7 +86,8 @@ Ports
      - out
      - 32
      - ``pclk``
-     - read data, zero when not reading
+     - read data, zero except in the cycle that completes a read without
+       ``apb_pslverr``
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1 each
@@ -111,19 +112,44 @@ sample was not in the cycle before. A sample in the cycle right after an
 accepted one is dropped and sets ``STATUS.CADENCE_ERROR``. Every accepted
 sample gives one residual, ``3 + 2 * SLOTS`` cycles later (11 with four
 slots), with ``out_valid`` high for one cycle. There is no back-pressure. While
-the core is in reset, ``in_valid`` is ignored and ``out_valid`` is low.
+the core is in reset, ``in_valid`` is ignored and ``out_valid`` is low. The
+first sample that can be accepted is the one sampled by the first ``clk`` edge
+after the core leaves reset (the third after ``rst_n`` rises).
 
 APB transfers
 -------------
 
 Every access waits while the bridge carries it to the core clock and back. A
-register access on an idle bus takes 6 ``pclk`` cycles (setup and four wait
-states), and one more when a synchronizer resolves late. Back-to-back accesses
-take 7 or 8 cycles each, because the four-phase handshake must return to idle
-in between. An access while the core is in reset takes 3 cycles.
-A ``TABLE_TWIDDLE`` or ``BIN_DATA`` access that is carried out also waits for
-its memory in the core, and takes 8 or 9 cycles at the testbench's clocks
-(50 MHz ``pclk``, 120 MHz ``clk``).
+``TABLE_TWIDDLE`` or ``BIN_DATA`` access that is carried out also waits for
+its memory in the core. An access that follows another closely waits longer,
+because the four-phase handshake must return to idle in between. The table
+gives the length of a transfer in ``pclk`` cycles, setup cycle included, at
+the testbench's clocks (50 MHz ``pclk``, 120 MHz ``clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Idle bus
+     - Back to back
+     - After 1 to 3 idle cycles
+   * - Register, or a refused table or bin access
+     - 6
+     - 7 or 8
+     - 6 or 7
+   * - ``BIN_DATA``, carried out
+     - 7 or 8
+     - 8 to 10
+     - 7 to 9
+   * - ``TABLE_TWIDDLE``, carried out
+     - 8
+     - 9 or 10
+     - 8 or 9
+
+The first access after ``presetn`` rises takes up to three cycles more, and
+every count is one more when a synchronizer resolves late. An access while
+the core is in reset takes 3 cycles.
+
 An access to an unmapped address, a write to a read-only register, and a table
 or bin access while the block is not stopped complete with ``apb_pslverr`` high
 and have no effect. Reads return zero in ``apb_prdata`` with ``apb_pslverr``.
@@ -179,6 +205,7 @@ Addresses are byte offsets. Fields not listed read as zero and ignore writes.
      - ``TABLE_WINDOW``
      - RW
      - 15:0 window value for the next table write, or of the last table read
+       (reset 0)
    * - 0x020
      - ``TABLE_TWIDDLE``
      - RW
@@ -194,11 +221,12 @@ Addresses are byte offsets. Fields not listed read as zero and ignore writes.
    * - 0x02C
      - ``BLOCK_EXP``
      - RO
-     - 4:0 frame A, 12:8 frame B, of the last processed epoch
+     - 4:0 frame A, 12:8 frame B, of the last processed epoch (reset 0)
    * - 0x040 + 4s
      - ``SLOT_CTRL[s]``
      - RW
-     - 1:0 ``MODE`` (0 AUTO, 1 PIN, 2 and 3 HOLD_OFF; reset 0), 24:16 ``PIN_BIN``
+     - 1:0 ``MODE`` (0 AUTO, 1 PIN, 2 and 3 HOLD_OFF; reset 0), 24:16
+       ``PIN_BIN`` (reset 0)
    * - 0x060 + 4s
      - ``SLOT_STATUS[s]``
      - RO
@@ -406,4 +434,5 @@ Each reset must last at least 100 ns with both clocks running, as the RFI
 canceller specification derives it. ``rst_n`` returns every register to its
 reset value, frees every slot and starts the tracker's clear sweep.
 ``presetn`` resets only the APB side of the bridge. The two resets may be
-asserted and released in either order, alone or together.
+asserted and released in either order, alone or together. ``pclk`` may stop
+while no transfer is in flight, but not during a reset.
