@@ -55,6 +55,9 @@ carriers by under 0.05 dB, and the neighbouring pairs ended 51.9 to 92.8 dB
 down. Neither reading modelled the RTL, input gaps, ``SLOTS`` other than 3,
 the tracker and allocator, or runs longer than ten epochs.
 
+S7's harm and S22 were found in tracking cases of release 1.1 with one
+strong carrier in low noise.
+
 S6 and S13 stand as accepted and fixed below, and S15, S19, S20 and S21 are
 accepted as limits that the specification and the integration notes state.
 The last column names the testbench run (``+test=NAME``) or flow run that
@@ -227,10 +230,17 @@ covers it.
        counts sits at the FFT's LSB and a noise bin reads a log power of 0 or
        32. That step exceeds the default detection threshold of 27, and
        isolated noise bins became persistent peaks that took a spare slot.
-     - minor
-     - None yet. A spare slot on a noise bin adapts on the residual and does
-       no harm beyond its own noise gain.
-     - ``offbin`` with four slots, where the fourth slot took noise bins
+     - serious
+     - The log power floors the power at 32 LSB^2 before the logarithm, so
+       every bin below that reads the same at any block exponent, and a bin
+       must reach about 330 LSB^2 to pass the reset threshold. A spare slot
+       on a noise bin did harm once slots kept a tap window (release 1.1): it
+       raised other carriers by up to 4.1 dB and held a slot that a real
+       carrier needed, up to 14 epochs late.
+     - ``offbin`` with four slots, where the fourth slot took noise bins;
+       ``spare_slots``: one 5,000 to 8,000-count carrier in noise of 2
+       counts leaves every other slot free, and a second carrier then gets
+       a slot in the specified time
    * - S8
      - The tracker's busy fell one cycle before the allocator saw its done
        pulse, so ``STOPPED`` could read high, and a table or bin access be
@@ -403,3 +413,14 @@ covers it.
      - Accepted. The specification and the interface give the excursion
        (the first ``2 * (SLOTS - 1)`` samples after a load).
      - none
+   * - S22
+     - The standard table held ``sin^2(pi * n / 512)``, and with the load's
+       mirror at ``511 - n`` that is a 513-point Hann window with its middle
+       sample taken out. A carrier on a bin centre leaked into the bins two
+       away at 57.7 dB below its peak (a symmetric Hann window: 63.7 dB), and
+       beside a carrier at bin 140 bins 138 and 142 stayed persistent.
+     - minor
+     - The table holds ``sin^2(pi * n / 511)``, which with the same mirror
+       is the symmetric 512-point Hann window. The RTL is unchanged.
+     - none in the testbench, whose model builds the same table; the
+       leakage figures come from the window's transform

@@ -251,10 +251,8 @@ an owned carrier of 7,000 (design review S20). The bounds hold for ``STEP``
 a slot to ``R(v)`` and every owned carrier to ``A(v)`` and to 20 dB at
 ``STEP`` 8.
 
-Release 1.0 seeds ``w0 = e^(jw)`` and ``w1 = 0``, has no window and applies
-every section to the error. Release 1.1 brings the seeds, the window and the
-single error section into the 1.0 layouts as a functional ECO, and release
-1.0 still builds from the unchanged RTL.
+Release 1.0 seeded ``w0 = e^(jw)`` and ``w1 = 0``, had no window and applied
+every section to the error.
 
 Regressor
 ~~~~~~~~~
@@ -983,6 +981,19 @@ Up to three such rounds run, each on the extracted wires of the one before,
 and the stage stops early once nothing is left to repair. Antennas are
 repaired after the last round, at most three times, because each repair
 costs a detailed route of about ten minutes however few nets it touches.
+
+Two more repairs run in each round, on the extracted timing of both corners.
+A clock sink over its slew limit gets a buffer of the leaves' kind
+(sg13g2_buf_16), outside its macro's halo on the pin's edge or beside its
+flip-flop, which adds one buffer's delay to that pin's clock. The tree's
+leaf for an SRAM can stand beyond a macro row, and in run 021 hist1's clock
+pin read 0.66 ns against its limit of 0.60 ns, 310 um from its leaf. An
+output port whose hold slack at the fast corner is under 0.03 ns
+(``PORT_HOLD_MARGIN``) gets one more sg13g2_buf_1 in series beside its
+driver, about 30 ps at that corner. In run 021 ``out_i[8]`` missed its hold
+budget by 0.2 ps in sign-off after the ECO's hold repair with its 0.1 ns
+margin. The output ports have over 3 ns of setup slack. The rounds continue while
+either kind is left.
 Fill and supply connections follow. The result is the flow variant ``a_eco`` or ``b_eco``,
 which the views, sign-off and our own scripts read, and ``eco.rpt`` gives
 the slack and electrical misses before and after each round.
@@ -995,113 +1006,21 @@ routing markers. The repair also needs a parasitics source to build buffered
 nets, so the extracted wires stand for the nets that it leaves alone and the
 placement estimate for the nets that it changes.
 
-Functional ECO
-~~~~~~~~~~~~~~
+Revision B's west channel
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the slots and the allocator. It was first brought into
-release 1.0's routed layouts as a functional ECO, and is released as a new
-layout of the patched netlist on release 1.0's outline (both below). Release
-1.0's RTL
-and scripts stay as they are, so make still rebuilds its databases. The RTL
-and testbench change is the patch in ``eco/``, which ``make eco-src`` applies
-to a copy of the sources in ``build/eco/src``. ``make eco-synth`` synthesizes
-that copy with revision A's synthesis settings into the flow variant ``r11``,
-and both revisions take this one netlist.
-
-No tool computes the patch between two netlists, so we compare them
-ourselves (``flow/cone_diff.tcl``). Yosys flattens both, and every endpoint
-is compared through its fan-in cone: each input of a register, clock gate or
-SRAM, and each output port. The cone's leaves are register and SRAM outputs,
-input ports and constants, matched by name. ABC renames every gate and net,
-and Yosys also numbers some registers (``u_regs/_1632_``), so such a register
-is known by the name of its output net, or of the net behind an inverter on
-it, since a register that resets to one is built that way. A cone is
-unchanged when its structure is the same with buffers taken as wires, drive
-strengths ignored and the inputs of symmetric gates sorted. Where the
-structure differs, 2,048 random leaf values decide, and a cone whose values
-agree is proved equal in a miter by ABC's ``iprove``. A counterexample is
-simulated on every pair of the group, and the pairs that it separates count
-as changed. Every net of the new cones is then matched to an old net of the
-same structure, or of the same function or its complement, proved the same
-way, so that only what is really new is copied.
-
-The OpenROAD stage (``flow/functional_eco.tcl``) starts from the revision's
-final database after the post-route ECO (``a_eco`` or ``b_eco``). With the
-fill removed and an incremental global route open, it works as follows.
-
-1. New registers are made as scan flip-flops with the enable on
-   ``scan_en``. Each changed endpoint takes its new cone, whose gates are
-   copied on demand under the prefix ``r11_`` in their own unit. Where an
-   old gate of the same function still stands, its net is used instead,
-   through an inverter for a complement.
-2. Registers that the new netlist drops leave their scan chains, whose next
-   flip-flop takes their scan input. Every gate whose outputs reach nothing
-   any more goes, and then the gates behind it. An old gate that still reads
-   a dropped register, where the proof showed that the input does not change
-   its function (the slots' ``flip`` bits), gets a tie cell there.
-3. Each new cell starts at the centre of the placed cells that it connects
-   to, over nets of at most 16 pins.
-4. A new flip-flop takes its clock from a leaf buffer of its own tree (the
-   port's, or that of the clock gate that clocks it in the new netlist)
-   within 50 um that has room under the fanout limit of 8. Otherwise a copy
-   of the nearest leaf buffer is placed beside it, on the input net of a
-   leaf buffer where one has room, so that its latency matches its
-   neighbours'. Where no such net has room, the deepest net of the tree with
-   room takes it and the stage warns. In the allocator's small seed trees
-   this puts the second seeds one buffer above their neighbours.
-5. A new flip-flop joins the chain of its clock domain after the nearest
-   flip-flop of that chain, unless that one is a synchronizer's first stage
-   or the chain's last. The chain report is written again for the scan
-   shift check.
-6. The new cells are legalized while every other cell is ``LOCKED``, and set
-   back to ``PLACED`` after. A new gate that reads a net which repair has
-   buffered then takes the copy whose driver is nearest.
-7. The nets whose pins changed lose their wires, and the global and detailed
-   router route them. If detailed routing stops, the nets of every cell
-   within 5 um of a new one lose their wires too and it runs once more.
-
-The stage writes ``6_0_function.odb`` and ``functional_eco.rpt`` with the
-cells added, removed and moved and the nets rerouted. ``flow/eco.tcl`` then
-repairs and routes that database exactly as for release 1.0, with its
-antenna repair and fill, and the result is the flow variant ``a_r11`` or
-``b_r11``. No cell of release 1.0 moves, and the ports, pins, pin order and
-outline stay as they were, which the ``[frozen]`` table of each sign-off
-configuration holds against release 1.0's database. ``make signoff-eco``
-runs both configurations, the views and our own scripts on these layouts.
-
-On revision A the change came to 15,304 cells added and 16,648 removed,
-about a sixth of the block (run 019), because the accumulation of every tap
-part is new logic. That is far more than an ECO on a routed layout should
-touch, so release 1.1 is also laid out again from the patched netlist
-(``make rebuild-both``). ``eco/config_a.mk`` and ``eco/config_b.mk`` take the
-revision's settings with the patched netlist in place of the sources, and
-``eco/outline.tcl`` sets release 1.0's die and core instead of sizing them
-from the new area, so the macros, pins and straps fall where release 1.0 has
-them. The flow, its hooks and the post-route ECO are release 1.0's, and the
-result is the flow variant ``a11_eco`` or ``b11_eco``. For revision B,
-``eco/mend_b.tcl`` then mends two misses that sign-off found on the ECO's
-result (below), as the flow variant ``b11_mend``. ``a11_eco`` and
-``b11_mend`` are what the sign-off configurations of release 1.1 read by
-default (the functional ECO's with
-``-D variant=a_r11``). The ``[frozen]`` table then holds ports, pins, pin
-order and outline, and the placement is new. ``make signoff-eco`` judges
-these layouts, and ``R11_LAYOUT=functional`` makes it judge the functional
-ECO's instead.
-
-Revision B's new layout needs three settings of its own, all in
-``eco/config_b.mk`` (run 021). Its west channel, between the west edge and
-the middle macro row, holds slot 0's cells and the nets that pass them to
-the twiddle table, the frame capture and the sample register, and its first
-global route overflowed at the channel's mouth. ``eco/placement_b.tcl``
-spreads the sample register's cells beside its input pins and fixes them for
-global placement (``eco/placed_b.tcl`` frees them after it), so that the
-samples cross the mouth once, and holds the cell density at the mouth to 45%
-with a partial blockage. ``eco/grt_b.tcl`` takes Metal4's routing reserve
-off just before global routing. After the post-route ECO,
-``eco/mend_b.tcl`` puts a clock buffer of the leaves' kind beside hist1's
-clock pin, whose leaf buffer stood 310 um away beyond the middle row, and a
-second output buffer at ``out_i[8]``, whose hold budget missed by
-0.0002 ns; the Makefile names the pin and the port.
+Revision B has three settings of its own in ``flow/config_b.mk`` (run 021).
+Its west channel, between the west edge and the middle macro row, holds slot
+0's cells and the nets that pass them to the twiddle table, the frame capture
+and the sample register, and its first global route overflowed at the
+channel's mouth, because the placer had put the sample register beside the
+frame capture and the samples crossed the mouth twice.
+``flow/placement_b.tcl`` spreads the sample register's cells at 45% beside
+their input pins and fixes them for global placement (``flow/placed_b.tcl``
+frees them after it), so that the samples cross the mouth once, and holds
+the cell density at the mouth to 45% with a partial blockage.
+``flow/grt_b.tcl`` takes Metal4's routing reserve off just before global
+routing, since Metal4 is about a quarter used.
 
 Wire estimates
 ~~~~~~~~~~~~~~
