@@ -530,13 +530,16 @@ written. Stage ``s`` then runs 256 butterflies, ``j = 0`` to 255:
 
 The window product, the twiddle product and the stage shift round half up.
 With plain truncation each of them adds half an LSB of negative bias, which
-sums to a false carrier at bin 0 of 240 to 770 in magnitude, enough to make
-bin 0 persistent whenever the input noise is below about 10 counts. Rounding
-takes it down to about 30.
+sums to a false carrier at bin 0, enough to make bin 0 persistent whenever
+the input noise is below about 10 counts. Worked from the equations above
+with the standard table, the mean of bin 0 over 400 frames of noise of 1, 3
+and 10 counts rms is 244, 445 and 594 in magnitude with truncation, and 0.9,
+2.5 and 7.3 with rounding, which is within the noise of such a mean.
 
 A radix-2 butterfly can grow a part by 1 + sqrt(2). With every input part
-within 8,192, a part of ``v'`` stays within 19,777 with the standard table,
-and within 24,576 with any table contents, so saturation is a backstop that no
+within 8,192, a part of ``v'`` stays within 19,777 with the standard table's
+twiddles (the window does not enter), and within 24,576 with any table
+contents, so saturation is a backstop that no
 input can reach. It is kept because the review of the plan asked for it. A saturation sets the sticky ``STATUS.FFT_SATURATED``. The block exponent
 of the frame is ``E = d_0 + ... + d_8`` (0 to 18). After stage 8, ``v[b]`` is
 bin ``b``, at ``b * 60 MHz / 512`` for ``b < 256`` and at ``(b - 512) * 60 MHz
@@ -1130,17 +1133,16 @@ corrected to the synthesized one. The regressor sections (design review S5)
 then added about 12,000 cells to the slots, most of them in slot 0, which has
 two sections, and the error sections (S9 and S10) another 10,300.
 
-The RTL was first frozen at commit cd9686f. Run 010's sign-off of that
-netlist led to two changes, each with its report as the reason: the
-registered idle flag of the register file (see "Register file") for
-revision A's setup miss on the status read, and the FFT engine's carry-save
-sums and split table copies (see "FFT engine") for revision B's setup miss
-and the slew on the twiddle copy. The RTL is frozen again at commit 10aae42.
-Both revisions are built from the one netlist that its synthesis gives, and
-a later change of the RTL needs a reason from a report, a review or a
-failing test. Counts are from that synthesis of revision A (``make synth``)
-and leave out the buffers that synthesis inserts and the floorplan removes
-(15,111 of them).
+The RTL was first frozen at commit cd9686f, and again at 10aae42 after run
+010's sign-off (the registered idle flag of the register file and the FFT
+engine's carry-save sums and split table copies, each for a miss in that
+run). Release 1.1 changed the slots and the allocator (design review S11 and
+S12), and the log power floor (S7) followed. Both revisions are built from
+the one netlist that the synthesis of the sources gives, and a later change
+of the RTL needs a reason from a report, a review or a failing test. Counts
+are from that synthesis of revision A in run 022 (``make synth``) and leave
+out the buffers that synthesis inserts and the floorplan removes (14,791 of
+them).
 
 .. list-table::
    :header-rows: 1
@@ -1150,57 +1152,60 @@ and leave out the buffers that synthesis inserts and the floorplan removes
      - Flip-flops
      - Area (um²)
    * - Slot 0
-     - 28,070
-     - 874
-     - 381,033
+     - 25,209
+     - 932
+     - 343,665
    * - Slot 1
-     - 20,959
-     - 653
-     - 284,389
+     - 21,966
+     - 745
+     - 299,021
    * - Slot 2
-     - 14,448
-     - 463
-     - 166,515
+     - 15,193
+     - 523
+     - 175,182
    * - FFT engine
-     - 8,299
+     - 8,302
      - 1,408
-     - 137,655
+     - 137,073
    * - Tracker
-     - 2,756
+     - 2,809
      - 609
-     - 52,493
+     - 52,946
    * - Allocator
-     - 1,287
-     - 278
-     - 23,002
+     - 1,427
+     - 375
+     - 27,954
    * - Registers and bridge
-     - 1,443
+     - 1,432
      - 287
-     - 24,953
+     - 24,652
    * - Capture, input and output stages, top level
      - 614
      - 255
-     - 16,523
+     - 16,535
    * - Total
-     - 77,876
-     - 4,827
-     - 1,086,563
+     - 76,952
+     - 5,134
+     - 1,077,028
 
-Areas include the synthesis buffers and leave out the macros. Against the plan, the slots take
-63,477 cells (estimate 18,000 for four), the FFT engine 8,299 (6,500), the
-tracker 2,756 (3,500) and the rest 3,344 (4,000). Synthesis of the same RTL
-can differ by a few dozen cells in the tracker and the allocator from one
-run to the next, so the frozen netlist is the one that ``make signoff``
-synthesizes and revision B takes as it stands.
+Areas include the synthesis buffers and leave out the macros. Against the
+plan, the slots take 62,368 cells (estimate 18,000 for four), the FFT engine
+8,302 (6,500), the tracker 2,809 (3,500) and the rest 3,473 (4,000).
+Synthesis of the same RTL can differ by a few dozen cells in the tracker and
+the allocator from one run to the next, so the netlist is the one that
+``make signoff`` synthesizes and revision B takes as it stands.
 
-The starting utilization is the cell area (0.929 mm² after the buffers are
-removed, plus 0.026 mm² for the tie cells that the floorplan splits) and the
-macro area (0.847 mm²) over the core area, as OpenROAD computes it at the
-floorplan. At 51% and 2.5:1 that gives revision A its outline, and revision B
-keeps the height and, at 56%, gives up a strip along the east edge. Revision
-B is wider than the floor of 2,340 um that its macros and halos need, so the
-height follows the 2.5:1 rule. The floorplan script derives these figures from
-the synthesis.
+The starting utilization is the cell area and the macro area (0.847 mm²)
+over the core area, as OpenROAD computes it at the floorplan. The outline
+was derived at the freeze of 10aae42, from a cell area of 0.929 mm² after
+the buffers are removed plus 0.026 mm² for the tie cells that the floorplan
+splits: at 51% and 2.5:1 that gave revision A its outline, and revision B
+kept the height and, at 56%, gave up a strip along the east edge (wider than
+the floor of 2,340 um that its macros and halos need). Revision B's
+neighbour has accepted that outline, so ``flow/outline.tcl`` holds it
+whatever the netlist's area. With run 022's netlist the floorplan reports
+1,803,163 um² of design area, 51.01% of revision A's core and 56.02% of
+revision B's.
 
 .. list-table::
    :header-rows: 1
