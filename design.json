@@ -33,7 +33,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=passthrough", "+test=workload", "+test=fft_fullscale", "+test=offbin+taps",
+    "plusargs": ["+test=passthrough+log_floor", "+test=workload", "+test=fft_fullscale", "+test=offbin+taps",
                  "+test=cadence+release", "+test=registers", "+test=seeds+guard", "+test=resets", "+test=carriers",
                  "+test=lone_slot", "+test=five_carriers", "+test=held_slot"]
   },

@@ -238,9 +238,11 @@ covers it.
        raised other carriers by up to 4.1 dB and held a slot that a real
        carrier needed, up to 14 epochs late.
      - ``offbin`` with four slots, where the fourth slot took noise bins;
-       ``spare_slots``: one 5,000 to 8,000-count carrier in noise of 2
-       counts leaves every other slot free, and a second carrier then gets
-       a slot in the specified time
+       ``log_floor``: a 7,000-count carrier at bin 140 in noise of 2
+       counts leaves every other slot free after 12 epochs, and a
+       150-count carrier at bin 396 then has its slot from the seventh
+       epoch and ends 45.8 dB down. Before the floor the same run held
+       three slots (bins 140, 285 and 274) and left bin 396 7.7 dB up
    * - S8
      - The tracker's busy fell one cycle before the allocator saw its done
        pulse, so ``STOPPED`` could read high, and a table or bin access be

@@ -52,6 +52,12 @@ min = 0.0
 figure = "bench_held_slot_own_margin_db_min"
 min = 0.0
 
+# A weak carrier that appears beside a strong one in low noise, where no
+# noise bin may hold a slot
+[[goal]]
+figure = "bench_log_floor_weak_db"
+min = 20.0
+
 # Deck rules
 # The kit's extra rules take over 50 minutes a deck on one core at this size
 # (two of them in run 005), and a release leaves them out above 10,000 cells,

@@ -1477,6 +1477,89 @@ module tb_rfi_canceller;
     slot_bound_case("held_slot", '{100, 150, 230}, 1, 5, 12);
   endtask
 
+  // Quiet bins beside one strong carrier, then a weak carrier half a band away.
+  // The case is fixed: bin 140 at 7,000 counts, bin 396 at 150 counts from
+  // epoch 13 and 2 counts rms of noise. At the reset thresholds the weak
+  // carrier is persistent in the tracking of the twelfth frame that holds it,
+  // in epoch 18, so its slot applies from epoch 20.
+  task automatic test_log_floor();
+    int          strong_bin = 140;
+    int          weak_bin = strong_bin + 256;
+    int          appears = 13;
+    int          last_epoch = appears + 8;
+    bit          stray;
+    real         strong_down;
+    real         weak_down;
+    logic [31:0] data;
+    string       stray_epochs = "";
+    string       strong_missed = "";
+    string       weak_missed = "";
+    string       problems = "";
+    start_run();
+    load_table();
+
+    // Same noise whichever test ran before in this run
+    noise_state = 32'h2545_f491;
+    noise_rms = 2.0;
+    bench.add_carrier(real'(strong_bin), 7000.0);
+    bench.add_carrier(real'(weak_bin), 150.0, bench.sample_at(appears, 0));
+    bench.resume();
+    wait_sample(bench.sample_at(0, 200));
+    reg_write(ADDR_CTRL, 1);
+
+    // One slot, on the strong carrier, after twelve epochs
+    wait_sample(bench.sample_at(12, 600));
+    check_slots();
+    for (int s = 0; s < slots; s++) $display("log_floor epoch 12: SLOT_STATUS[%0d] %08h", s, slot_seen[s]);
+    if (bench.active_slots() != 1 || !bench.slot_on_bin(strong_bin))
+      problems = $sformatf(" %0d active slots in epoch 12, expected one on bin %0d", bench.active_slots(), strong_bin);
+    apb_read(ADDR_BLOCK_EXP, data, 1'b0);
+    $display("log_floor epoch 12: BLOCK_EXP %08h, model %08h", data, 32'(model.block_exp()));
+    if (data !== 32'(model.block_exp())) bench.fail($sformatf("BLOCK_EXP reads %08h, model %08h", data, 32'(model.block_exp())));
+    measure_carriers = 1'b1;
+
+    // The weak carrier's slot applies from exactly seven epochs after it appears
+    for (int epoch = appears; epoch <= last_epoch; epoch++) begin
+      wait_sample(bench.sample_at(epoch, 600));
+      check_slots();
+      stray = 1'b0;
+      for (int s = 0; s < slots; s++) begin
+        if (slot_seen[s][0] && int'(slot_seen[s][24:16]) != strong_bin &&
+            !(int'(slot_seen[s][24:16]) == weak_bin && epoch >= appears + 7)) begin
+          $display("log_floor epoch %0d: SLOT_STATUS[%0d] %08h", epoch, s, slot_seen[s]);
+          stray = 1'b1;
+        end
+      end
+      if (stray) stray_epochs = {stray_epochs, $sformatf(" %0d", epoch)};
+      if (!bench.slot_on_bin(strong_bin)) strong_missed = {strong_missed, $sformatf(" %0d", epoch)};
+      if (epoch >= appears + 7 && !bench.slot_on_bin(weak_bin)) weak_missed = {weak_missed, $sformatf(" %0d", epoch)};
+    end
+    reg_write(ADDR_CTRL, 0);
+    pause_at(bench.sample_at(last_epoch + 1, 16));
+    measure_carriers = 1'b0;
+    if (stray_epochs != "") problems = {problems, problems == "" ? "" : ";", " slots on other bins in epochs", stray_epochs};
+    if (strong_missed != "") problems = {problems, problems == "" ? "" : ";", $sformatf(" no slot on bin %0d in epochs", strong_bin), strong_missed};
+    if (weak_missed != "") problems = {problems, problems == "" ? "" : ";", $sformatf(" no slot on bin %0d in epochs", weak_bin), weak_missed};
+
+    // Both carriers over each whole epoch, the weak one 20 dB down by the last
+    for (int epoch = appears; epoch <= last_epoch; epoch++) begin
+      strong_down = -10.0 * $log10(bench.carrier_ratio(epoch, 0));
+      weak_down = -10.0 * $log10(bench.carrier_ratio(epoch, 1));
+      $display("log_floor epoch %0d: bin %0d %0.1f dB down, bin %0d %0.1f dB down", epoch, strong_bin, strong_down,
+               weak_bin, weak_down);
+      if (strong_down < 20.0)
+        problems = {problems, problems == "" ? "" : ";", $sformatf(" bin %0d %0.1f dB down in epoch %0d", strong_bin, strong_down, epoch)};
+    end
+    $display("FIGURE log_floor_weak_db %0.2f", weak_down);
+    if (weak_down < 20.0)
+      problems = {problems, problems == "" ? "" : ";", $sformatf(" bin %0d %0.1f dB down in epoch %0d", weak_bin, weak_down, last_epoch)};
+    if (problems != "") bench.fail($sformatf("log_floor:%s", problems));
+
+    // Bins and exponents of the last processed epoch
+    wait_stopped();
+    compare_bins();
+  endtask
+
   // Table writes refused until the block stops
   task automatic table_write_until_stopped();
     apb_result_t result;
@@ -2013,6 +2096,7 @@ module tb_rfi_canceller;
         "lone_slot":     limit_us += 1200.0;
         "five_carriers": limit_us += 1200.0;
         "held_slot":     limit_us += 1400.0;
+        "log_floor":     limit_us += 2000.0;
         default:         bench.fail($sformatf("unknown test %s", tests[k]));
       endcase
     end
@@ -2039,6 +2123,7 @@ module tb_rfi_canceller;
         "lone_slot":     test_lone_slot();
         "five_carriers": test_five_carriers();
         "held_slot":     test_held_slot();
+        "log_floor":     test_log_floor();
         default:         test_resets();
       endcase
       pause_at(accepted_count);
