@@ -1271,9 +1271,10 @@ the FFT engine, with 15 um² more for each flip-flop that scan replaces,
 at the placement density of 60%, over the band's whole width from the west
 edge to the end of the banks (it is 54 um shallower under the capture
 buffers), and at least 150 um. For the frozen netlist that floor sets it.
-About a fifth of the engine's cells are then placed under the south row,
-beside the tracker, because the global placer counts wires straight through
-the macro rows while the router takes them round. A band sized for the
+The end of the engine's readout is then placed under the south row beside
+the tracker (27.6% of the engine's cell area in revision A and 21.1% in B at
+run 022's detailed placement), because the global placer counts wires
+straight through the macro rows while the router takes them round. A band sized for the
 engine over the banks' width alone (209 um) kept the engine in it, but
 drew a tenth of slot 0 through the west channel into the band's free west
 part, and slot 0's error sections then missed by 1.8 ns at global route in

@@ -188,11 +188,13 @@ verdict "halos clear of cells" $problems
 # Units in their bands
 # Capture and the FFT engine belong in the frame band, every other unit but
 # the input stage in the slot band, and the west channel between the bands is
-# open to both. The placer is not held to the bands, and it puts part of the
-# FFT engine's readout next to the tracker, so up to 25% of a unit's cell
-# area may lie outside its band and the channel.
+# open to both. The placer is not held to the bands, and it puts the end of
+# the FFT engine's readout next to the tracker, so up to 30% of a unit's cell
+# area may lie outside its band and the channel. The readout's share was 20 to
+# 24% with release 1.0's slots and is 27.6% in revision A with the present,
+# larger ones (21.1% in B).
 source $::env(PROJECT_ROOT)/scripts/bands.tcl
-set bound 25.0
+set bound 30.0
 set problems {}
 set areas [unit_bands]
 foreach unit {fft capture slot0 slot1 slot2 tracker allocator sample_out regs bridge} {

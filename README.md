@@ -98,10 +98,9 @@ revision B's release 1.1 are 2 ps.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rfi_canceller.sv` is the top |
 | `model/` | bit-accurate reference model, a package that the testbench imports |
-| `tb/` | self-checking top-level testbench, twelve runs, and a clock-gate model for netlist simulation |
-| `eco/` | release 1.1's change to the RTL, model and testbench, as a patch on release 1.0's sources; the make rules of its functional ECO and of its new layouts, with their settings and revision B's own hooks |
+| `tb/` | self-checking top-level testbench, sixteen tests in twelve runs, and a clock-gate model for netlist simulation |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, clock tree, wire estimates, post-route ECO, reports |
+| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, revision B's west channel, clock tree, wire estimates, post-route ECO, reports |
 | `scripts/` | our own checks: floorplan and scan, scan shift, four-state, latency, utilization, pins, TopMetal2 spacing, revision B's abstract; feed points for IR; port timing of the views |
 | `signoff/` | sign-off configurations, locked limits, feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
@@ -126,25 +125,18 @@ It runs sign-off's function checks (`lock`, `design`, `bench`, `mutants`,
 flow's own checks in both modes, `signoff run --early` on revision A's placed
 database and on the synthesized netlist that revision B is built from, the
 floorplan and scan check (macro rows, halos, each unit's share outside its
-band, pins, chains, layers), both of those checks on their damaged cases,
-and the same function checks on release 1.1's patched copy of the sources.
-It took 38 minutes on 8 threads on an otherwise idle machine (at c6ef040),
-45 minutes on 3 threads beside layout runs (at dc2ef6b), and about 20 minutes
-without the release 1.1 checks. Other targets:
+band, pins, chains, layers), and both of those checks on their damaged cases.
+@@CITIME@@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both revisions from synthesis to GDS, the post-route ECO, `signoff` on both, the views, then our own scripts and their damaged cases, with a summary of every step at the end |
+| `make signoff` | both revisions from synthesis to GDS, the post-route ECO, `signoff` on both, the views, then our own scripts and their damaged cases, with a summary of every step at the end; `SIGNOFF_ARGS=--record` records a layout's new figures in `runs/signoff.csv` |
 | `make final REVISION=a` (or `b`) | one revision to GDS; B takes A's synthesized netlist |
 | `make eco REVISION=a` | the post-route ECO on the routed layout, written as variant `a_eco` (or `b_eco`) with its GDS |
 | `make views REVISION=a` | after `signoff`: LEF abstract, Liberty at the slow, typical and fast corners (one session each), GDS, netlist, sign-off's SPEF per corner and SDC per mode in `build/handoff/` |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage |
 | `make wire-rc REVISION=b` | on a routed revision: the layer capacitance fit against its extraction, which `flow/wire_rc.tcl` holds |
 | `make reports PLACED_ODB=3_place.odb` | timing by path class, band densities and each unit's place, a density picture and a picture coloured by unit |
-| `make eco-src`, `make eco-synth` | release 1.1: the patch in `eco/` applied to a copy of the sources, and that copy synthesized with revision A's settings |
-| `make functional-eco REVISION=a` | release 1.1's changed cones brought into release 1.0's routed layout (`a_r11`), then the post-route ECO |
-| `make rebuild-both` | release 1.1 laid out again from the patched netlist on release 1.0's outline, with the post-route ECO (`a11_eco`, `b11_eco`) and, for revision B, the mend stage after it (`b11_mend`) |
-| `make signoff-eco` | `signoff` on release 1.1's configurations, the views and our own scripts on its layouts (`a11_eco`, `b11_mend`; `R11_LAYOUT=functional` for the functional ECO's) |
 
 `make signoff` records each step's log and status in `build/steps/`. Our own
 scripts cover what `signoff` leaves to the project: a scan shift simulation
@@ -158,8 +150,10 @@ clock-path slew limit, so no own clock slew script is needed; `signoff`
 holds clock-pin slew to 150 ps at the typical corner. The block is one
 level, so there is no flat timing across a hierarchy.
 
-Release 1.1 from a clean checkout: `make signoff` first (release 1.0's
-layouts, which the `[frozen]` check of release 1.1 compares with), then
-`make rebuild-both NUM_CORES=6` (the thread count of runs 020 and 021, since
-the router's result depends on it) and `make signoff-eco`. `make signoff-eco`
-records its steps in `build/steps/r11/`.
+Earlier releases build from their own commits. Release 1.0: `make signoff`
+at 06909b1 (run 018). Release 1.1: at 5800d3c, `make signoff` (release 1.0's
+layouts, which release 1.1's `[frozen]` check compares with), then
+`make rebuild-both NUM_CORES=6` and `make signoff-eco`, whose rules, patch
+and mend stage lie in that commit's `eco/`. That recipe was not run as one
+sequence from a clean checkout (run 021's record says how its layouts were
+made).
