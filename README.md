@@ -126,7 +126,8 @@ flow's own checks in both modes, `signoff run --early` on revision A's placed
 database and on the synthesized netlist that revision B is built from, the
 floorplan and scan check (macro rows, halos, each unit's share outside its
 band, pins, chains, layers), and both of those checks on their damaged cases.
-@@CITIME@@ Other targets:
+It took 45 minutes on 3 threads beside two layout runs (at b9a7d01).
+Other targets:
 
 | Target | Does |
 |---|---|
