@@ -11,9 +11,10 @@ own clocks, resets, APB port and sample streams.
 The outline, macro places, pins and supply grid are fixed, because revision
 B's neighbour has accepted them, and every layout is placed and routed again
 on them. The figures that depend on the netlist or the layout are those of
-release 1.1 (run 021): sign-off of revision A's ``a11_eco`` and revision B's
-``b11_mend``, one corner per session, and ``scripts/port_timing.tcl`` on
-their views.
+release 1.2 (run 022): sign-off of the post-route ECO's layouts (``a_eco``
+and ``b_eco``), one corner per session, and ``scripts/port_timing.tcl`` on
+their views. Revision B's columns stay open until its layout of release 1.2
+has been signed off.
 
 Instances
 ---------
@@ -38,20 +39,20 @@ corner, 1.2 V and 25 C.
      - 10.707 mm²
      - 9.752 mm²
    * - Final utilization
-     - 59.00%
-     - 65.14%
+     - 58.95%
+     - open
    * - Setup slack, slow corner
-     - +0.013 ns
-     - +0.002 ns
+     - +0.005 ns
+     - open
    * - Hold slack, fast corner
-     - +0.060 ns
-     - +0.002 ns
+     - +0.081 ns
+     - open
    * - Power of one instance
-     - 79.5 mW
-     - 80.9 mW
+     - 80.1 mW
+     - open
    * - Power of three instances
-     - 238.6 mW
-     - 242.7 mW
+     - 240.2 mW
+     - open
 
 Pins
 ----
@@ -59,7 +60,8 @@ Pins
 Signal pins are 0.2 um wide and reach 0.8 um into the block from its edge.
 ``flow/pins.tcl`` places them from the core's south-west corner (4.80,
 3.78 um) and puts each on a routing track of its layer, so the positions
-below are pin centres. Revision B has the same pins at the same places,
+below are pin centres, as read from run 022's revision A. Revision B has
+the same pins at the same places,
 except that its east pins sit on its own east edge at x = 2,712.16 to
 2,712.96 um, at the same heights.
 
@@ -109,8 +111,8 @@ west every 200 um from y = 103.78 um (100 um above the core's south edge) to
 1,103.78 um, each with a via on every TopMetal1 strap of its net. That gives
 354 feed points per net in revision A and 324 in B
 (``scripts/power_sources.tcl`` writes them from the layout). The block then
-drops 0.082% (0.98 mV) in revision A and 0.120% (1.44 mV) in revision B at
-1.2 V, so the chip's grid may drop 2.88% (34.56 mV) down to the crossings. A
+drops 0.085% (1.02 mV) in revision A at 1.2 V, so the chip's grid may drop
+2.91% (34.98 mV) down to the crossings. Revision B's figure is still open. A
 denser or wider chip grid only lowers the block's share, while a sparser one
 must be analysed again with the new points.
 
@@ -123,10 +125,8 @@ table gives the insertion delay from each clock pin to the block's clock
 sinks as sign-off timed it, one corner per session: the mean at every corner,
 and the first and last arrival at the slow corner. The chip's tree should
 deliver the clock to the pins of each instance early by the mean, so that the
-block's registers switch with the chip's. The two revisions' ``clk`` means
-differ by only 0.04 ns at the slow corner, but the chip should still balance
-each revision from its own Liberty view. In revision B the latest ``clk``
-arrival is at hist1's SRAM, one buffer below its leaf.
+block's registers switch with the chip's. The chip should balance each
+revision from its own Liberty view.
 
 .. list-table::
    :header-rows: 1
@@ -137,28 +137,28 @@ arrival is at hist1's SRAM, one buffer below its leaf.
      - Revision B (ns)
    * - ``clk``
      - slow, 1.08 V, 125 C (first, mean, last)
-     - 2.674, 2.969, 3.486
-     - 2.606, 3.006, 3.940
+     - 2.654, 2.905, 3.356
+     - open
    * - ``clk``
      - typical, 1.2 V, 25 C
-     - 1.918
-     - 1.954
+     - 1.870
+     - open
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 1.336
-     - 1.367
+     - 1.300
+     - open
    * - ``pclk``
      - slow
-     - 0.464
-     - 0.553
+     - 0.744
+     - open
    * - ``pclk``
      - typical
-     - 0.297
-     - 0.352
+     - 0.475
+     - open
    * - ``pclk``
      - fast
-     - 0.204
-     - 0.241
+     - 0.326
+     - open
 
 Port budgets
 ------------
@@ -231,40 +231,41 @@ first and the view's in brackets.
      - Revision A (ns)
      - Revision B (ns)
    * - ``in_*`` setup against ``clk``
-     - -1.302 (-1.685), ``in_i[8]``
-     - -1.197 (-1.592), ``in_q[10]``
+     - -1.346 (-1.722), ``in_q[0]``
+     - open
    * - ``in_*`` hold against ``clk``
-     - 2.246 (1.962), ``in_q[0]``
-     - 2.090 (1.820), ``in_i[0]``
+     - 2.181 (1.897), ``in_q[9]``
+     - open
    * - ``out_*`` clock-to-output from ``clk``
-     - 4.112 (3.855), ``out_q[10]``
-     - 3.633 (3.393), ``out_valid``
+     - 3.679 (3.349), ``out_valid`` (view: ``out_i[4]``)
+     - open
    * - ``apb_*`` setup against ``pclk``
-     - 2.728 (1.925), ``apb_psel``
-     - 2.896 (2.069), ``apb_psel``
+     - 2.758 (1.904), ``apb_psel``
+     - open
    * - ``apb_*`` hold against ``pclk``
-     - 0.075 (-0.016), ``apb_paddr[8]``
-     - 0.121 (0.025), ``apb_penable``
+     - 0.364 (0.246), ``apb_pwdata[0]``
+     - open
    * - ``apb_*`` clock-to-output from ``pclk``
-     - 1.215 (1.133), ``apb_pready``
-     - 1.522 (1.397), ``apb_prdata[12]``
+     - 1.514 (1.405), ``apb_pready``
+     - open
 
 A negative setup means that the data may arrive after the clock edge at the
-pin, because the edge reaches the registers about 3.0 ns later. For example,
+pin, because the edge reaches the registers about 2.9 ns later. For example,
 in revision A the down-converter's data must be stable at the west pins from
-1.30 ns to 2.25 ns after the ``clk`` edge at the pin that captures it (1.20
-to 2.09 ns in revision B), by sign-off's figures.
+1.35 ns to 2.18 ns after the ``clk`` edge at the pin that captures it,
+by sign-off's figures.
 
 Sign-off is more demanding than the views at every port in the table. On
 setup, most of the difference is the clock uncertainty that sign-off adds
 (0.25 ns on ``clk``, 0.6 ns on ``pclk``), and on hold 0.05 ns of it is the
 hold uncertainty. Beyond the uncertainty, sign-off's figures are up to
-0.26 ns harder (``out_q[10]`` in revision A). We have not split that rest
-further. The two sessions read different parasitics: the views come from the
+0.35 ns harder on the functional ports (``out_valid`` in revision A) and
+0.39 ns on the scan outputs (``scan_out[6]``). We have not split
+that rest further. The two sessions read different parasitics: the views come from the
 flow's own extraction (``6_final.spef``), and sign-off's slow corner has 1.12
 times its capacitance. Until the views are written from sign-off's
 parasitics, the chip should time the block's ports with its own uncertainty
-plus 0.25 ns.
+plus 0.40 ns.
 
 Resets
 ------
@@ -312,9 +313,10 @@ x = 2,712.96 um. The strip that it gives up is x = 2,712.96 to 2,978.40 um
 coordinates. Revision A has no west or south pin in it, and revision B has no
 shape in it. ``scripts/check_abstract.tcl`` checks both LEF abstracts as the
 neighbour's owner would accept them: the outline, the strip, the west, south
-and east pins, and what each abstract holds. It passes on release 1.1's
-abstracts, and ``make signoff`` also checks that each of its damaged cases in
-``tests/cases`` makes it fail.
+and east pins, and what each abstract holds. It passed on release 1.1's
+abstracts and has not yet run on release 1.2's, since revision B's views
+were not finished in run 022. ``make signoff`` also checks that each of its
+damaged cases in ``tests/cases`` makes it fail.
 
 Latency and software
 --------------------

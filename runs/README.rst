@@ -308,8 +308,27 @@ area over the core.
      - clean
      - 3.22 mm² core, 65.1%
 
+   * - `022 <022-release-1.2.rst>`_, A
+     - release 1.2, ``make signoff`` from a clean clone: GDS, ECO (``a_eco``), sign-off, views, own scripts; SIGNOFF PASS
+     - +0.005
+     - 0.000
+     - passes
+     - 0.081
+     - 0
+     - clean
+     - 3.53 mm² core, 59.0%
+   * - `022 <022-release-1.2.rst>`_, B
+     - release 1.2, global routing stopped by ``make signoff`` (GRT-0232), then ``make final`` and ``make eco`` from the clock tree at 764d052 (``b_eco``); sign-off not finished
+     - -0.011 (ECO's extraction)
+     - -0.011
+     - not measured
+     - 0.085
+     - 0 (8 cells over by one track before 764d052)
+     - clean (router)
+     - 3.22 mm² core
+
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 017 (revision A's die aspect ratio from run 018)
-and, for release 1.1's configurations, of run 021, and sign-off's ``record``
-check holds later runs to it.
+here on the layouts of run 022 (and, in its rows for release 1.1's
+configurations ``rfi_canceller_a_r11`` and ``_b_r11``, of run 021), and
+sign-off's ``record`` check holds later runs to it.
