@@ -177,9 +177,10 @@ changed, read worse once extracted (round 3: a pin swap estimated at
 +0.002 ns read -0.011 ns).
 
 The ECO's three rounds are all that the stage runs, so the layout keeps
-that miss. ``signoff`` on ``b_eco`` and our own scripts on revision B were
-started in the same clone (``make`` step targets of ``make signoff``) and
-had not finished when this record was written. The next work is a fourth
+that miss. When this record was written the stage was still repairing
+antennas, and ``signoff`` on ``b_eco`` and our own scripts on revision B
+(the ``make`` step targets of ``make signoff``) were queued behind it in
+the same clone, not yet run. The next work is a fourth
 repair of that path on the routed database, as a scripted stage, and then
 one ``make signoff`` from a clean checkout that passes on both revisions.
 
@@ -189,7 +190,6 @@ Not done in this run
 - No single ``make signoff`` run passed both revisions: revision B's steps
   in it failed for want of a layout, and its layout was finished by the
   make targets that ``make signoff`` calls, in the same clone.
-- Revision B's sign-off, views and own scripts on ``b_eco`` were not
-  finished, so its figures in the README and the integration notes are
-  open.
+- Revision B's sign-off, views and own scripts on ``b_eco`` did not run,
+  so its figures in the README and the integration notes are open.
 - ``signoff run --release`` ran on revision A only.

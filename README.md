@@ -26,8 +26,8 @@ laid out again from its clock-tree database with Metal2's routing reserve
 lowered from 60% to 50%, one track more a cell (764d052). Its post-route
 ECO (`b_eco`) ran all three rounds and ended 0.011 ns short of setup at one register of slot 0's adder tree, by the ECO's own
 extraction, which has matched sign-off's to a few picoseconds. `signoff` on
-that layout and our own scripts on revision B had not finished when this
-was written, so revision B's column is open. `signoff/pending` lists the
+that layout and our own scripts on revision B have not run, so revision B's
+column is open. `signoff/pending` lists the
 setup miss and the missing single `make signoff` run.
 
 Release 1.1 (run 021) and release 1.0 (runs 017 and 018) were signed off on
