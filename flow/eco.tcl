@@ -435,6 +435,15 @@ proc repair_round {round} {
     detailed_route {*}$::route_args
 }
 
+# Setup margin of the repair
+# The repair estimates the nets that it changes from placement, and the
+# extraction after each round read its worst path worse than the repair had
+# left it. In run 022's revision B the repair ended at +0.027, +0.025 and
+# +0.002 ns on slot 0's product tree, and the rounds' extraction read
+# -0.016, -0.024 and -0.011 ns. Setup is therefore repaired to 0.06 ns,
+# above the largest of those gaps (0.049 ns).
+set ::env(SETUP_SLACK_MARGIN) 0.06
+
 # Up to three rounds, each on the extracted wires of the one before
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 file delete -force $drc_report
