@@ -368,10 +368,8 @@ file delete -force $::env(REPORTS_DIR)/eco.rpt
 extract_corners before
 report_figures before
 
-# One round of repair and routing
-# New and resized cells are legalized while every other cell stays locked,
-# and only the nets whose pins changed or moved are routed again.
-proc repair_round {round} {
+# Cells and the pins of every net ahead of a round's edits
+proc round_start {} {
     set block [ord::get_db_block]
     set cells [dict create]
     foreach inst [$block getInsts] {
@@ -379,26 +377,16 @@ proc repair_round {round} {
             dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         }
     }
-    set pins_before [net_pins $block]
-
-    # In run 016 the third round's setup repair took its estimates from the
-    # incremental global routes, which had lost pins of changed nets, and it
-    # stopped the stage with RSZ-0074. The source is set again before each
-    # repair, and a repair that still stops ends only its own step.
     global_route -start_incremental
-    est::set_parasitics_src placement
-    repair_design_helper
-    insert_repeaters $round
-    insert_path_repeaters $round
-    foreach check {-setup -hold} {
-        est::set_parasitics_src placement
-        if {[catch {repair_timing_helper $check} message]} {
-            utl::warn FLW 963 "round $round: repair_timing $check stopped: $message"
-        }
-    }
-    buffer_clock_sinks $round
-    buffer_output_ports $round
+    return [list $cells [net_pins $block]]
+}
 
+# Legalization and routing after a round's edits
+# New and resized cells are legalized while every other cell stays locked,
+# and only the nets whose pins changed or moved are routed again.
+proc round_finish {round before} {
+    lassign $before cells pins_before
+    set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -435,16 +423,154 @@ proc repair_round {round} {
     detailed_route {*}$::route_args
 }
 
-# Setup margin of the repair
-# The repair estimates the nets that it changes from placement, and the
-# extraction after each round read its worst path worse than the repair had
-# left it. In run 022's revision B the repair ended at +0.027, +0.025 and
-# +0.002 ns on slot 0's product tree, and the rounds' extraction read
-# -0.016, -0.024 and -0.011 ns. Setup is therefore repaired to 0.06 ns,
-# above the largest of those gaps (0.049 ns).
-set ::env(SETUP_SLACK_MARGIN) 0.06
+# One round of repair
+# In run 016 the third round's setup repair took its estimates from the
+# incremental global routes, which had lost pins of changed nets, and it
+# stopped the stage with RSZ-0074. The source is set again before each
+# repair, and a repair that still stops ends only its own step.
+proc repair_round {round} {
+    set before [round_start]
+    est::set_parasitics_src placement
+    repair_design_helper
+    insert_repeaters $round
+    insert_path_repeaters $round
+    foreach check {-setup -hold} {
+        est::set_parasitics_src placement
+        if {[catch {repair_timing_helper $check} message]} {
+            utl::warn FLW 963 "round $round: repair_timing $check stopped: $message"
+        }
+    }
+    buffer_clock_sinks $round
+    buffer_output_ports $round
+    round_finish $round $before
+}
 
-# Up to three rounds, each on the extracted wires of the one before
+proc timing_clean {} {
+    return [expr {[sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -min] >= 0
+        && [count_violators slow -max_slew] == 0 && [count_violators slow -max_capacitance] == 0
+        && [llength [clock_sinks_over_slew]] == 0 && [llength [ports_short_of_hold]] == 0}]
+}
+
+# Later clocks for registers that the rounds leave short of setup
+# Each round's repair judges the nets that it changes on estimated wires,
+# and on run 022's revision B every round read worse once extracted than
+# the repair had left it (+0.027, +0.025 and +0.002 ns against -0.016,
+# -0.024 and -0.011 ns), always at one register of slot 0's product tree.
+# A register still short after the rounds gets its clock pin behind an
+# sg13g2_buf_2 beside it, up to three in series, as long as its own paths
+# keep 0.1 ns of setup slack at the slow corner and 0.05 ns of hold
+# slack at the fast corner on every data, scan and reset input. The buffer's
+# wires are a few microns long, so the extraction reads them as estimated.
+proc register_room {inst} {
+    set setup_out 1e9
+    set hold_in 1e9
+    foreach pin [get_pins -of_objects $inst] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+            set path [find_timing_paths -path_delay max -through $pin -scenes slow]
+            if {$path ne ""} {
+                set setup_out [expr {min($setup_out, [get_property $path slack])}]
+            }
+        } elseif {$direction eq "input" && ![sta::is_clock $pin]} {
+            set path [find_timing_paths -path_delay min -to $pin -scenes fast]
+            if {$path ne ""} {
+                set hold_in [expr {min($hold_in, [get_property $path slack])}]
+            }
+        }
+    }
+    return [list $setup_out $hold_in]
+}
+
+proc endpoint_slack {pin} {
+    set path [find_timing_paths -path_delay max -to $pin -scenes slow]
+    if {$path eq ""} {
+        return 1e9
+    }
+    return [get_property $path slack]
+}
+
+proc delay_clock_pin {iterm name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set old [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set new [odb::dbNet_create $block [string map {clkdly_eco clkdlynet_eco} $name]]
+    $new setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm X] connect $new
+    $iterm connect $new
+    return [list $buffer $new $old]
+}
+
+proc undo_clock_delay {iterm inserted} {
+    lassign $inserted buffer new old
+    $iterm disconnect
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new
+    $iterm connect $old
+}
+
+proc delay_capture_clocks {round} {
+    set added 0
+
+    # Names first, because the edits below free the timing paths' objects
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+            -group_path_count 100 -endpoint_path_count 1] {
+        lappend names [get_full_name [get_property $path_end endpoint]]
+    }
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst eq "" || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            utl::warn FLW 970 "round $round: $name is no register pin, left short"
+            continue
+        }
+        set clock_pin ""
+        foreach candidate [get_pins -of_objects $inst] {
+            if {[get_property $candidate direction] eq "input" && [sta::is_clock $candidate]} {
+                set clock_pin $candidate
+            }
+        }
+        if {$clock_pin eq ""} {
+            utl::warn FLW 971 "round $round: $name has no clock pin, left short"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        for {set stage 1} {$stage <= 3 && [endpoint_slack $pin] < 0} {incr stage} {
+            set index [incr ::clock_delay_index]
+            set inserted [delay_clock_pin $iterm clkdly_eco_$index]
+            lassign [register_room $inst] setup_out hold_in
+            if {$setup_out < $::clock_delay_setup_room || $hold_in < $::clock_delay_hold_room} {
+                undo_clock_delay $iterm $inserted
+                utl::warn FLW 972 [format "round %d: %s, a later clock would leave %.3f ns of setup after it and %.3f ns of hold, left short" \
+                    $round $name $setup_out $hold_in]
+                break
+            }
+            incr added
+            utl::info FLW 973 [format "round %d: %s, clock behind %s, setup %.3f ns, after it %.3f ns, hold %.3f ns" \
+                $round $name [[lindex $inserted 0] getName] [endpoint_slack $pin] $setup_out $hold_in]
+        }
+    }
+    utl::info FLW 974 "round $round: $added clock delay buffers"
+    return $added
+}
+set clock_delay_index 0
+set clock_delay_setup_room 0.1
+set clock_delay_hold_room 0.05
+
+# Up to three rounds of repair, each on the extracted wires of the one
+# before, and then up to two rounds of later clocks
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 file delete -force $drc_report
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -454,11 +580,18 @@ foreach round {1 2 3} {
     repair_round $round
     extract_corners round$round
     report_figures round$round
-    if {[sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -min] >= 0
-        && [count_violators slow -max_slew] == 0 && [count_violators slow -max_capacitance] == 0
-        && [llength [clock_sinks_over_slew]] == 0 && [llength [ports_short_of_hold]] == 0} {
+    if {[timing_clean]} break
+}
+foreach round {4 5} {
+    if {[sta::worst_slack -scene slow -max] >= 0} break
+    set before [round_start]
+    if {[delay_capture_clocks $round] == 0} {
+        global_route -end_incremental
         break
     }
+    round_finish $round $before
+    extract_corners round$round
+    report_figures round$round
 }
 
 # Antennas, as the flow repairs them after detailed routing
