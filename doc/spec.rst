@@ -997,6 +997,19 @@ driver, about 30 ps at that corner. In run 021 ``out_i[8]`` missed its hold
 budget by 0.2 ps in sign-off after the ECO's hold repair with its 0.1 ns
 margin. The output ports have over 3 ns of setup slack. The rounds continue while
 either kind is left.
+
+A register that is still short of setup after the three rounds gets a later
+clock. Its clock pin is put behind an sg13g2_buf_2 beside it, about 90 ps at
+the slow corner and 42 ps at the fast one, and more buffers follow in series
+until its setup is met, up to three, as long as every path from the register
+keeps 0.1 ns of setup slack and every data, scan and reset input keeps
+0.05 ns of hold slack at the fast corner. Up to two such rounds run. They
+exist because each round's repair judges the nets that it changes on
+estimated wires: in run 022's revision B every round read 13 to 49 ps worse
+once extracted than the repair had left it, always at one register of
+slot 0's product tree, and the third round ended 11 ps short. The registers
+at the end of the product tree have 0.6 to 3 ns of setup slack after them.
+
 Fill and supply connections follow. The result is the flow variant ``a_eco`` or ``b_eco``,
 which the views, sign-off and our own scripts read, and ``eco.rpt`` gives
 the slack and electrical misses before and after each round.
