@@ -26,8 +26,9 @@ try {
 
     # Bench from the design file
     set bench [dict get [json::json2dict [read_file $root/design.json]] bench]
-    if {"+test=passthrough" ni [dict get $bench plusargs]} {
-        fail "design.json lists no +test=passthrough run"
+    # The passthrough test may share its run with others (+test=passthrough+log_floor)
+    if {[lsearch -regexp [dict get $bench plusargs] {^\+test=(\S+\+)?passthrough(\+|$)}] < 0} {
+        fail "design.json lists no run with the passthrough test"
     }
     set top [dict get $bench top]
     set bench_files [lmap file [dict get $bench files] {file join $root $file}]
