@@ -62,23 +62,34 @@ rfi_canceller_a_r11,timed_endpoints,28071
 rfi_canceller_a_r11,wire_length_um,4.47859e+06
 rfi_canceller_b,bench_cycles_per_frame_pair,8192
 rfi_canceller_b,bench_cycles_per_sample,2
+rfi_canceller_b,bench_five_carriers_own_db_min,39.69
+rfi_canceller_b,bench_five_carriers_own_margin_db_min,2.88
+rfi_canceller_b,bench_five_carriers_raise_margin_db_min,0.3
+rfi_canceller_b,bench_held_slot_own_db_min,35.99
+rfi_canceller_b,bench_held_slot_own_margin_db_min,1.05
+rfi_canceller_b,bench_held_slot_raise_margin_db_min,0.32
 rfi_canceller_b,bench_latency_cycles,9
+rfi_canceller_b,bench_log_floor_weak_db,45.82
+rfi_canceller_b,bench_lone_slot_own_db_min,41.97
+rfi_canceller_b,bench_lone_slot_own_margin_db_min,2.97
+rfi_canceller_b,bench_lone_slot_raise_margin_db_min,0.1
 rfi_canceller_b,bench_slots,3
-rfi_canceller_b,cell_area_um2,1.22059e+06
+rfi_canceller_b,bench_term_age_max,3
+rfi_canceller_b,cell_area_um2,1.23477e+06
 rfi_canceller_b,core_area_um2,3.21889e+06
 rfi_canceller_b,die_area_um2,3.25083e+06
-rfi_canceller_b,excepted_endpoints,6544
+rfi_canceller_b,excepted_endpoints,7146
 rfi_canceller_b,exceptions,16
-rfi_canceller_b,hold_slack_ns,0.05717
+rfi_canceller_b,hold_slack_ns,0.085137
 rfi_canceller_b,latency_margin_cycles,0
 rfi_canceller_b,latency_spread_cycles,0
 rfi_canceller_b,max_delays_ns,8
 rfi_canceller_b,period_ns,8.333
-rfi_canceller_b,power_mw,79.6306
-rfi_canceller_b,setup_slack_ns,0.038985
-rfi_canceller_b,synth_cells,92987
-rfi_canceller_b,timed_endpoints,26235
-rfi_canceller_b,wire_length_um,4.46296e+06
+rfi_canceller_b,power_mw,79.4581
+rfi_canceller_b,setup_slack_ns,0.043316
+rfi_canceller_b,synth_cells,91743
+rfi_canceller_b,timed_endpoints,28071
+rfi_canceller_b,wire_length_um,4.47855e+06
 rfi_canceller_b_r11,bench_cycles_per_frame_pair,8192
 rfi_canceller_b_r11,bench_cycles_per_sample,2
 rfi_canceller_b_r11,bench_five_carriers_own_db_min,39.69
