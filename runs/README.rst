@@ -326,9 +326,27 @@ area over the core.
      - 0 (8 cells over by one track before 764d052)
      - clean (router)
      - 3.22 mm² core
+   * - `023 <023-release-1.2-signoff.rst>`_, A
+     - release 1.2, ``make signoff`` from a clean clone, layout and ECO (``a_eco``) bit for bit as in run 022; SIGNOFF PASS, ``--release`` PASS
+     - +0.005
+     - 0.000
+     - passes
+     - 0.081
+     - 0
+     - clean
+     - 3.53 mm² core, 59.0%
+   * - `023 <023-release-1.2-signoff.rst>`_, B
+     - release 1.2, the same ``make signoff``, ECO with one later clock (``b_eco``); SIGNOFF FAIL on one DRC marker (M2.b)
+     - +0.043
+     - 0.000
+     - passes
+     - 0.085
+     - 0
+     - 1 (M2.b, from the flow's detailed routing)
+     - 3.22 mm² core, 64.7%
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 022 (and, in its rows for release 1.1's
+here on the layouts of run 023 (and, in its rows for release 1.1's
 configurations ``rfi_canceller_a_r11`` and ``_b_r11``, of run 021), and
 sign-off's ``record`` check holds later runs to it.
