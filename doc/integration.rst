@@ -13,9 +13,9 @@ B's neighbour has accepted them, and every layout is placed and routed again
 on them. The figures that depend on the netlist or the layout are those of
 release 1.2 (run 023): sign-off of the post-route ECO's layouts (``a_eco``
 and ``b_eco``), one corner per session, and ``scripts/port_timing.tcl`` on
-their views. Revision B's layout still has one DRC marker, a Metal2 notch in
-slot 2's wiring, which a reroute of one net will remove without moving a
-cell, so its figures below are expected to stand.
+their views. Revision B's layout has one open DRC marker (M2.b, a Metal2
+notch in slot 2's wiring) and is not signed off. Its figures below are those
+of that layout.
 
 Instances
 ---------

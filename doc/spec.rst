@@ -665,8 +665,8 @@ bin that reads 1 instead of 0 rises by ``8 * (2E - 10)`` steps, 32 at
 ``E = 7``, which passes the reset detection threshold of 27, and such a bin
 took a free slot. With the floor every bin below 32 reads the same, whatever
 ``E`` is, and a bin must reach about 330 LSB^2 (a part of about 13 LSB) to
-stand 27 steps over a neighbourhood at the floor. A second carrier 35 dB
-of 150 counts beside one of 7,000 reads about 2^16 at ``E = 7``.
+stand 27 steps over a neighbourhood at the floor. A second carrier of 150
+counts, 33 dB below one of 7,000, reads about 2^16 at ``E = 7``.
 
 *Schedule.* Frame B's load starts once frame A's last stage has written and
 position 767 is captured. It runs while frame A is read out.
