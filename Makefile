@@ -61,6 +61,7 @@ ECO_RESULTS = build/flow/results/ihp-sg13g2/rfi_canceller/$(ECO_VARIANT)
 ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(MEND)/mended
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE) flow/eco.tcl flow/extract.tcl flow/wire_rc.tcl constraints/func.sdc flow/common.mk flow/config_$(REVISION).mk
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE)
@@ -68,6 +69,26 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE) flow/eco.tcl flow/extract.tcl flow/wi
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Notch mend
+# Sign-off's DRC reads the ECO's GDS, and the notches that it finds inside
+# one net, which the router's own check passes, are filled with that net's
+# metal (flow/drc_mend.tcl). Any other marker stops the stage. The final
+# report and GDS are then written again from the mended database.
+MEND = build/drc_mend/rfi_canceller_$(REVISION)
+$(MEND)/mended: $(ECO_RESULTS)/6_final.gds flow/drc_mend.tcl flow/drc_markers.py
+	rm -rf $(MEND)
+	mkdir -p $(MEND)
+	-signoff run $(SIGNOFF_CONFIG) --only drc -j $(NUM_CORES) --out $(MEND)/drc
+	python3 flow/drc_markers.py $(MEND)/drc $(MEND)/markers.txt
+	if [ -s $(MEND)/markers.txt ]; then \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/drc_mend.tcl RUN_LOG_NAME_STEM=drc_mend \
+	    MEND_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb MEND_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
+	    DRC_MARKERS=$(CURDIR)/$(MEND)/markers.txt && \
+	  $(ECO_FLOW) do-6_report do-gds && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || exit 1; \
+	fi
+	touch $@
 
 # Hand-off views
 # They come from the final database of one flow variant: the ECO stage's

@@ -1022,6 +1022,22 @@ routing markers. The repair also needs a parasitics source to build buffered
 nets, so the extracted wires stand for the nets that it leaves alone and the
 placement estimate for the nets that it changes.
 
+Notch mend
+~~~~~~~~~~
+
+Sign-off's DRC then runs on the ECO's GDS (``make eco`` calls ``signoff run
+--only drc``). The router sees a via's enclosure and the wire leaving it as
+separate shapes, so it can leave a notch in their outline that the kit's
+deck finds. In run 023's revision B a Metal2 wire left a via 5 nm off its
+centre and turned within 0.2 um, and the two 5 nm steps of the outline
+stood 0.205 um from the inner corner of the turn, against M2.b's 0.21 um.
+Every marker of a metal space rule (M1.b to M5.b) whose two edges lie on
+one net is filled with that net's own metal: a rectangle over the net's via
+enclosures and wire pieces of at most three wire widths at the marker, added
+to the net's wire as a patch. Wires that run on are left out, so the patch
+never reaches towards a neighbour. Any other marker stops the stage, and the
+sign-off run after it checks the result.
+
 Revision B's west channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -76,7 +76,7 @@ marker, and design review S6 (the slots' size against the plan, accepted).
 | `model/` | bit-accurate reference model, a package that the testbench imports |
 | `tb/` | self-checking top-level testbench, sixteen tests in twelve runs, and a clock-gate model for netlist simulation |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, revision B's west channel, clock tree, wire estimates, post-route ECO, reports |
+| `flow/` | ORFS settings of both revisions and our hooks: outline, macros, pins, power grid, scan, revision B's west channel, clock tree, wire estimates, post-route ECO, notch mend, reports |
 | `scripts/` | our own checks: floorplan and scan, scan shift, four-state, latency, utilization, pins, TopMetal2 spacing, revision B's abstract; feed points for IR; port timing of the views |
 | `signoff/` | sign-off configurations, locked limits, feed points and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
@@ -109,7 +109,7 @@ Other targets:
 |---|---|
 | `make signoff` | both revisions from synthesis to GDS, the post-route ECO, `signoff` on both, the views, then our own scripts and their damaged cases, with a summary of every step at the end; `SIGNOFF_ARGS=--record` records a layout's new figures in `runs/signoff.csv` |
 | `make final REVISION=a` (or `b`) | one revision to GDS; B takes A's synthesized netlist |
-| `make eco REVISION=a` | the post-route ECO on the routed layout, written as variant `a_eco` (or `b_eco`) with its GDS |
+| `make eco REVISION=a` | the post-route ECO on the routed layout, written as variant `a_eco` (or `b_eco`) with its GDS, then sign-off's DRC on it and the mend of any notch inside one net |
 | `make views REVISION=a` | after `signoff`: LEF abstract, Liberty at the slow, typical and fast corners (one session each), GDS, netlist, sign-off's SPEF per corner and SDC per mode in `build/handoff/` |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage |
 | `make wire-rc REVISION=b` | on a routed revision: the layer capacitance fit against its extraction, which `flow/wire_rc.tcl` holds |
