@@ -30,7 +30,8 @@ def main(signoff_out, markers_path):
     if drc is None:
         sys.exit(f"drc_markers: {signoff_out} has no drc check")
     lines = []
-    if drc["status"] == "fail":
+    # A marker under a row of the pending list leaves the check open
+    if drc["status"] in ("fail", "open"):
         expected = drc["figures"]["drc_violations"]["value"]
         databases = sorted(glob.glob(os.path.join(signoff_out, "drc", "*.lyrdb")))
         if not databases:
