@@ -11,11 +11,9 @@ own clocks, resets, APB port and sample streams.
 The outline, macro places, pins and supply grid are fixed, because revision
 B's neighbour has accepted them, and every layout is placed and routed again
 on them. The figures that depend on the netlist or the layout are those of
-release 1.2 (run 023): sign-off of the post-route ECO's layouts (``a_eco``
+release 1.2 (run 024): sign-off of the post-route ECO's layouts (``a_eco``
 and ``b_eco``), one corner per session, and ``scripts/port_timing.tcl`` on
-their views. Revision B's layout has one open DRC marker (M2.b, a Metal2
-notch in slot 2's wiring) and is not signed off. Its figures below are those
-of that layout.
+their views.
 
 Instances
 ---------
@@ -317,7 +315,7 @@ coordinates. Revision A has no west or south pin in it, and revision B has no
 shape in it. ``scripts/check_abstract.tcl`` checks both LEF abstracts as the
 neighbour's owner would accept them: the outline, the strip, the west, south
 and east pins, and what each abstract holds. It passed on release 1.2's
-abstracts in run 023. ``make signoff`` also checks that each of its
+abstracts in run 024. ``make signoff`` also checks that each of its
 damaged cases in ``tests/cases`` makes it fail.
 
 Latency and software

@@ -344,9 +344,27 @@ area over the core.
      - 0
      - 1 (M2.b, from the flow's detailed routing)
      - 3.22 mm² core, 64.7%
+   * - `024 <024-release-1.2-notch-mend.rst>`_, A
+     - release 1.2, ``make signoff`` from a clean clone with the notch mend, layout and ECO bit for bit as in run 023; SIGNOFF PASS, ``--release`` PASS
+     - +0.005
+     - 0.000
+     - passes
+     - 0.081
+     - 0
+     - clean
+     - 3.53 mm² core, 59.0%
+   * - `024 <024-release-1.2-notch-mend.rst>`_, B
+     - release 1.2, the same ``make signoff``, run 023's ECO result and one Metal2 patch from the notch mend (``b_eco``); SIGNOFF PASS, ``--release`` PASS
+     - +0.043
+     - 0.000
+     - passes
+     - 0.085
+     - 0
+     - clean
+     - 3.22 mm² core, 64.7%
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 023 (and, in its rows for release 1.1's
+here on the layouts of run 024, whose figures equal run 023's (and, in its rows for release 1.1's
 configurations ``rfi_canceller_a_r11`` and ``_b_r11``, of run 021), and
 sign-off's ``record`` check holds later runs to it.

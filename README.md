@@ -11,62 +11,58 @@ own clock. It is built in IHP SG13G2 with ten SRAM macros, as a hard macro in
 two outlines: revision A, and revision B with an east strip given to the
 neighbour.
 
-![Revision A routed, coloured by unit (runs 022 and 023)](runs/022-revision-a-units.png)
+![Revision A routed, coloured by unit (runs 022 to 024)](runs/022-revision-a-units.png)
 
-**Release 1.2 is not signed off yet.** Release 1.2 adds the log-power floor
-of 32 LSB² (design review S7) and the symmetric 512-point Hann window table
-(S22) to release 1.1's slots, and `make signoff` builds it whole from a
-clean checkout: synthesis, both layouts, the post-route ECO, `signoff`, the
-views and our own scripts. In run 023, one such run from a clean clone,
-`signoff` gave SIGNOFF PASS on `rfi_canceller_a` (and `--release` PASS),
-and on `rfi_canceller_b` every check passed but `drc`, which found one
-Metal2 notch marker (0.205 um against 0.21 um) at a 5 nm jog that the flow's
-detailed routing left in slot 2's wiring and that the router's own check
-passes. Revision B's setup, 11 ps short after run 022's ECO, is now met
-with 43 ps to spare: the ECO gives a register still short after its repair
-rounds a later clock. Our own scripts passed on both revisions, the latency
-check after a fix to how it finds its testbench run. `signoff/pending` lists
-the marker and the missing single passing `make signoff` run.
+**Release 1.2 is signed off on both revisions.** Release 1.2 adds the
+log-power floor of 32 LSB² (design review S7) and the symmetric 512-point
+Hann window table (S22) to release 1.1's slots. In run 024, one `make
+signoff` from a clean clone, every step passed (30 of 30): synthesis, both
+layouts, the post-route ECO with its notch mend, `signoff` with SIGNOFF PASS
+on `rfi_canceller_a` and `rfi_canceller_b`, the views and our own scripts.
+`signoff run --release` on the same layouts then gave SIGNOFF PASS on both.
+The notch mend filled the one Metal2 notch (M2.b) that the flow's detailed
+routing leaves in revision B's slot 2, which had kept run 023's revision B
+from passing.
 
 Release 1.1 (run 021) and release 1.0 (runs 017 and 018) were signed off on
 both revisions, each at its own commit (see Commands).
 
 ## Targets
 
-Release 1.2, run 023: sign-off of the ECO's layouts (`a_eco`, `b_eco`) and
-our own scripts. Revision A's layout and ECO came out bit for bit as in run
-022.
+Release 1.2, run 024: sign-off of the ECO's layouts (`a_eco`, `b_eco`) and
+our own scripts. The layouts are run 023's, bit for bit, but for revision B's
+one patch of the notch mend, and every figure below equals run 023's.
 
 | Target | Requirement | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | +0.005 ns | +0.043 ns | 023, sign-off |
-| Hold, all corners | >= 0 | +0.081 ns | +0.085 ns | 023, sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | pass | 023, sign-off |
-| Port register skew | within 0.5 ns of the mean | 0.144 ns | 0.126 ns | 023, sign-off |
-| Clock-pin slew, typical | <= 150 ps | 76 ps | 96 ps | 023, sign-off |
-| Static IR drop | 3% per rail | 0.085% | 0.106% | 023, sign-off, fed at TopMetal2 crossings every 200 um |
-| DRC | clean | clean | 1 marker (M2.b), pending | 023, sign-off |
-| Routing | clean | clean | clean | 023, sign-off |
-| LVS, antenna | clean | clean | clean | 023, sign-off |
-| RTL against layout, equivalence, gate simulation | pass | pass | pass | 023, sign-off |
-| Die | | 2,978.40 x 1,198.26 um | 2,712.96 x 1,198.26 um | 023, outline held since release 1.0 |
-| Core | about 2.5:1 | 2,968.80 x 1,190.70 um (2.49:1) | 2,703.36 x 1,190.70 um | 023 |
-| Starting utilization | 51% (A), 56% (B) | 51.01% | 56.02% | 023, own script |
-| Final utilization | | 58.95% | 64.67% | 023, sign-off |
-| West and south pins, east pin order and heights | B equal to A | | equal | 023, own scripts on both databases and LEF abstracts |
-| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 023, bench on RTL and own script on the final netlists |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | +0.005 ns | +0.043 ns | 024, sign-off |
+| Hold, all corners | >= 0 | +0.081 ns | +0.085 ns | 024, sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass | pass | 024, sign-off |
+| Port register skew | within 0.5 ns of the mean | 0.144 ns | 0.126 ns | 024, sign-off |
+| Clock-pin slew, typical | <= 150 ps | 76 ps | 96 ps | 024, sign-off |
+| Static IR drop | 3% per rail | 0.085% | 0.106% | 024, sign-off, fed at TopMetal2 crossings every 200 um |
+| DRC | clean | clean | clean | 024, sign-off |
+| Routing | clean | clean | clean | 024, sign-off |
+| LVS, antenna | clean | clean | clean | 024, sign-off |
+| RTL against layout, equivalence, gate simulation | pass | pass | pass | 024, sign-off |
+| Die | | 2,978.40 x 1,198.26 um | 2,712.96 x 1,198.26 um | 024, outline held since release 1.0 |
+| Core | about 2.5:1 | 2,968.80 x 1,190.70 um (2.49:1) | 2,703.36 x 1,190.70 um | 024 |
+| Starting utilization | 51% (A), 56% (B) | 51.01% | 56.02% | 024, own script |
+| Final utilization | | 58.95% | 64.67% | 024, sign-off |
+| West and south pins, east pin order and heights | B equal to A | | equal | 024, own scripts on both databases and LEF abstracts |
+| Latency | constant, at most 3 + 2 x SLOTS | 9 cycles | 9 cycles | 024, bench on RTL and own script on the final netlists |
 | Throughput | 2 cycles per sample, 8,192 per frame pair | 2.000, 8,192 | same netlist | bench `workload` |
 | Cancellation | each slot cancels one carrier, 20 dB, and the specification's bounds on carriers with and without a slot | `lone_slot` 42.0 dB, `five_carriers` 39.7 dB, `held_slot` 36.0 dB, all within their bounds | same netlist | bench |
 | One strong carrier in low noise | one slot, the others free; a second carrier cancelled from the seventh epoch, 20 dB | one slot; `log_floor` 45.8 dB | same netlist | bench; design review S7 |
-| Coverage | 90% of lines and branches | 99.8% and 98.5% | same netlist | 023 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same netlist | 023 |
-| Cells | 32,000 planned, 96,000 by sign-off's count | 76,938 (91,743 with synthesis buffers), 5,134 registers | same netlist | 023 |
-| Power, workload | | 80.1 mW | 79.5 mW | 023, sign-off |
+| Coverage | 90% of lines and branches | 99.8% and 98.5% | same netlist | 024 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same netlist | 024 |
+| Cells | 32,000 planned, 96,000 by sign-off's count | 76,938 (91,743 with synthesis buffers), 5,134 registers | same netlist | 024 |
+| Power, workload | | 80.1 mW | 79.5 mW | 024, sign-off |
 
 The two mutants that survive (the slot's capture enable inverted, and a
 history bank's enable stuck at 1) are the kinds that run 010's record
-describes: neither changes what the ports show. Open: revision B's DRC
-marker, and design review S6 (the slots' size against the plan, accepted).
+describes: neither changes what the ports show. Open: design review S6
+(the slots' size against the plan, accepted).
 
 ## Layout of the repository
 
@@ -102,7 +98,7 @@ flow's own checks in both modes, `signoff run --early` on revision A's placed
 database and on the synthesized netlist that revision B is built from, the
 floorplan and scan check (macro rows, halos, each unit's share outside its
 band, pins, chains, layers), and both of those checks on their damaged cases.
-It took 37 minutes on 6 threads beside two layout runs (at 961e1f2).
+It took 28 minutes on 8 threads beside one ECO run (at bb6acb4).
 Other targets:
 
 | Target | Does |
