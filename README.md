@@ -103,7 +103,7 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both revisions from synthesis to GDS, the post-route ECO, `signoff` on both, the views, then our own scripts and their damaged cases, with a summary of every step at the end; `SIGNOFF_ARGS=--record` records a layout's new figures in `runs/signoff.csv` |
+| `make signoff` | both revisions from synthesis to GDS, the post-route ECO with its notch mend, `signoff` on both, the views, then our own scripts and their damaged cases, with a summary of every step at the end; `SIGNOFF_ARGS=--record` records a layout's new figures in `runs/signoff.csv` |
 | `make final REVISION=a` (or `b`) | one revision to GDS; B takes A's synthesized netlist |
 | `make eco REVISION=a` | the post-route ECO on the routed layout, written as variant `a_eco` (or `b_eco`) with its GDS, then sign-off's DRC on it and the mend of any notch inside one net |
 | `make views REVISION=a` | after `signoff`: LEF abstract, Liberty at the slow, typical and fast corners (one session each), GDS, netlist, sign-off's SPEF per corner and SDC per mode in `build/handoff/` |
