@@ -9,10 +9,11 @@ mend to ``make eco`` and rebuilds the whole release from a clean clone.
 Cause and fix
 -------------
 
-The marker lies where a Metal2 wire leaves a Via2 and turns west within
-0.2 um. The via's Metal2 enclosure is 0.21 um wide and the wire 0.2 um,
-and the router ended the wire's upright piece 5 nm west of the via's
-centre, so the east side of the outline steps twice by 5 nm. KLayout's
+The marker lies where a Metal2 wire leaves a stack of Via1 and Via2 on
+pin ``_25630_/A2`` and turns west within 0.2 um. The Via2's Metal2
+enclosure is 0.21 um wide, the Via1's enclosure and the wire 0.2 um, and the
+router put the wire's upright piece 5 nm west of the vias' centre, so the
+east side of the outline steps twice by 5 nm. KLayout's
 space check pairs the ledge of the lower step at (2663.62, 570.085) with
 the inner corner of the turn at (2663.415, 570.13)::
 
