@@ -1,5 +1,5 @@
-Run 021: release 1.1's layouts closed and signed off
-===================================================
+Run 021: release 1.1's layouts closed, SIGNOFF PASS with --release
+==================================================================
 
 Revision A is run 020's layout (``a11_eco``, commit a302615), which finished
 after run 020's record (see there): nothing that revision A's layout reads

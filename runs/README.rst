@@ -365,6 +365,7 @@ area over the core.
 
 ``signoff.csv`` holds the main figures of the last recorded run of each
 configuration. It is written by ``signoff run signoff/NAME.toml --record``,
-here on the layouts of run 024, whose figures equal run 023's (and, in its rows for release 1.1's
-configurations ``rfi_canceller_a_r11`` and ``_b_r11``, of run 021), and
-sign-off's ``record`` check holds later runs to it.
+here on the layouts of run 024, whose figures equal run 023's, and sign-off's
+``record`` check holds later runs to it. Its rows for release 1.1's
+configurations ``rfi_canceller_a_r11`` and ``_b_r11``, which lie in
+``eco/release-1.1/``, are run 021's.

@@ -24,8 +24,12 @@ The notch mend filled the one Metal2 notch (M2.b) that the flow's detailed
 routing leaves in revision B's slot 2, which had kept run 023's revision B
 from passing.
 
-Release 1.1 (run 021) and release 1.0 (runs 017 and 018) were signed off on
-both revisions, each at its own commit (see Commands).
+Release 1.1 (run 021) passed `signoff run --release` on both revisions, on
+layouts that were made in steps and not by one `make signoff` (run 021's
+record says how). Release 1.0 (run 018) passed `signoff run --release` on
+both revisions, on the layouts of one `make signoff` from a clean clone whose
+only failure was revision A's `record` check, because a newly locked goal had
+no recorded figure yet.
 
 ## Targets
 
@@ -78,6 +82,7 @@ describes: neither changes what the ports show. Open: design review S6
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | damaged inputs on which our own checks must fail |
+| `eco/release-1.1/` | release 1.1's ECO files, which run at 5800d3c (see Commands) |
 
 ## Tools
 
@@ -126,7 +131,11 @@ level, so there is no flat timing across a hierarchy.
 Earlier releases build from their own commits. Release 1.0: `make signoff`
 at 06909b1 (run 018). Release 1.1: at 5800d3c, `make signoff` (release 1.0's
 layouts, which release 1.1's `[frozen]` check compares with), then
-`make rebuild-both NUM_CORES=6` and `make signoff-eco`, whose rules, patch
-and mend stage lie in that commit's `eco/`. That recipe was not run as one
-sequence from a clean checkout (run 021's record says how its layouts were
-made).
+`make rebuild-both NUM_CORES=6` and `make signoff-eco`. Release 1.1's ECO
+files are kept in `eco/release-1.1/` as they stand at 5800d3c: the RTL
+patch, the make rules and revision settings of the ECO and the rebuild, the
+functional ECO scripts, revision B's mend stage, and the sign-off
+configurations `rfi_canceller_a_r11` and `rfi_canceller_b_r11`. At 5800d3c
+they lie under the same names in `eco/`, `flow/` and `signoff/`, and they run
+only in a checkout of that commit. No make target, CI step or sign-off run
+reads `eco/release-1.1/`.
